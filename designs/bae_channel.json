@@ -1,0 +1,77 @@
+{
+  "top": "bae_channel",
+  "files": [
+    "rtl/bae_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/link_receiver.sv",
+    "rtl/beam_fifo.sv",
+    "rtl/nco_bank.sv",
+    "rtl/dwell_control.sv",
+    "rtl/farrow_interpolator.sv",
+    "rtl/sample_formatter.sv",
+    "rtl/stamp_unit.sv",
+    "rtl/channel_registers.sv",
+    "rtl/bae_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "bangor_bae_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_1p_512x64.sv",
+      "rtl/clock_reset.sv",
+      "rtl/axi_lite_slave.sv",
+      "rtl/register_file.sv",
+      "rtl/plan_memory.sv",
+      "rtl/dwell_sequencer.sv",
+      "rtl/tod_counter.sv",
+      "rtl/tod_dpll.sv",
+      "rtl/loop_compare.sv",
+      "rtl/input_station.sv",
+      "rtl/output_station.sv",
+      "rtl/bangor_bae.sv",
+      "tb/bangor_bae_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bae_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/bae_channel.cfg.tcl",
+    "sdc": [
+      "constraints/bae_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

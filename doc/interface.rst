@@ -1,0 +1,241 @@
+Bangor-BAE interface
+====================
+
+This is what you see at the ports and registers of ``bangor_bae`` and of its
+channel partition ``bae_channel``. The function behind it is in the
+specification (*Bangor-BAE specification*), whose conventions apply here.
+
+Top-level ports
+---------------
+
+================================  ====  ======  ==========================================
+Port                              Dir   Width   Description
+================================  ====  ======  ==========================================
+``clk``                           in    1       Core clock, 120 MHz
+``rst_n``                         in    1       Core reset, active low, asynchronous
+``axi_rst_n``                     in    1       AXI reset, active low, asynchronous
+``fr<n>_valid``                   in    1       Framer symbol valid, channel *n* = 0 to 3
+``fr<n>_ready``                   out   1       Framer symbol ready, registered
+``fr<n>_data``                    in    32      Symbol ``{i[15:0], q[15:0]}``
+``fr<n>_beam``                    in    3       Local beam of the symbol
+``ps<n>_valid``                   out   1       Sample valid
+``ps<n>_data``                    out   37      Sample ``{beam[4:0], i[15:0], q[15:0]}``
+``ps<n>_dwell``                   out   1       First sample of a dwell
+``axi_clk``                       out   1       AXI4-Lite clock, 60 MHz
+``s_axi_awvalid``, ``awready``    in/o  1       Write address handshake
+``s_axi_awaddr``                  in    16      Write byte address
+``s_axi_wvalid``, ``wready``      in/o  1       Write data handshake
+``s_axi_wdata``                   in    32      Write data
+``s_axi_wstrb``                   in    4       Byte strobes, must be 1111
+``s_axi_bvalid``, ``bready``      o/in  1       Write response handshake
+``s_axi_bresp``                   out   2       OKAY (00) or SLVERR (10)
+``s_axi_arvalid``, ``arready``    in/o  1       Read address handshake
+``s_axi_araddr``                  in    16      Read byte address
+``s_axi_rvalid``, ``rready``      o/in  1       Read data handshake
+``s_axi_rdata``                   out   32      Read data
+``s_axi_rresp``                   out   2       OKAY (00) or SLVERR (10)
+``tod_ref``                       in    1       10 MHz time reference, asynchronous
+``test_mode``                     in    1       Test mode, low in functional use
+``scan_en``                       in    1       Scan shift enable
+``scan_in``                       in    8       Scan chain inputs
+``scan_out``                      out   8       Scan chain outputs
+================================  ====  ======  ==========================================
+
+The framer ports are sampled and driven on ``clk``, as are the sample
+outputs. The AXI4-Lite ports are sampled and driven on the rising edge of
+``axi_clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
+functional use, and ``scan_out`` then reads zero.
+
+Partition ports
+---------------
+
+================  ====  =====  =====================================================
+Port              Dir   Width  Description
+================  ====  =====  =====================================================
+``clk``           in    1      Core clock
+``rst_n``         in    1      Core reset from the top's synchronizer
+``channel_id``    in    2      Channel number, tied at the top
+``sym_valid``     in    1      Symbol from the top's input station
+``sym_data``      in    32     Symbol
+``sym_beam``      in    3      Local beam
+``sym_credit``    out   1      One landing-FIFO entry freed
+``smp_valid``     out   1      Sample valid, from the output register
+``smp_data``      out   37     Sample word
+``smp_dwell``     out   1      Dwell marker
+``tod_time``      in    48     ToD broadcast, ToD of the previous cycle
+``dwell_valid``   in    1      Dwell command
+``dwell_beam``    in    3      Local beam of the dwell
+``stamp_valid``   out   1      Stamp, one cycle after the marked strobe
+``stamp_beam``    out   3      Local beam
+``stamp_time``    out   32     Local ToD of the strobe, bits 31:0
+``stamp_phase``   out   8      Residue bits 23:16
+``corr_valid``    in    1      Rate correction
+``corr_beam``     in    3      Local beam
+``corr_rate``     in    16     Signed correction in units of 2^-24 symbol per cycle
+``reg_valid``     in    1      Register request, one cycle
+``reg_write``     in    1      Write when high
+``reg_addr``      in    10     Channel in bits 9:8, word in bits 7:0
+``reg_wdata``     in    32     Write data
+``reg_ready``     out   1      Answer, two cycles after the request, if selected
+``reg_rdata``     out   32     Read data with ``reg_ready``, else zero
+``test_mode``     in    1      Test mode
+``scan_en``       in    1      Scan shift enable
+``scan_in``       in    4      Scan chain inputs
+``scan_out``      out   4      Scan chain outputs
+================  ====  =====  =====================================================
+
+Latencies at the ports
+----------------------
+
+======================================================  =====================
+Path                                                    Cycles
+======================================================  =====================
+Sample's cycle to ``smp_*``                             14
+``smp_*`` to ``ps<n>_*``, every channel                 1
+ToD counter to the stamp register, every channel        3
+Marked strobe to ``stamp_*``                            1
+``stamp_*`` to the beam's new rate in use               7
+``dwell_*`` at the partition to the dwell start         32
+Sequencer's issue to ``dwell_*`` at the partition       0 (driven by the issue register)
+``reg_*`` request to ``reg_ready``                      2
+``sym_*`` entry removed to ``sym_credit``               1
+======================================================  =====================
+
+AXI4-Lite behaviour
+-------------------
+
+The slave handles one access at a time. It waits for both ``awvalid`` and
+``wvalid`` and then raises ``awready`` and ``wready`` together for one cycle.
+``arready`` rises for one cycle when ``arvalid`` is high. If a write and a read
+are both offered to an idle slave in the same cycle, the write is taken first.
+No new access is accepted until the response of the previous one has been
+taken. Every ready output is low while either reset is asserted and while the
+core is in reset.
+
+The response is SLVERR when:
+
+* ``wstrb`` is not 1111 (nothing is written),
+* the address is not mapped (writes do nothing, reads return zero),
+* the write goes to the shadow bank, ``PLAN_LENGTH`` or ``PLAN_PERIOD`` while
+  a swap is pending (nothing is written),
+* a core reset cut the access.
+
+Writes to read-only registers and to unused bits are ignored with OKAY.
+Unused bits read as zero. An access takes at most 24 cycles of ``clk`` from its
+acceptance to its response.
+
+Register map
+------------
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=========  ================  ======  =========  =============================================
+Address    Name              Access  Reset      Description
+=========  ================  ======  =========  =============================================
+0x0000     ``ID``            RO      see text   ``{16'hBAE0, 8'h01, 4'h0, INTERP_ORDER[3:0]}``
+0x0004     ``STATUS``        RO      0          0 ``PLAN_RUNNING``, 1 ``SWAP_PENDING``, 2 ``ACTIVE_BANK``, 3 ``DPLL_LOCKED``
+0x0008     ``PLAN_CONTROL``  RW      0          0 ``RUN``, 1 ``ARM`` (write 1 to arm, reads ``SWAP_PENDING``)
+0x000C     ``PLAN_LENGTH``   RW      1          Shadow plan length, 10 bits, 0 is taken as 1, above 512 as 512
+0x0010     ``PLAN_PERIOD``   RW      0          Shadow plan period in ns, 32 bits
+0x0014     ``EPOCH_LO``      RW      0          Epoch bits 31:0
+0x0018     ``EPOCH_HI``      RW      0          Epoch bits 47:32
+0x001C     ``LATE_COUNT``    RW      0          Late entries, 16 bits, saturating, a write clears
+0x0020     ``TOD_LO``        RW      0          ToD bits 31:0, see below
+0x0024     ``TOD_HI``        RW      0          ToD bits 47:32, see below
+0x0028     ``TOD_STEP``      RW      0x08555555 Step, 8 integer and 24 fractional bits of a ns
+0x002C     ``DPLL_CONTROL``  RW      0          0 ``ENABLE``
+0x0030     ``DPLL_GAINS``    RW      0          31:16 ``KP_D``, 15:0 ``KI_D``
+0x0034     ``DPLL_PHASE``    RO      0          Last *pe*, signed, 1/256 ns
+0x0038     ``DPLL_ADJUST``   RO      0          ``ADJ``, signed, 2^-24 ns
+0x0040     ``LOOP_CONTROL``  RW      0          0 ``ENABLE``
+0x0044     ``LOOP_GAINS``    RW      0          31:16 ``KP``, 15:0 ``KI``
+0x0048     ``CORR_LIMIT``    RW      0x7FFF     Correction limit, 15 bits
+=========  ================  ======  =========  =============================================
+
+A read of ``TOD_LO`` returns ToD bits 31:0 and copies bits 47:32 into a hold
+register, which a read of ``TOD_HI`` returns, so reading ``TOD_LO`` then
+``TOD_HI`` gives one consistent value. A write of ``TOD_HI`` is held, and a
+write of ``TOD_LO`` loads the counter with both halves.
+
+``EPOCH_LO`` and ``EPOCH_HI`` read the epoch of the pass that the read-ahead
+entry belongs to. Software writes them only while no plan runs.
+
+Per-beam registers
+~~~~~~~~~~~~~~~~~~
+
+For global beam *b* = 0 to 31:
+
+================  ================  ======  =====  ===============================================
+Address           Name              Access  Reset  Description
+================  ================  ======  =====  ===============================================
+0x0400 + 4 *b*    ``DELAY_TARGET``  RW      0      Feeder-path delay target, 24 bits, 1/256 ns
+0x0480 + 4 *b*    ``SYMBOL_PERIOD`` RW      0      Symbol period, 20 bits, 1/256 ns
+0x0500 + 4 *b*    ``LOOP_ERROR``    RO      0      Last error *e*, 21 bits signed, sign-extended
+================  ================  ======  =====  ===============================================
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel *n* occupies 0x1000 + 0x400 *n* to 0x13FF + 0x400 *n*. Word *w* of
+channel *n* is at 0x1000 + 0x400 *n* + 4 *w*. For local beam *b* = 0 to 7:
+
+=========  ===================  ======  ======  ==============================================
+Word       Name                 Access  Reset   Description
+=========  ===================  ======  ======  ==============================================
+0x00       ``CONTROL``          RW      0       0 ``ENABLE``
+0x01       ``RATE_WINDOW``      RW      0       Correction window, 16 bits, 2^-24 symbol/cycle
+0x02       ``BEAM_ENABLE``      RW      0xFF    One bit per beam, a cleared bit empties the FIFO
+0x03       ``CHANNEL_STATUS``   RO      0       2:0 active beam, 3 dwell active
+0x08 + b   ``NOMINAL_RATE``     RW      0       Rate, 24 bits, 2^-24 symbol per cycle
+0x10 + b   ``FIFO_LEVEL``       RO      0       Symbols in the beam FIFO, 0 to 128
+0x18 + b   ``UNDERRUN_COUNT``   RW      0       16 bits, saturating, a write clears
+0x20 + b   ``STALL_COUNT``      RW      0       16 bits, saturating, a write clears
+0x28 + b   ``DISCARD_COUNT``    RW      0       16 bits, saturating, a write clears
+0x30 + b   ``RATE_ACC``         RO      0       ``ACC``, 17 bits signed, sign-extended
+=========  ===================  ======  ======  ==============================================
+
+A nominal rate of 0.5 (0x800000) is 60 Msymbol/s.
+
+Plan window
+~~~~~~~~~~~
+
+0x8000 to 0x8FFF address the shadow bank. Entry *k* is at 0x8000 + 8 *k*,
+bits 31:0 at the lower word and bits 63:32 at the upper word. Each half is
+written alone. The active bank cannot be read or written.
+
+Collisions and order
+--------------------
+
+=================================================  ===========================================================
+Case                                               Outcome
+=================================================  ===========================================================
+AXI and the sequencer on a plan bank               They never share a bank. AXI reaches only the shadow bank
+                                                   and the sequencer reads only the active one. A read of the
+                                                   plan window returns the entry of the bank that is the shadow
+                                                   in the cycle the SRAM is read, so a read that overlaps a
+                                                   flip may return either bank's entry. Read after
+                                                   ``SWAP_PENDING`` clears for a defined answer.
+Shadow write while a swap is armed                 Refused with SLVERR, the bank is unchanged.
+Arm while no plan runs                             The banks flip at once, ``SWAP_PENDING`` reads 0 again.
+Beam FIFO write and read in one cycle              Both happen. They never address the same entry, and a write
+                                                   to a FIFO that holds 128 symbols waits even if a symbol is
+                                                   consumed in the same cycle.
+Symbol for a full, enabled beam                    The channel's stream stalls without loss.
+Symbol for a disabled beam                         Accepted, discarded, counted in ``DISCARD_COUNT``.
+Four stamps in one cycle                           All four are handled in the same cycle by four lanes, each
+                                                   with its own beams' tables.
+Correction and ``NOMINAL_RATE`` write together     Both take effect. They change different registers.
+Counter clear and count in one cycle               The clear wins and the count of that cycle is lost.
+Two dwell commands for one channel within          The later replaces the earlier. The sequencer never issues
+``DWELL_LEAD``                                     commands less than 64 cycles apart.
+AXI access during ``rst_n``                        Not accepted, ready outputs are low. One in progress when
+                                                   the reset asserts ends with SLVERR, and the reset values
+                                                   stand afterwards.
+AXI access during ``axi_rst_n``                    Not accepted. A forwarded access is dropped by the core, a
+                                                   write may or may not have taken effect, and no late response
+                                                   reaches the slave after the reset.
+First cycle after a reset ends                     An access offered then is accepted as soon as the slave's
+                                                   ready rises and completes normally.
+Read and write offered together                    The write is taken first.
+=================================================  ===========================================================
