@@ -22,16 +22,21 @@ Port                              Dir   Width   Description
 ``ps<n>_data``                    out   37      Sample ``{beam[4:0], i[15:0], q[15:0]}``
 ``ps<n>_dwell``                   out   1       First sample of a dwell
 ``axi_clk``                       out   1       AXI4-Lite clock, 60 MHz
-``s_axi_awvalid``, ``awready``    in/o  1       Write address handshake
+``s_axi_awvalid``                 in    1       Write address valid
+``s_axi_awready``                 out   1       Write address ready
 ``s_axi_awaddr``                  in    16      Write byte address
-``s_axi_wvalid``, ``wready``      in/o  1       Write data handshake
+``s_axi_wvalid``                  in    1       Write data valid
+``s_axi_wready``                  out   1       Write data ready
 ``s_axi_wdata``                   in    32      Write data
 ``s_axi_wstrb``                   in    4       Byte strobes, must be 1111
-``s_axi_bvalid``, ``bready``      o/in  1       Write response handshake
+``s_axi_bvalid``                  out   1       Write response valid
+``s_axi_bready``                  in    1       Write response ready
 ``s_axi_bresp``                   out   2       OKAY (00) or SLVERR (10)
-``s_axi_arvalid``, ``arready``    in/o  1       Read address handshake
+``s_axi_arvalid``                 in    1       Read address valid
+``s_axi_arready``                 out   1       Read address ready
 ``s_axi_araddr``                  in    16      Read byte address
-``s_axi_rvalid``, ``rready``      o/in  1       Read data handshake
+``s_axi_rvalid``                  out   1       Read data valid
+``s_axi_rready``                  in    1       Read data ready
 ``s_axi_rdata``                   out   32      Read data
 ``s_axi_rresp``                   out   2       OKAY (00) or SLVERR (10)
 ``tod_ref``                       in    1       10 MHz time reference, asynchronous
@@ -44,7 +49,8 @@ Port                              Dir   Width   Description
 The framer ports are sampled and driven on ``clk``, as are the sample
 outputs. The AXI4-Lite ports are sampled and driven on the rising edge of
 ``axi_clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
-functional use, and ``scan_out`` then reads zero.
+functional use. ``scan_out`` then follows the last flip-flop of each chain and
+carries no information.
 
 Partition ports
 ---------------
@@ -130,28 +136,28 @@ Register map
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=========  ================  ======  =========  =============================================
-Address    Name              Access  Reset      Description
-=========  ================  ======  =========  =============================================
-0x0000     ``ID``            RO      see text   ``{16'hBAE0, 8'h01, 4'h0, INTERP_ORDER[3:0]}``
-0x0004     ``STATUS``        RO      0          0 ``PLAN_RUNNING``, 1 ``SWAP_PENDING``, 2 ``ACTIVE_BANK``, 3 ``DPLL_LOCKED``
-0x0008     ``PLAN_CONTROL``  RW      0          0 ``RUN``, 1 ``ARM`` (write 1 to arm, reads ``SWAP_PENDING``)
-0x000C     ``PLAN_LENGTH``   RW      1          Shadow plan length, 10 bits, 0 is taken as 1, above 512 as 512
-0x0010     ``PLAN_PERIOD``   RW      0          Shadow plan period in ns, 32 bits
-0x0014     ``EPOCH_LO``      RW      0          Epoch bits 31:0
-0x0018     ``EPOCH_HI``      RW      0          Epoch bits 47:32
-0x001C     ``LATE_COUNT``    RW      0          Late entries, 16 bits, saturating, a write clears
-0x0020     ``TOD_LO``        RW      0          ToD bits 31:0, see below
-0x0024     ``TOD_HI``        RW      0          ToD bits 47:32, see below
-0x0028     ``TOD_STEP``      RW      0x08555555 Step, 8 integer and 24 fractional bits of a ns
-0x002C     ``DPLL_CONTROL``  RW      0          0 ``ENABLE``
-0x0030     ``DPLL_GAINS``    RW      0          31:16 ``KP_D``, 15:0 ``KI_D``
-0x0034     ``DPLL_PHASE``    RO      0          Last *pe*, signed, 1/256 ns
-0x0038     ``DPLL_ADJUST``   RO      0          ``ADJ``, signed, 2^-24 ns
-0x0040     ``LOOP_CONTROL``  RW      0          0 ``ENABLE``
-0x0044     ``LOOP_GAINS``    RW      0          31:16 ``KP``, 15:0 ``KI``
-0x0048     ``CORR_LIMIT``    RW      0x7FFF     Correction limit, 15 bits
-=========  ================  ======  =========  =============================================
+=========  ================  ======  ==========  =============================================
+Address    Name              Access  Reset       Description
+=========  ================  ======  ==========  =============================================
+0x0000     ``ID``            RO      fixed       ``{16'hBAE0, 8'h01, 4'h0, INTERP_ORDER[3:0]}``
+0x0004     ``STATUS``        RO      0           0 ``PLAN_RUNNING``, 1 ``SWAP_PENDING``, 2 ``ACTIVE_BANK``, 3 ``DPLL_LOCKED``
+0x0008     ``PLAN_CONTROL``  RW      0           0 ``RUN``, 1 ``ARM`` (write 1 to arm, reads ``SWAP_PENDING``)
+0x000C     ``PLAN_LENGTH``   RW      1           Shadow plan length, 10 bits, 0 is taken as 1, above 512 as 512
+0x0010     ``PLAN_PERIOD``   RW      0           Shadow plan period in ns, 32 bits
+0x0014     ``EPOCH_LO``      RW      0           Epoch bits 31:0
+0x0018     ``EPOCH_HI``      RW      0           Epoch bits 47:32
+0x001C     ``LATE_COUNT``    RW      0           Late entries, 16 bits, saturating, a write clears
+0x0020     ``TOD_LO``        RW      0           ToD bits 31:0, see below
+0x0024     ``TOD_HI``        RW      0           ToD bits 47:32, see below
+0x0028     ``TOD_STEP``      RW      0x08555555  Step, 8 integer and 24 fractional bits of a ns
+0x002C     ``DPLL_CONTROL``  RW      0           0 ``ENABLE``
+0x0030     ``DPLL_GAINS``    RW      0           31:16 ``KP_D``, 15:0 ``KI_D``
+0x0034     ``DPLL_PHASE``    RO      0           Last *pe*, signed, 1/256 ns
+0x0038     ``DPLL_ADJUST``   RO      0           ``ADJ``, signed, 2^-24 ns
+0x0040     ``LOOP_CONTROL``  RW      0           0 ``ENABLE``
+0x0044     ``LOOP_GAINS``    RW      0           31:16 ``KP``, 15:0 ``KI``
+0x0048     ``CORR_LIMIT``    RW      0x7FFF      Correction limit, 15 bits
+=========  ================  ======  ==========  =============================================
 
 A read of ``TOD_LO`` returns ToD bits 31:0 and copies bits 47:32 into a hold
 register, which a read of ``TOD_HI`` returns, so reading ``TOD_LO`` then
@@ -166,13 +172,13 @@ Per-beam registers
 
 For global beam *b* = 0 to 31:
 
-================  ================  ======  =====  ===============================================
-Address           Name              Access  Reset  Description
-================  ================  ======  =====  ===============================================
-0x0400 + 4 *b*    ``DELAY_TARGET``  RW      0      Feeder-path delay target, 24 bits, 1/256 ns
-0x0480 + 4 *b*    ``SYMBOL_PERIOD`` RW      0      Symbol period, 20 bits, 1/256 ns
-0x0500 + 4 *b*    ``LOOP_ERROR``    RO      0      Last error *e*, 21 bits signed, sign-extended
-================  ================  ======  =====  ===============================================
+================  =================  ======  =====  ===============================================
+Address           Name               Access  Reset  Description
+================  =================  ======  =====  ===============================================
+0x0400 + 4 *b*    ``DELAY_TARGET``   RW      0      Feeder-path delay target, 24 bits, 1/256 ns
+0x0480 + 4 *b*    ``SYMBOL_PERIOD``  RW      0      Symbol period, 20 bits, 1/256 ns
+0x0500 + 4 *b*    ``LOOP_ERROR``     RO      0      Last error *e*, 21 bits signed, sign-extended
+================  =================  ======  =====  ===============================================
 
 Channel registers
 ~~~~~~~~~~~~~~~~~

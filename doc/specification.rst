@@ -105,7 +105,8 @@ Reset             Minimum     Derivation
                               read, completes 9 cycles after the core takes it.
                               The reset must outlast it so that its response is
                               discarded, plus two ``aclk`` edges of
-                              synchronizer and a margin of one ``aclk`` period.
+                              synchronizer and a margin of one ``aclk`` period,
+                              15 cycles, rounded up to whole ``aclk`` periods.
 ================  ==========  ================================================
 
 No port accepts a transfer while the logic behind it is in reset. In shift
@@ -298,7 +299,7 @@ enabled, each detection updates the adjustment::
 
 ``ADJ`` is added to the fraction of the step, a range of about ±470 ppm.
 ``pe_prev`` keeps the previous error. The DPLL reports lock after 16
-consecutive detections with |*pe*| below 2 ns. The synchronizer and detection
+consecutive detections with a magnitude of *pe* below 2 ns. The synchronizer and detection
 delay a reference edge by 2 to 3 cycles, so a locked ToD has its grid lines
 about 20 ns after the reference edges. That constant offset is common to all
 beams and is absorbed by the delay targets. With the DPLL disabled, ``ADJ`` is held

@@ -1,0 +1,182 @@
+Bangor-BAE bus plan
+===================
+
+The top's long buses run between the east region and the four partitions,
+and from the partitions to the output pin registers in the west strip. Each
+bus is one haul between two registers, with repeaters in the channel strips
+and no station of its own on the way, so its latency is the same for every
+channel. No bus needs a feedthrough. Any feedthrough added later would exist
+in all four instances, because they are one hardened block.
+
+Bands and layers
+----------------
+
+The top crosses a partition only on Metal5, in two crossing bands. The north
+band lies over the north SRAM row and the south band over the south SRAM row,
+and each spans the full width of the partition. Inside a band the partition
+routes no signal on Metal5. Its only Metal5 shapes there are the straps that
+feed the SRAMs, and its via stacks to the rails go down only under those
+straps.
+
+Over the partitions and the channel strips, a bus stays on Metal5 at one
+height. In the channel strips the repeaters sit under the band and connect to
+it through via stacks. Where the top runs north-south, along a channel strip,
+in the west strip or in the east region, it uses TopMetal1 between its own
+straps, with Metal4 below. A partition's east and west pins for these buses
+stand at the height of their band, so no wire turns in a channel strip.
+
+Buses
+-----
+
+Wire counts are taken from the port lists of ``bae_channel`` and
+``bangor_bae``. A shared bus is driven once and tapped at every partition,
+except the register bus answer, which the top ORs on its way east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 7 30 19
+
+   * - Bus
+     - Ports
+     - Wires
+     - Band
+     - Launch and capture registers
+     - Latency and limit
+   * - Symbol link, per channel
+     - ``sym_valid``, ``sym_data[31:0]``, ``sym_beam[2:0]`` west,
+       ``sym_credit`` east
+     - 36 west, 1 east
+     - north
+     - The input station's link transmitter to the landing FIFO. The
+       ``sym_credit`` register back to the station's credit counter.
+     - 1 cycle each way. The credit round trip stays below the 8 credits of
+       ``LANDING_DEPTH``, so a stream runs at one symbol per cycle.
+   * - ToD broadcast, shared
+     - ``tod_time[47:0]``
+     - 48 west
+     - north
+     - The ToD station at the top to each partition's local ToD register.
+     - 1 cycle. The counter reaches the stamp register in 3 cycles in every
+       channel, against a limit of 4, equal.
+   * - Dwell command, per channel
+     - ``dwell_valid``, ``dwell_beam[2:0]``
+     - 4 west
+     - north
+     - The sequencer's issue register to the dwell command register at the
+       partition's port.
+     - 0 cycles to the port, and the dwell starts ``DWELL_LEAD`` cycles
+       later. Equal for all channels.
+   * - Stamp, per channel
+     - ``stamp_valid``, ``stamp_beam[2:0]``, ``stamp_time[31:0]``,
+       ``stamp_phase[7:0]``
+     - 44 east
+     - south
+     - The partition's stamp register (cycle 0 of the round trip) to the top
+       receive register (cycle 1).
+     - 1 cycle, inside the round trip.
+   * - Correction, per channel
+     - ``corr_valid``, ``corr_beam[2:0]``, ``corr_rate[15:0]``
+     - 20 west
+     - south
+     - The saturated correction register (cycle 5) to the partition receive
+       register (cycle 6).
+     - 1 cycle. The round trip is 7 cycles, at its limit of 7.
+   * - Register bus, shared
+     - ``reg_valid``, ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``
+       west, ``reg_ready``, ``reg_rdata[31:0]`` east
+     - 44 west, 33 east
+     - north for the request, south for the answer
+     - The register file's request register to the partition's port. The
+       partition's answer register, OR-ed with the other channels' answers by
+       top gates in the channel strips, to the top's answer register.
+     - 0 cycles for the request and 1 for the answer. The answer is at the
+       ports 2 cycles after the request and in the top 3 cycles after it,
+       fixed as the specification states.
+   * - Samples, per channel
+     - ``smp_valid``, ``smp_data[36:0]``, ``smp_dwell``
+     - 39 west
+     - north
+     - The partition's output register to the pin registers in the west
+       strip, which drive ``ps<n>_*``.
+     - 1 cycle, ``OUTPUT_LATENCY``, against a limit of 4, equal.
+
+Besides the buses, ``rst_n``, ``test_mode``, ``scan_en`` and the four scan
+wires that join the partitions' chains to the east pins cross ``u_channel1``
+to ``u_channel3`` in the south band (7 wires). Three tracks of the north band
+are kept for the clock trunk, the wire and a free track on each side.
+``channel_id`` is tied at each instance and does not travel.
+
+The longest hauls are the symbol link, stamp and correction of channel 0,
+about 3.2 mm from the east region to ``u_channel0``, and the samples of
+channel 3, about 2.4 mm to the west strip. With a repeater in every channel
+strip, about every 800 um, a haul is estimated at 1.5 ns, well inside the
+8.333 ns cycle.
+
+Track count
+-----------
+
+The free Metal5 tracks of a band follow from its height, the Metal5 pitch of
+the IHP SG13G2 technology LEF, and the tracks taken by the SRAM supply straps.
+The straps are assumed to be a VDD and VSS pair every 30.24 um (eight
+standard-cell rows, so the via stacks to the rails lie under the straps),
+each 2.0 um wide. A strap 2.0 um wide, with 0.24 um spacing on each side to
+a 0.20 um signal wire, blocks the tracks within 1.34 um of its centre, which
+is at most 7 tracks. The real count will follow from the floorplan scripts
+under flow/ once they exist.
+
+=================================================  ==============
+Item                                               Value
+=================================================  ==============
+Band height, one row of the 2P 512x32 SRAM         219.77 um
+Metal5 pitch                                       0.42 um
+Metal5 tracks per band, 219.77 / 0.42              523
+Strap pairs per band, 219.77 / 30.24 rounded up    8
+Tracks taken by straps, 16 straps x 7              112
+Free tracks per band, 523 − 112                    411
+Free tracks over a partition, both bands           822
+=================================================  ==============
+
+The buses of channels 0 to 2 cross ``u_channel3``, those of channels 0 and 1
+cross ``u_channel2``, and those of channel 0 cross ``u_channel1``. The samples
+travel the other way, so channel 3's cross ``u_channel2`` to ``u_channel0``.
+The shared buses cross ``u_channel1`` to ``u_channel3`` and end at
+``u_channel0``. The counts below are tracks, with the clock trunk's three
+included.
+
+==============  ================  ======  ======  =======  ==========
+Partition       Carries           North   South   Total    Of 822
+==============  ================  ======  ======  =======  ==========
+``u_channel3``  channels 0 to 2   218     232     450      55%
+``u_channel2``  channels 0 and 1  216     168     384      47%
+                samples of 3
+``u_channel1``  channel 0         214     104     318      39%
+                samples of 2, 3
+``u_channel0``  samples of        117     0       117      14%
+                1 to 3
+==============  ================  ======  ======  =======  ==========
+
+The north column holds, for ``u_channel3``, 111 link wires, 12 dwell wires,
+48 ToD wires, 44 request wires and 3 clock tracks. The south column holds
+132 stamp wires, 60 correction wires, 33 answer wires and 7 control wires.
+
+A partition's own pins for the band take tracks too, since a crossing wire
+and a pin can't share a track at the partition's edge. The north band has
+133 east pins (link, dwell, ToD, request), and its 39 west sample pins share
+those tracks. The south band has 97 east pins (stamp, correction, answer).
+The tightest band is therefore the north band over ``u_channel3``, with
+218 + 133 = 351 of 411 tracks (85%), and the south band over ``u_channel3``
+follows with 232 + 97 = 329 (80%). If the floorplan scripts find fewer free
+tracks, the straps' pitch is the margin (a pair every 60.48 um frees 56 tracks
+per band), as long as the partition's share of the IR drop still holds.
+
+Clock and hold at the partition ports
+-------------------------------------
+
+The clock trunk gives the four partition clock pins equal arrival, and the
+top's stations are balanced to the partitions' internal insertion, so a
+launch at the top and a capture at a partition port see at most the 0.7 ns
+skew limit. The long hauls have ample hold margin, but the short ones (the
+east region to ``u_channel3``, and ``u_channel3``'s stamp and answer back)
+can have less wire delay than that skew. They get hold buffers at the top's
+end, which changes no cycle count, and the port budgets, one set for all four
+instances, are held to the mean arrival rather than tuned per channel.
