@@ -68,12 +68,12 @@ Port              Dir   Width  Description
 ``smp_valid``     out   1      Sample valid, from the output register
 ``smp_data``      out   37     Sample word
 ``smp_dwell``     out   1      Dwell marker
-``tod_time``      in    48     ToD broadcast, ToD of the previous cycle
+``tod_time``      in    48     ToD broadcast in 1/16 ns, of the previous cycle
 ``dwell_valid``   in    1      Dwell command
 ``dwell_beam``    in    3      Local beam of the dwell
 ``stamp_valid``   out   1      Stamp, one cycle after the marked strobe
 ``stamp_beam``    out   3      Local beam
-``stamp_time``    out   32     Local ToD of the strobe, bits 31:0
+``stamp_time``    out   32     Local ToD of the strobe in 1/16 ns, bits 31:0
 ``stamp_phase``   out   8      Residue bits 23:16
 ``corr_valid``    in    1      Rate correction
 ``corr_beam``     in    3      Local beam

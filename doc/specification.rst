@@ -191,7 +191,9 @@ partition's receive register in cycle *n* gives::
 A correction that would push past the window is cut at the window's edge,
 and any later correction back toward nominal takes effect at once. The window
 may reach above a rate of 0.5, so a beam at 60 Msymbol/s can be sped up.
-Reset clears *P* and ``ACC``.
+``ACC`` is clamped only when a correction is applied, so a window lowered
+below the present ``ACC`` takes hold at the beam's next correction. Reset
+clears *P* and ``ACC``.
 
 Dwells
 ~~~~~~
@@ -210,8 +212,9 @@ At *t_s* the channel consumes the two oldest symbols of the beam, *p0* and
 *t_s* up to the first strobe are zero (the guard). The first cycle *t_w* ≥ *t_s*
 with a strobe of the beam carries the dwell marker and is stamped. At every
 strobe the channel consumes the beam's next symbol and shifts it into the
-history, oldest out. The history before the strobe of *t_w* is therefore
-(0, *p0*, *p1*, *p2*).
+history, oldest out. In a cycle with a strobe the shift comes first, so the
+sample of *t_w* is interpolated from (0, *p0*, *p1*, *p2*) at the residue,
+between *p0* and *p1*.
 
 A consumption that finds the FIFO empty uses a zero symbol and adds one to the
 beam's ``UNDERRUN_COUNT``. The channel keeps its last beam active until the
@@ -260,8 +263,9 @@ cycle *n* + ``SAMPLE_LATENCY`` and on the ``ps<n>_*`` pins one cycle later.
 ``smp_dwell`` marks the sample of *t_w*. ``smp_valid`` is high for every
 sample of a cycle at or after the first dwell start since the channel was
 enabled, so an enabled channel emits one sample in every cycle, dwell
-boundaries included. Clearing ``CONTROL.ENABLE`` ends the stream at once and
-forgets the active dwell.
+boundaries included. Clearing ``CONTROL.ENABLE`` forgets the active dwell, and
+samples of cycles from the clear on are not valid. Samples already in the
+pipeline still leave.
 
 Time of day
 ~~~~~~~~~~~
@@ -269,11 +273,15 @@ Time of day
 The ToD counter holds 48 bits of nanoseconds and a 24-bit fraction. In every
 cycle it adds the step, ``TOD_STEP`` (8 integer and 24 fractional bits of a
 nanosecond, reset value 0x0855_5555 for 8.333333 ns) plus the DPLL's
-adjustment. ToD(*n*) is the counter's integer part in cycle *n*.
+adjustment. ToD(*n*) is the counter's integer part in cycle *n*, and ToD16(*n*) is the
+counter in units of 1/16 ns, its integer part with the top four bits of the
+fraction.
 
-The top broadcasts ToD through one station to all four partitions at once,
-and each partition registers it. The local ToD of a partition in cycle *n* is
-therefore ToD(*n* − 2), with ``TOD_LATENCY`` = 2, equal for all four channels.
+The top broadcasts ToD16 bits 47:0 through one station to all four partitions
+at once, and each partition registers it. The local ToD of a partition in
+cycle *n* is therefore ToD16(*n* − 2), with ``TOD_LATENCY`` = 2, equal for all
+four channels. Stamps carry sixteenths of a nanosecond, so the stamp's own
+rounding stays below 62.5 ps.
 ToD reaches the stamp register three register stages after the counter,
 within the limit of four.
 
@@ -299,11 +307,12 @@ enabled, each detection updates the adjustment::
 
 ``ADJ`` is added to the fraction of the step, a range of about ±470 ppm.
 ``pe_prev`` keeps the previous error. The DPLL reports lock after 16
-consecutive detections with a magnitude of *pe* below 2 ns. The synchronizer and detection
-delay a reference edge by 2 to 3 cycles, so a locked ToD has its grid lines
-about 20 ns after the reference edges. That constant offset is common to all
-beams and is absorbed by the delay targets. With the DPLL disabled, ``ADJ`` is held
-at zero.
+consecutive detections with a magnitude of *pe* below 2 ns. The synchronizer
+and detection delay a reference edge by 2 to 3 cycles, so a locked ToD has its
+grid lines about 20 ns after the reference edges. That constant offset is
+common to all beams and is absorbed by the delay targets. *pe*, *pe_prev* and
+``DPLL_PHASE`` follow every detection. With the DPLL disabled, ``ADJ`` is held
+at zero and the lock count stays at zero. The gains are unsigned.
 
 Stamps
 ~~~~~~
@@ -315,7 +324,7 @@ cycle:
 Field               Value
 ==================  =========================================================
 ``stamp_beam``      local beam
-``stamp_time``      bits 31:0 of the local ToD of *t_w*, which is ToD(*t_w* − 2)
+``stamp_time``      bits 31:0 of the local ToD of *t_w*, ToD16(*t_w* − 2)
 ``stamp_phase``     residue bits 23:16, *P(t_w + 1)[23:16]*
 ==================  =========================================================
 
@@ -360,8 +369,9 @@ The sequencer reads the next entry ahead and issues its dwell commands to all
 four channels in the same cycle. With a constant step, an entry of absolute
 start *S* is issued so that its dwells start in cycle *t_S* + 2, where *t_S* is
 the first cycle with ToD(*t_S*) ≥ *S*. The local ToD at the dwell start is then
-ToD(*t_S*), the first value at or past *S*. An entry becomes eligible no
-earlier than 64 cycles after the previous issue. An entry whose start is
+ToD(*t_S*), the first value at or past *S*. The first entry is eligible as
+soon as the plan starts, and every later one no earlier than 64 cycles after
+the previous issue, whether or not it names a channel. An entry whose start is
 already too near or past when it becomes eligible is issued at once, starts
 late, and counts in ``LATE_COUNT``. While the DPLL changes the step, a start
 can move by a fraction of a nanosecond.
@@ -374,8 +384,10 @@ its period ``PLAN_PERIOD``, which are double-buffered with the bank.
   bank, ``PLAN_LENGTH`` and ``PLAN_PERIOD`` are refused with SLVERR and change
   nothing.
 * With a plan running, the banks flip when the read-ahead pointer wraps to
-  entry 0. The sequencer then reads entry 0 of the new plan, and its first
-  pass has the epoch that follows the old plan's last pass.
+  entry 0, which happens in the cycle the plan's last entry is issued. A swap
+  armed before that cycle takes effect there. The sequencer then reads entry 0
+  of the new plan, and its first pass has the epoch that follows the old
+  plan's last pass.
 * With no plan running, the banks flip at once.
 * Writing 1 to ``PLAN_CONTROL.RUN`` starts the active plan at entry 0 with the
   current ``EPOCH``. Writing 0 stops it after any command already issued; the
@@ -390,13 +402,14 @@ Beam loop
 parallel. The top keeps for each global beam its symbol period *Ts*
 (``SYMBOL_PERIOD``, 20 bits of 1/256 ns), its delay target *D*
 (``DELAY_TARGET``, 24 bits of 1/256 ns), the start *S* of its latest dwell,
-which is written when that dwell starts, and its previous error. All times
-below are in units of 1/256 ns and computed modulo 2^40 where they hold ToD.
+which is written when that dwell starts, and its previous error. *S* is the
+entry's absolute start, ``EPOCH`` + OFFSET. All times below are in units of
+1/256 ns and computed modulo 2^36 where they hold ToD.
 
-For a stamp of beam *b* with time *T* and residue *r*::
+For a stamp of beam *b* with time *T* (1/16 ns) and residue *r*::
 
-    boundary = 256 T - ((r * Ts) >> 8)
-    d        = boundary - (256 S + (D mod Ts))       signed, 40 bits
+    boundary = 16 T - ((r * Ts) >> 8)
+    d        = boundary - (256 S + (D mod Ts))       signed, 36 bits
     h        = Ts >> 1
     e        = d + k Ts, for the k in {-2, -1, 0, 1, 2} that gives -h <= e < Ts - h
 
@@ -406,7 +419,8 @@ background after each write of either register and is used by stamps that
 arrive 40 or more cycles after the write. A beam with a period of zero has an
 error of zero and gets no correction.
 
-The correction is proportional plus integral in increment form::
+The correction is proportional plus integral in increment form, with
+unsigned gains::
 
     u    = KP * (e - e_prev) + KI * e
     corr = sat(u >>> 16, -CORR_LIMIT, +CORR_LIMIT)

@@ -1,0 +1,1 @@
+# Bangor-BAE reference model package
