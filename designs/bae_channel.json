@@ -7,10 +7,12 @@
     "rtl/link_receiver.sv",
     "rtl/beam_fifo.sv",
     "rtl/nco_bank.sv",
+    "rtl/read_ahead_lane.sv",
     "rtl/dwell_control.sv",
     "rtl/farrow_interpolator.sv",
     "rtl/sample_formatter.sv",
     "rtl/stamp_unit.sv",
+    "rtl/event_counter_bank.sv",
     "rtl/channel_registers.sv",
     "rtl/bae_channel.sv"
   ],
@@ -40,17 +42,32 @@
       "rtl/dwell_sequencer.sv",
       "rtl/tod_counter.sv",
       "rtl/tod_dpll.sv",
+      "rtl/product_sum.sv",
       "rtl/loop_compare.sv",
       "rtl/input_station.sv",
       "rtl/output_station.sv",
       "rtl/bangor_bae.sv",
+      "tb/bae_tb_pkg.sv",
+      "tb/axi_lite_master.sv",
+      "tb/bae_reference.sv",
       "tb/bangor_bae_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=latency",
+      "+test=loop",
+      "+test=plan",
+      "+test=fifo",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=dpll",
+      "+test=axi"
     ],
     "instance": "dut.u_channel0"
   },

@@ -158,10 +158,15 @@ Port A writes and port B reads. A symbol leaves its FIFO when the interpolator
 consumes it, not when it is read ahead, so symbols read ahead for a dwell that
 ends before using them stay in the FIFO for the beam's next dwell.
 
-A symbol written into a beam FIFO in cycle *n* is certainly available to a
+While the active and the waiting beam both run at rates of 2/3 or below, a
+symbol written into a beam FIFO in cycle *n* is certainly available to a
 consumption in cycle *n* + 8 or later, and never to one before cycle *n* + 1.
 Between the two, availability depends on the read-ahead schedule and is not
-specified.
+specified. The read-ahead keeps four symbols for the active beam and four for
+the waiting dwell, and two beams in one SRAM share its read port, so at higher
+rates a dwell start, which takes three symbols at once, can find symbols
+missing that are older. Keep each beam's nominal rate plus its
+window at 2/3 or below (80 Msymbol/s).
 
 Symbol-clock NCOs
 ~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 package bae_pkg;
 
   // sizing
-  localparam int INTERP_ORDER = 3;
+  localparam int INTERP_ORDER = 2;
 
   // channel organisation
   localparam int NUM_CHANNELS = 4;
@@ -10,6 +10,7 @@ package bae_pkg;
   localparam int NUM_BEAMS = NUM_CHANNELS * CHANNEL_BEAMS;
   localparam int FIFO_DEPTH = 128;
   localparam int LANDING_DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH) + 1;
 
   // symbol clock and interpolation
   localparam int PHASE_BITS = 24;
@@ -37,5 +38,13 @@ package bae_pkg;
   localparam int SAMPLE_LATENCY = 14;
   localparam int OUTPUT_LATENCY = 1;
   localparam int LOOP_LATENCY = 7;
+  localparam int FARROW_LATENCY = 8;
+
+  // top level: ToD count, DPLL and plan
+  localparam int TOD_COUNT_BITS = TOD_BITS + TOD_FRAC_BITS;
+  localparam int ADJUST_BITS = 17;
+  localparam int INCREMENT_BITS = 34;
+  localparam int DPLL_PHASE_BITS = 15;
+  localparam int PLAN_INDEX_BITS = 9;
 
 endpackage
