@@ -32,6 +32,7 @@
   "bench": {
     "top": "bangor_bae_tb",
     "files": [
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
       "rtl/sram_1p_512x64.sv",

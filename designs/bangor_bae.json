@@ -3,16 +3,6 @@
   "files": [
     "rtl/bae_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_2p_512x32.sv",
-    "rtl/link_receiver.sv",
-    "rtl/beam_fifo.sv",
-    "rtl/nco_bank.sv",
-    "rtl/dwell_control.sv",
-    "rtl/farrow_interpolator.sv",
-    "rtl/sample_formatter.sv",
-    "rtl/stamp_unit.sv",
-    "rtl/channel_registers.sv",
-    "rtl/bae_channel.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_1p_512x64.sv",
@@ -23,9 +13,22 @@
     "rtl/dwell_sequencer.sv",
     "rtl/tod_counter.sv",
     "rtl/tod_dpll.sv",
+    "rtl/product_sum.sv",
     "rtl/loop_compare.sv",
     "rtl/input_station.sv",
     "rtl/output_station.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/link_receiver.sv",
+    "rtl/beam_fifo.sv",
+    "rtl/nco_bank.sv",
+    "rtl/read_ahead_lane.sv",
+    "rtl/dwell_control.sv",
+    "rtl/farrow_interpolator.sv",
+    "rtl/sample_formatter.sv",
+    "rtl/stamp_unit.sv",
+    "rtl/event_counter_bank.sv",
+    "rtl/channel_registers.sv",
+    "rtl/bae_channel.sv",
     "rtl/bangor_bae.sv"
   ],
   "inc": [],
@@ -51,13 +54,27 @@
   "bench": {
     "top": "bangor_bae_tb",
     "files": [
+      "tb/bae_tb_pkg.sv",
+      "tb/axi_lite_master.sv",
+      "tb/bae_reference.sv",
       "tb/bangor_bae_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=latency",
+      "+test=loop",
+      "+test=plan",
+      "+test=fifo",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=dpll",
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",

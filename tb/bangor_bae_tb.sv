@@ -1,0 +1,1725 @@
+// Bangor-BAE top-level testbench
+module bangor_bae_tb;
+
+  import bae_pkg::*;
+  import bae_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+  logic tod_ref = 0;
+  logic axi_clk;
+  longint cycle = 0;
+  real period_ns = 8.333;
+  real last_clk_rise = 0.0;
+
+  // framer streams
+  logic [3:0] fr_valid = 0;
+  logic [3:0] fr_ready;
+  logic [3:0][31:0] fr_data = 0;
+  logic [3:0][2:0] fr_beam = 0;
+
+  // pulse-shaper outputs
+  logic [3:0] ps_valid;
+  logic [3:0][36:0] ps_data;
+  logic [3:0] ps_dwell;
+
+  // AXI4-Lite
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // test
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  localparam int LAG_MARGIN = 64;
+
+  string test_name = "workload";
+  int errors = 0;
+  longint watchdog_limit = 20000;
+
+  // ---------------------------------------------------------------
+  // design
+  // ---------------------------------------------------------------
+
+  bangor_bae dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .fr0_valid     (fr_valid[0]),
+    .fr0_ready     (fr_ready[0]),
+    .fr0_data      (fr_data[0]),
+    .fr0_beam      (fr_beam[0]),
+    .fr1_valid     (fr_valid[1]),
+    .fr1_ready     (fr_ready[1]),
+    .fr1_data      (fr_data[1]),
+    .fr1_beam      (fr_beam[1]),
+    .fr2_valid     (fr_valid[2]),
+    .fr2_ready     (fr_ready[2]),
+    .fr2_data      (fr_data[2]),
+    .fr2_beam      (fr_beam[2]),
+    .fr3_valid     (fr_valid[3]),
+    .fr3_ready     (fr_ready[3]),
+    .fr3_data      (fr_data[3]),
+    .fr3_beam      (fr_beam[3]),
+    .ps0_valid     (ps_valid[0]),
+    .ps0_data      (ps_data[0]),
+    .ps0_dwell     (ps_dwell[0]),
+    .ps1_valid     (ps_valid[1]),
+    .ps1_data      (ps_data[1]),
+    .ps1_dwell     (ps_dwell[1]),
+    .ps2_valid     (ps_valid[2]),
+    .ps2_data      (ps_data[2]),
+    .ps2_dwell     (ps_dwell[2]),
+    .ps3_valid     (ps_valid[3]),
+    .ps3_data      (ps_data[3]),
+    .ps3_dwell     (ps_dwell[3]),
+    .axi_clk       (axi_clk),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .tod_ref       (tod_ref),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  axi_lite_master master (
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .cycle        (cycle),
+    .axi_reset_n  (axi_rst_n),
+    .core_reset_n (rst_n),
+    .awvalid      (s_axi_awvalid),
+    .awready      (s_axi_awready),
+    .awaddr       (s_axi_awaddr),
+    .wvalid       (s_axi_wvalid),
+    .wready       (s_axi_wready),
+    .wdata        (s_axi_wdata),
+    .wstrb        (s_axi_wstrb),
+    .bvalid       (s_axi_bvalid),
+    .bready       (s_axi_bready),
+    .bresp        (s_axi_bresp),
+    .arvalid      (s_axi_arvalid),
+    .arready      (s_axi_arready),
+    .araddr       (s_axi_araddr),
+    .rvalid       (s_axi_rvalid),
+    .rready       (s_axi_rready),
+    .rdata        (s_axi_rdata),
+    .rresp        (s_axi_rresp)
+  );
+
+  bae_reference reference (
+    .clk          (clk),
+    .cycle        (cycle),
+    .pin_valid    (ps_valid),
+    .pin_data     (ps_data),
+    .pin_dwell    (ps_dwell),
+    .framer_ready (fr_ready)
+  );
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // core clock
+  // ---------------------------------------------------------------
+
+  // Schedule each edge from the start of time so that rounding of the half
+  // period to the time precision does not accumulate.
+  initial begin
+    longint edges;
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    edges = 0;
+    forever begin
+      edges++;
+      next_edge = edges * period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    last_clk_rise = $realtime;
+  end
+
+  // ---------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------
+
+  longint core_release = -100;
+  longint core_assert = -100;
+  longint axi_assert = -100;
+  longint axi_release = -100;
+  bit first_reset_done = 0;
+  bit trace_resets = $test$plusargs("trace_resets");
+  bit trace_dpll = $test$plusargs("trace_dpll");
+
+  // assert in the first half of a cycle, 2 ns after the edge
+  task automatic at_edge_offset();
+    @(posedge clk);
+    #2;
+  endtask
+
+  task automatic assert_core_reset(input int cycles);
+    core_assert = cycle;
+    if (trace_resets) $display("cycle %0d: rst_n low for %0d cycles", cycle, cycles);
+    rst_n = 0;
+    reference.core_reset(core_assert, core_assert + cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        #2;
+        rst_n = 1;
+        core_release = cycle;
+      end
+    join_none
+  endtask
+
+  task automatic assert_axi_reset(input int cycles);
+    axi_assert = cycle;
+    axi_rst_n = 0;
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        #2;
+        axi_rst_n = 1;
+        axi_release = cycle;
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------
+  // monitors
+  // ---------------------------------------------------------------
+
+  longint last_axi_rise = -100;
+  bit axi_clock_checked = 0;
+  bit stretch_seen = 0;
+  longint axi_rises = 0;
+
+  // axi_clk must rise on a core edge every second cycle, through every reset
+  always @(posedge axi_clk) begin
+    if (axi_clock_checked) begin
+      longint gap;
+      gap = cycle - last_axi_rise;
+      if ($realtime - last_clk_rise > 0.0005) fail("axi_clk rose between core edges");
+      if (gap == 3 && cycle <= core_release + 6 && cycle >= core_release) begin
+        stretch_seen = 1;
+      end else if (gap != 2) begin
+        fail($sformatf("axi_clk rose %0d cycles after its previous rise", gap));
+      end
+      axi_rises++;
+    end
+    last_axi_rise = cycle;
+  end
+
+  always @(negedge clk) begin
+    if (axi_clock_checked && cycle - last_axi_rise > 3) fail("axi_clk stopped");
+    if (first_reset_done && scan_out != 0) fail($sformatf("scan_out reads %h in functional use", scan_out));
+    if (!rst_n && first_reset_done) begin
+      if (fr_ready != 0) fail($sformatf("fr_ready %b during the core reset", fr_ready));
+      if (ps_valid != 0) fail($sformatf("ps_valid %b during the core reset", ps_valid));
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // framer streams
+  // ---------------------------------------------------------------
+
+  localparam int FEED_OFF = 0;
+  localparam int FEED_PACED = 1;
+  localparam int FEED_LIST = 2;
+
+  int feed_mode [4];
+  logic [7:0] feed_beams [4];
+  int feed_target [4];
+  int feed_pointer [4];
+  bit offered [4];
+  logic [2:0] list_beam [4][$];
+  logic [31:0] list_data [4][$];
+  longint symbols_sent [NUM_BEAMS];
+  longint ready_low_cycles [4];
+  bit count_ready_low = 0;
+
+  initial begin
+    for (int ch = 0; ch < 4; ch++) begin
+      feed_mode[ch] = FEED_OFF;
+      feed_beams[ch] = 8'hFF;
+      feed_target[ch] = 96;
+      feed_pointer[ch] = 0;
+      offered[ch] = 0;
+      ready_low_cycles[ch] = 0;
+    end
+    for (int g = 0; g < NUM_BEAMS; g++) symbols_sent[g] = 0;
+  end
+
+  function automatic logic [15:0] random_component();
+    int pick;
+    pick = $urandom_range(0, 15);
+    if (pick == 0) return $urandom_range(0, 1) ? 16'h7FFF : 16'h8000;
+    return 16'($urandom_range(0, 40000) - 20000);
+  endfunction
+
+  function automatic logic [31:0] random_symbol();
+    return {random_component(), random_component()};
+  endfunction
+
+  function automatic int estimated_level(input int g);
+    return reference.beam_level(g) + reference.in_flight[g];
+  endfunction
+
+  // choose the next symbol of a stream, for the emptiest beam; return 0 when there is none
+  function automatic bit next_symbol(input int ch, output logic [2:0] beam, output logic [31:0] data);
+    beam = 0;
+    data = 0;
+    if (feed_mode[ch] == FEED_LIST) begin
+      if (list_beam[ch].size() == 0) return 0;
+      beam = list_beam[ch].pop_front();
+      data = list_data[ch].pop_front();
+      return 1;
+    end
+    if (feed_mode[ch] == FEED_PACED) begin
+      int chosen;
+      int lowest;
+      chosen = -1;
+      lowest = feed_target[ch];
+      for (int step = 0; step < 8; step++) begin
+        int b;
+        int level;
+        b = (feed_pointer[ch] + step) % 8;
+        level = estimated_level(8 * ch + b);
+        if (feed_beams[ch][b] && level < lowest) begin
+          chosen = b;
+          lowest = level;
+        end
+      end
+      if (chosen >= 0) begin
+        feed_pointer[ch] = (chosen + 1) % 8;
+        beam = 3'(chosen);
+        data = random_symbol();
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The offer made at a falling edge transfers at the next rising edge when
+  // ready, which is registered, is high in this cycle.
+  always @(negedge clk) begin
+    for (int ch = 0; ch < 4; ch++) begin
+      if (count_ready_low && !fr_ready[ch]) ready_low_cycles[ch]++;
+      if (!offered[ch]) begin
+        logic [2:0] beam;
+        logic [31:0] data;
+        if (next_symbol(ch, beam, data)) begin
+          offered[ch] = 1;
+          fr_valid[ch] = 1;
+          fr_beam[ch] = beam;
+          fr_data[ch] = data;
+        end else begin
+          fr_valid[ch] = 0;
+        end
+      end
+      if (offered[ch] && fr_ready[ch] && rst_n) begin
+        reference.push_symbol(ch, fr_beam[ch], fr_data[ch], cycle);
+        symbols_sent[8 * ch + int'(fr_beam[ch])]++;
+        offered[ch] = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // time reference
+  // ---------------------------------------------------------------
+
+  real ref_period_ns = 100.003;
+  real ref_shift_ns = 0.0;
+  real ref_base_ns = 0.0;
+  bit ref_on = 0;
+  longint ref_edges_sent = 0;
+
+  initial begin
+    longint k;
+    real next_rise;
+    wait (ref_on);
+    ref_base_ns = last_clk_rise + period_ns + 2.0;
+    k = 0;
+    forever begin
+      next_rise = ref_base_ns + ref_shift_ns + k * ref_period_ns;
+      if (next_rise > $realtime) #(next_rise - $realtime);
+      tod_ref = 1;
+      if ($realtime - last_clk_rise < 0.2 || last_clk_rise + period_ns - $realtime < 0.2)
+        fail("tod_ref edge too close to a core edge for the model");
+      reference.tod_ref_rise(cycle);
+      ref_edges_sent++;
+      #(ref_period_ns / 2.0);
+      tod_ref = 0;
+      k++;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // register access helpers
+  // ---------------------------------------------------------------
+
+  // Every access goes through the master's one serving process, which keeps
+  // the bench small after Verilator inlines its tasks.
+  task automatic axi_start(input int kind, input logic [15:0] address, input logic [31:0] data,
+                           input logic [3:0] strobes, input logic [15:0] read_address);
+    master.req_kind = kind;
+    master.req_address = address;
+    master.req_data = data;
+    master.req_strobes = strobes;
+    master.req_read_address = read_address;
+    master.req_pending = 1;
+  endtask
+
+  task automatic axi_wait();
+    wait (!master.req_pending);
+  endtask
+
+  function automatic void report_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                        input logic [3:0] strobes);
+    reference.push_access(write, address, write ? data : master.res_data, strobes, master.res_response, master.res_lo,
+                          master.res_hi, master.res_aborted);
+  endfunction
+
+  task automatic write_full(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            output logic [1:0] response);
+    axi_start(1, address, data, strobes, 0);
+    axi_wait();
+    report_access(1, address, data, strobes);
+    response = master.res_response;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    write_full(address, data, 4'hF, response);
+  endtask
+
+  task automatic read_full(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_start(0, address, 0, 4'hF, 0);
+    axi_wait();
+    report_access(0, address, 0, 4'hF);
+    data = master.res_data;
+    response = master.res_response;
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    read_full(address, data, response);
+  endtask
+
+  task automatic write_and_read(input logic [15:0] write_address, input logic [31:0] data,
+                                input logic [15:0] read_address, output logic [31:0] read_data);
+    axi_start(2, write_address, data, 4'hF, read_address);
+    axi_wait();
+    reference.push_access(1, write_address, data, 4'hF, master.res_response, master.res_lo, master.res_hi, 0);
+    reference.push_access(0, read_address, master.res_data, 4'hF, master.res_read_response, master.res_read_lo,
+                          master.res_read_hi, 0);
+    read_data = master.res_data;
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data != expected) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+  endtask
+
+  task automatic write_channel(input int ch, input int word, input logic [31:0] data);
+    write_reg(channel_address(ch, word), data);
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // wait until the model has reached the current cycle
+  task automatic wait_model();
+    longint target;
+    target = cycle;
+    while (reference.model_cycle < target) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------
+  // common set-up
+  // ---------------------------------------------------------------
+
+  task automatic bring_up(input bit dpll);
+    reference.start(dpll);
+    reference.core_reset(0, 8);
+    repeat (8) @(posedge clk);
+    #2;
+    rst_n = 1;
+    axi_rst_n = 1;
+    core_release = cycle;
+    axi_release = cycle;
+    first_reset_done = 1;
+    repeat (4) @(posedge clk);
+    axi_clock_checked = 1;
+    master.monitor_on = 1;
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  task automatic load_tod(input logic [47:0] value);
+    write_reg(ADDR_TOD_HI, {16'd0, value[47:32]});
+    write_reg(ADDR_TOD_LO, value[31:0]);
+  endtask
+
+  // ToD now, as read over AXI
+  task automatic read_tod(output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(ADDR_TOD_LO, low);
+    read_reg(ADDR_TOD_HI, high);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic configure_beams(input logic [23:0] rate, input logic [19:0] period, input bit random_targets);
+    for (int g = 0; g < NUM_BEAMS; g++) begin
+      write_channel(g / 8, WORD_NOMINAL_RATE + g % 8, {8'd0, rate});
+      write_reg(beam_address(ADDR_SYMBOL_PERIOD, g), {12'd0, period});
+      if (random_targets) write_reg(beam_address(ADDR_DELAY_TARGET, g), $urandom_range(0, 3 * int'(period)));
+    end
+  endtask
+
+  task automatic enable_channels(input logic [15:0] window);
+    for (int ch = 0; ch < 4; ch++) begin
+      write_channel(ch, WORD_RATE_WINDOW, {16'd0, window});
+      write_channel(ch, WORD_CONTROL, 1);
+    end
+  endtask
+
+  task automatic write_entry(input int k, input logic [31:0] offset, input logic [3:0] valid,
+                             input logic [3:0][2:0] beams);
+    write_reg(plan_address(k, 0), offset);
+    write_reg(plan_address(k, 1), plan_upper(valid, beams, 16'(k)));
+  endtask
+
+  // a plan that moves every channel through all its beams, one entry per dwell
+  task automatic write_hopping_plan(input int entries, input int spacing_ns, input int stride);
+    for (int k = 0; k < entries; k++) begin
+      logic [3:0][2:0] beams;
+      for (int ch = 0; ch < 4; ch++) beams[ch] = 3'((k + stride * ch) % 8);
+      write_entry(k, 32'(k * spacing_ns), 4'hF, beams);
+    end
+    write_reg(ADDR_PLAN_LENGTH, entries);
+    write_reg(ADDR_PLAN_PERIOD, entries * spacing_ns);
+  endtask
+
+  // start the active plan a little after the present ToD
+  task automatic run_plan_after(input int lead_ns, output logic [47:0] epoch);
+    logic [47:0] now;
+    read_tod(now);
+    epoch = now + 48'(lead_ns);
+    write_reg(ADDR_EPOCH_LO, epoch[31:0]);
+    write_reg(ADDR_EPOCH_HI, {16'd0, epoch[47:32]});
+    write_reg(ADDR_PLAN_CONTROL, 32'h1);
+  endtask
+
+  task automatic arm_swap();
+    logic [31:0] control;
+    control = reference.plan_running() ? 32'h3 : 32'h2;
+    write_reg(ADDR_PLAN_CONTROL, control);
+  endtask
+
+  // the framer drops its offers when the block goes into reset
+  task automatic stop_streams();
+    for (int ch = 0; ch < 4; ch++) begin
+      feed_mode[ch] = FEED_OFF;
+      offered[ch] = 0;
+      fr_valid[ch] = 0;
+    end
+  endtask
+
+  // wait until the model has seen an armed swap complete
+  task automatic wait_swap();
+    wait_model();
+    while (reference.plan_pending() && cycle < watchdog_limit) @(negedge clk);
+    wait_model();
+  endtask
+
+  task automatic feed_all(input int target);
+    for (int ch = 0; ch < 4; ch++) begin
+      feed_mode[ch] = FEED_PACED;
+      feed_beams[ch] = 8'hFF;
+      feed_target[ch] = target;
+    end
+  endtask
+
+  // wait for a number of plan passes in the model
+  task automatic wait_passes(input longint count);
+    longint target;
+    target = reference.passes + count;
+    while (reference.passes < target && cycle < watchdog_limit) @(negedge clk);
+  endtask
+
+  // wait until a dwell of one beam has started on a channel
+  task automatic wait_for_beam(input int ch, input int beam, input int after_start);
+    longint seen;
+    wait_model();
+    seen = reference.last_start_cycle[ch];
+    while (!(reference.last_start_cycle[ch] != seen && reference.active_beam[ch] == 3'(beam))
+           && cycle < watchdog_limit) @(negedge clk);
+    while (reference.model_cycle < reference.last_start_cycle[ch] + after_start) @(negedge clk);
+  endtask
+
+  // Wait for a stretch of need cycles in which no entry issues and no stamp
+  // falls, so that a setting written now lands before anything uses it.
+  task automatic wait_for_gap(input int need);
+    wait_model();
+    forever begin
+      if (!reference.running) break;
+      if (reference.issue_planned && cycle + need < reference.issue_lo - 4) break;
+      @(negedge clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // workload
+  // ---------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [47:0] epoch;
+    longint window_start;
+    longint window_end;
+    longint delivered;
+    real per_cycle;
+    logic [31:0] data;
+    longint low_before [4];
+    int passes_wanted;
+
+    watchdog_limit = 14000;
+    bring_up(0);
+    feed_all(100);
+    load_tod(48'h0000_0001_0000);
+    configure_beams(RATE_60M, 20'd4267, 1);
+    write_reg(ADDR_LOOP_GAINS, {16'h4000, 16'h1000});
+    write_reg(ADDR_CORR_LIMIT, 32'h400);
+    write_reg(ADDR_LOOP_CONTROL, 1);
+    enable_channels(16'h2000);
+    write_hopping_plan(8, 667, 3);
+    arm_swap();
+    run_plan_after(2500, epoch);
+    $display("cycle %0d: plan running from epoch %0d", cycle, epoch);
+
+    // measure after every beam has had its first dwell
+    wait_passes(1);
+    wait_model();
+    for (int ch = 0; ch < 4; ch++) low_before[ch] = ready_low_cycles[ch];
+    count_ready_low = 1;
+    window_start = cycle;
+    delivered = 0;
+    passes_wanted = 5;
+    fork
+      begin
+        while (cycle < window_start + passes_wanted * 640) begin
+          @(negedge clk);
+          for (int ch = 0; ch < 4; ch++) delivered += longint'(ps_valid[ch]);
+        end
+      end
+    join
+    window_end = cycle;
+    per_cycle = real'(delivered) / real'(window_end - window_start);
+    $display("cycle %0d: %0d samples in %0d cycles", cycle, delivered, window_end - window_start);
+    $display("FIGURE samples_per_cycle %0.4f", per_cycle);
+    if (per_cycle < 4.0) fail($sformatf("throughput %0.4f samples per cycle, below 4.0", per_cycle));
+    for (int ch = 0; ch < 4; ch++) begin
+      if (ready_low_cycles[ch] > 8)
+        fail($sformatf("framer %0d was held off for %0d cycles", ch, ready_low_cycles[ch]));
+    end
+
+    // counters and levels at the end
+    for (int g = 0; g < NUM_BEAMS; g++) begin
+      read_reg(channel_address(g / 8, WORD_UNDERRUN_COUNT + g % 8), data);
+      if (data != 0) fail($sformatf("beam %0d counted %0d underruns", g, data));
+      read_reg(channel_address(g / 8, WORD_STALL_COUNT + g % 8), data);
+      if (data != 0) fail($sformatf("beam %0d counted %0d stalls", g, data));
+    end
+    for (int g = 0; g < NUM_BEAMS; g += 5) begin
+      read_reg(channel_address(g / 8, WORD_FIFO_LEVEL + g % 8), data);
+      read_reg(beam_address(ADDR_LOOP_ERROR, g), data);
+      read_reg(channel_address(g / 8, WORD_RATE_ACC + g % 8), data);
+    end
+    wait_model();
+    if (reference.stamps_seen < 6 * 32) fail($sformatf("only %0d stamps in the workload", reference.stamps_seen));
+    $display("cycle %0d: %0d stamps, %0d corrections, %0d samples compared", cycle, reference.stamps_seen,
+             reference.corrections_applied, reference.samples_checked);
+  endtask
+
+  // ---------------------------------------------------------------
+  // latency
+  // ---------------------------------------------------------------
+
+  task automatic test_latency();
+    logic [47:0] epoch;
+    logic [31:0] data;
+    longint starts [4];
+
+    watchdog_limit = 12000;
+    bring_up(0);
+    feed_all(100);
+    load_tod(48'h0000_2000_0000);
+    configure_beams(RATE_60M, 20'd4267, 0);
+
+    // large targets and gains make every correction move the phase by
+    // several fractional-delay steps per cycle
+    for (int g = 0; g < NUM_BEAMS; g++) begin
+      if (g % 2 == 0) write_reg(beam_address(ADDR_SYMBOL_PERIOD, g), 32'hF_FFFF);
+      write_reg(beam_address(ADDR_DELAY_TARGET, g), $urandom_range(0, 24'hFF_FFFF));
+    end
+    write_reg(ADDR_LOOP_GAINS, {16'h8000, 16'hFFFF});
+    write_reg(ADDR_CORR_LIMIT, 32'h7FFF);
+    write_reg(ADDR_LOOP_CONTROL, 1);
+    enable_channels(16'hFFFF);
+
+    // dwells 100 cycles apart; channel 1 serves beam 3 in two dwells in a row
+    write_entry(0, 0, 4'hF, {3'd0, 3'd0, 3'd0, 3'd0});
+    write_entry(1, 834, 4'hF, {3'd1, 3'd1, 3'd2, 3'd1});
+    write_entry(2, 1667, 4'hF, {3'd2, 3'd2, 3'd3, 3'd2});
+    write_entry(3, 2500, 4'hF, {3'd3, 3'd3, 3'd3, 3'd3});
+    write_entry(4, 3334, 4'b1101, {3'd4, 3'd4, 3'd4, 3'd4});
+    write_entry(5, 4167, 4'hF, {3'd5, 3'd5, 3'd5, 3'd5});
+    write_reg(ADDR_PLAN_LENGTH, 6);
+    write_reg(ADDR_PLAN_PERIOD, 5000);
+    arm_swap();
+    run_plan_after(2500, epoch);
+    $display("cycle %0d: plan running from epoch %0d", cycle, epoch);
+
+    // the first entry names every channel, so all four start in one cycle
+    wait_model();
+    while (reference.dwell_starts[0] == 0) @(negedge clk);
+    for (int ch = 0; ch < 4; ch++) starts[ch] = reference.last_start_cycle[ch];
+    for (int ch = 1; ch < 4; ch++) begin
+      if (starts[ch] != starts[0]) fail($sformatf("channel %0d started in cycle %0d, channel 0 in %0d", ch,
+                                                   starts[ch], starts[0]));
+    end
+    $display("cycle %0d: first dwell started in cycle %0d on every channel", cycle, starts[0]);
+    wait_passes(4);
+
+    // the error of each beam, as the loop saw it
+    for (int g = 0; g < NUM_BEAMS; g += 3) read_reg(beam_address(ADDR_LOOP_ERROR, g), data);
+    for (int g = 0; g < NUM_BEAMS; g += 7) read_reg(channel_address(g / 8, WORD_RATE_ACC + g % 8), data);
+    wait_model();
+    if (reference.corrections_applied < 40) fail($sformatf("only %0d corrections", reference.corrections_applied));
+    if (reference.markers_checked < 40) fail($sformatf("only %0d markers", reference.markers_checked));
+    $display("cycle %0d: %0d samples compared, %0d markers, %0d corrections, %0d adjacent strobes", cycle,
+             reference.samples_checked, reference.markers_checked, reference.corrections_applied,
+             reference.adjacent_strobes);
+  endtask
+
+  // ---------------------------------------------------------------
+  // loop
+  // ---------------------------------------------------------------
+
+  // The gains are those of the loop gain study for a beam that returns every
+  // 21.6 us, a whole number of symbols at 40, 60 and 75 Msymbol/s, so no beam
+  // needs a lasting rate offset. Every stamp carries ToD in whole
+  // nanoseconds, so a settled error still moves by up to 1 ns, and the
+  // settling limit is two such steps.
+  localparam int LOOP_PERIOD_NS = 21600;
+  localparam int LOOP_SPACING_NS = 5400;
+  localparam logic [15:0] LOOP_KP = 16'd62976;
+  localparam logic [15:0] LOOP_KI = 16'd3072;
+  localparam int SETTLE_DWELLS = 4;
+  localparam int SETTLE_ERROR = 512;
+  localparam int CLAMP_WINDOW = 'h400;
+  localparam int CLAMP_BEAM = 16;
+
+  // the dwell, counted from 1, from which every error stays below the limit
+  function automatic int settle_dwell(input int g, input int first, input int last);
+    int settled;
+    settled = -1;
+    for (int k = first; k < last; k++) begin
+      int e;
+      e = reference.error_log[g][k];
+      if (e >= SETTLE_ERROR || e <= -SETTLE_ERROR) settled = -1;
+      else if (settled < 0) settled = k - first + 1;
+    end
+    return settled;
+  endfunction
+
+  task automatic check_settled(input int g, input int dwells, input string what);
+    int settled;
+    int last;
+    last = reference.error_log[g].size();
+    if (last < dwells) begin
+      fail($sformatf("%s: beam %0d has only %0d stamps", what, g, reference.error_log[g].size()));
+      return;
+    end
+    settled = settle_dwell(g, 0, last);
+    $write("loop: %s, beam %0d, errors", what, g);
+    for (int k = 0; k < last; k++) $write(" %0d", reference.error_log[g][k]);
+    $display(" (1/256 ns), settled at dwell %0d", settled);
+    if (settled < 0 || settled > dwells)
+      fail($sformatf("%s: beam %0d not below 2 ns from dwell %0d on", what, g, dwells));
+  endtask
+
+  task automatic test_loop();
+    logic [47:0] epoch;
+    logic [31:0] data;
+    int stepped;
+    int count;
+    int corrections_before;
+    int acc_after;
+    int acc_next;
+    int error_now;
+
+    watchdog_limit = 30000;
+    bring_up(0);
+    feed_all(100);
+    for (int ch = 0; ch < 4; ch++) feed_beams[ch] = 8'h0F;
+    load_tod(48'h0000_0300_0000);
+    configure_beams(RATE_60M, 20'd4267, 0);
+
+    // targets under test
+    write_reg(beam_address(ADDR_DELAY_TARGET, 1), 32'd2133);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 2), 32'd3072);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 3), 32'd256000);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 9), 32'd1067);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 10), 32'd3200);
+    write_channel(2, WORD_NOMINAL_RATE + 1, 32'hA0_0000);
+    write_reg(beam_address(ADDR_SYMBOL_PERIOD, 17), 32'd3413);
+    for (int b = 0; b < 4; b++) begin
+      write_channel(3, WORD_NOMINAL_RATE + b, {8'd0, RATE_40M});
+      write_reg(beam_address(ADDR_SYMBOL_PERIOD, 24 + b), 32'd6400);
+    end
+    write_reg(beam_address(ADDR_DELAY_TARGET, 25), 32'd3200);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 26), 32'd256000);
+    write_reg(ADDR_LOOP_GAINS, {LOOP_KP, LOOP_KI});
+    write_reg(ADDR_CORR_LIMIT, 32'h7FFF);
+    write_reg(ADDR_LOOP_CONTROL, 1);
+    for (int ch = 0; ch < 4; ch++) begin
+      write_channel(ch, WORD_RATE_WINDOW, (ch == 2) ? CLAMP_WINDOW : 32'hFFFF);
+      write_channel(ch, WORD_CONTROL, 1);
+    end
+
+    // four dwells per pass, on beams 0 to 3 of every channel
+    for (int k = 0; k < 4; k++) write_entry(k, 32'(k * LOOP_SPACING_NS), 4'hF, {3'(k), 3'(k), 3'(k), 3'(k)});
+    write_reg(ADDR_PLAN_LENGTH, 4);
+    write_reg(ADDR_PLAN_PERIOD, LOOP_PERIOD_NS);
+    arm_swap();
+    run_plan_after(2500, epoch);
+    $display("cycle %0d: plan running from epoch %0d, KP %0d, KI %0d", cycle, epoch, LOOP_KP, LOOP_KI);
+
+    // settle, reading the errors and rates as the loop runs
+    for (int pass = 0; pass < SETTLE_DWELLS + 3; pass++) begin
+      wait_passes(1);
+      wait_for_gap(40);
+      read_reg(beam_address(ADDR_LOOP_ERROR, 8 * (pass % 4) + pass % 4), data);
+      read_reg(channel_address(pass % 4, WORD_RATE_ACC + pass % 4), data);
+    end
+    wait_model();
+    check_settled(0, SETTLE_DWELLS, "off target");
+    check_settled(1, SETTLE_DWELLS, "target half a symbol");
+    check_settled(2, SETTLE_DWELLS, "target d + 12 ns");
+    check_settled(3, SETTLE_DWELLS, "target 1 us");
+    check_settled(9, SETTLE_DWELLS, "target 4.2 ns");
+    check_settled(10, SETTLE_DWELLS, "target 12.5 ns");
+    check_settled(17, SETTLE_DWELLS, "75 Msymbol/s");
+    check_settled(24, SETTLE_DWELLS, "40 Msymbol/s, zero target");
+    check_settled(25, SETTLE_DWELLS, "40 Msymbol/s, half a symbol");
+    check_settled(26, SETTLE_DWELLS, "40 Msymbol/s, 1 us");
+    check_settled(CLAMP_BEAM, SETTLE_DWELLS + 2, "narrow window");
+
+    // Step the target of a settled 60 Msymbol/s beam 6 ns earlier: the beam
+    // is then late, its rate goes above 0.5 into the window, and the next
+    // correction, which points back, leaves the window at once.
+    wait_for_gap(80);
+    corrections_before = reference.acc_log[CLAMP_BEAM].size();
+    stepped = 4267 - 1536;
+    write_reg(beam_address(ADDR_DELAY_TARGET, CLAMP_BEAM), stepped);
+    wait_passes(3);
+    wait_model();
+    count = reference.acc_log[CLAMP_BEAM].size();
+    if (count < corrections_before + 2) begin
+      fail("the narrow-window beam got no corrections after its step");
+    end else begin
+      acc_after = reference.acc_log[CLAMP_BEAM][corrections_before];
+      acc_next = reference.acc_log[CLAMP_BEAM][corrections_before + 1];
+      error_now = reference.error_log[CLAMP_BEAM][reference.error_log[CLAMP_BEAM].size() - 3];
+      $display("loop: after the step, error %0d, accumulated rate %0d then %0d (window %0d)", error_now,
+               acc_after, acc_next, CLAMP_WINDOW);
+      if (acc_after != CLAMP_WINDOW) fail($sformatf("rate after the step %0d, expected the window %0d", acc_after,
+                                                   CLAMP_WINDOW));
+      if (acc_next >= CLAMP_WINDOW)
+        fail($sformatf("rate did not leave the window by the next correction alone: %0d", acc_next));
+    end
+    if (reference.clamped_corrections == 0) fail("no correction was cut at the window");
+    read_reg(channel_address(2, WORD_RATE_ACC), data);
+
+    // A boundary on the dwell start gives an error near zero, seen on the
+    // true ToD and not on a ToD two cycles later.
+    begin
+      int n;
+      n = reference.stamp_log[24].size();
+      $display("loop: 40 Msymbol/s beam with zero target, last dwell starts in cycle %0d and is marked in %0d",
+               reference.start_log[24][reference.start_log[24].size() - 1], reference.stamp_log[24][n - 1]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // plan
+  // ---------------------------------------------------------------
+
+  task automatic test_plan();
+    logic [47:0] epoch;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [47:0] epoch_seen [$];
+    int bank_before;
+    longint late_before;
+
+    watchdog_limit = 24000;
+    bring_up(0);
+    feed_all(64);
+    load_tod(48'h0000_0000_4000);
+    configure_beams(RATE_60M, 20'd4267, 0);
+    enable_channels(16'h100);
+
+    // plan A: three entries, entry 0 on beams 0
+    write_entry(0, 0, 4'hF, {3'd0, 3'd0, 3'd0, 3'd0});
+    write_entry(1, 1000, 4'hF, {3'd1, 3'd1, 3'd1, 3'd1});
+    write_entry(2, 2000, 4'b0101, {3'd2, 3'd2, 3'd2, 3'd2});
+    write_reg(ADDR_PLAN_LENGTH, 3);
+    write_reg(ADDR_PLAN_PERIOD, 3000);
+
+    // arm with no plan running flips at once
+    read_reg(ADDR_STATUS, status);
+    bank_before = status[2];
+    arm_swap();
+    read_reg(ADDR_STATUS, status);
+    if (status[1]) fail("swap still pending after arming with no plan running");
+    if (status[2] == bank_before) fail("the banks did not flip when armed with no plan running");
+    $display("cycle %0d: armed with no plan running, active bank now %0d", cycle, status[2]);
+
+    // plan B in the new shadow bank: entry 0 on beams 5
+    write_entry(0, 0, 4'hF, {3'd5, 3'd5, 3'd5, 3'd5});
+    write_entry(1, 1500, 4'hF, {3'd6, 3'd6, 3'd6, 3'd6});
+    write_reg(ADDR_PLAN_LENGTH, 2);
+    write_reg(ADDR_PLAN_PERIOD, 2500);
+    expect_read(plan_address(0, 1), plan_upper(4'hF, {3'd5, 3'd5, 3'd5, 3'd5}, 16'd0), "plan B entry 0");
+
+    // run A and follow its passes through EPOCH
+    run_plan_after(2000, epoch);
+    $display("cycle %0d: plan A running from epoch %0d", cycle, epoch);
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_for_gap(40);
+      read_reg(ADDR_EPOCH_LO, data);
+      epoch_seen.push_back({16'd0, data});
+      wait_passes(1);
+    end
+    for (int k = 1; k < epoch_seen.size(); k++) begin
+      if (epoch_seen[k] - epoch_seen[k - 1] != 3000)
+        fail($sformatf("EPOCH advanced by %0d, expected the period 3000", epoch_seen[k] - epoch_seen[k - 1]));
+    end
+
+    // arm the swap in mid-pass; shadow writes are refused until it is done
+    wait_for_gap(60);
+    arm_swap();
+    read_reg(ADDR_STATUS, status);
+    if (!status[1] && reference.plan_pending()) fail("SWAP_PENDING not set after arming");
+    write_full(plan_address(0, 1), 32'hDEAD_0000, 4'hF, response);
+    if (response != RESP_SLVERR) fail("shadow write accepted while a swap is armed");
+    write_full(ADDR_PLAN_LENGTH, 7, 4'hF, response);
+    if (response != RESP_SLVERR) fail("PLAN_LENGTH write accepted while a swap is armed");
+    write_full(ADDR_PLAN_PERIOD, 7, 4'hF, response);
+    if (response != RESP_SLVERR) fail("PLAN_PERIOD write accepted while a swap is armed");
+    wait_swap();
+    wait_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if (status[1]) fail("SWAP_PENDING still set after the flip");
+    expect_read(plan_address(0, 1), plan_upper(4'hF, {3'd0, 3'd0, 3'd0, 3'd0}, 16'd0), "plan A entry 0 in the shadow");
+    $display("cycle %0d: plan B active after %0d flips", cycle, reference.flips);
+    wait_passes(2);
+
+    // a one-entry plan, swapped in and then swapped out again
+    write_entry(0, 300, 4'hF, {3'd7, 3'd4, 3'd3, 3'd2});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 1200);
+    wait_for_gap(60);
+    arm_swap();
+    wait_swap();
+    $display("cycle %0d: one-entry plan active", cycle);
+    epoch_seen.delete();
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_for_gap(30);
+      read_reg(ADDR_EPOCH_LO, data);
+      epoch_seen.push_back({16'd0, data});
+      wait_passes(1);
+    end
+    for (int k = 1; k < epoch_seen.size(); k++) begin
+      if (epoch_seen[k] - epoch_seen[k - 1] != 1200)
+        fail($sformatf("EPOCH of the one-entry plan advanced by %0d, expected 1200", epoch_seen[k] - epoch_seen[k - 1]));
+    end
+    write_entry(0, 100, 4'hF, {3'd1, 3'd2, 3'd3, 3'd4});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 900);
+    wait_for_gap(30);
+    arm_swap();
+    wait_swap();
+    wait_passes(2);
+    $display("cycle %0d: second one-entry plan active, %0d flips", cycle, reference.flips);
+
+    // late entries: three starts 200 ns apart
+    write_entry(0, 0, 4'hF, {3'd0, 3'd0, 3'd0, 3'd0});
+    write_entry(1, 200, 4'hF, {3'd1, 3'd1, 3'd1, 3'd1});
+    write_entry(2, 400, 4'hF, {3'd2, 3'd2, 3'd2, 3'd2});
+    write_entry(3, 2400, 4'hF, {3'd3, 3'd3, 3'd3, 3'd3});
+    write_reg(ADDR_PLAN_LENGTH, 4);
+    write_reg(ADDR_PLAN_PERIOD, 4000);
+    write_reg(ADDR_LATE_COUNT, 0);
+    wait_for_gap(30);
+    arm_swap();
+    wait_swap();
+    late_before = reference.late_dwells;
+    wait_passes(2);
+    wait_for_beam(0, 3, 30);
+    read_reg(ADDR_LATE_COUNT, data);
+    if (data < 4) fail($sformatf("LATE_COUNT %0d after two passes with two late entries each", data));
+    if (reference.late_dwells - late_before < 4) fail("the model saw fewer than four late entries");
+    $display("cycle %0d: %0d late entries counted", cycle, data);
+
+    // stop in the long gap; channels keep their dwells
+    write_reg(ADDR_PLAN_CONTROL, 0);
+    wait_cycles(400);
+    read_reg(ADDR_STATUS, status);
+    if (status[0]) fail("PLAN_RUNNING after the plan was stopped");
+    if (ps_valid != 4'hF) fail("samples stopped with the plan");
+
+    // an armed swap is cleared by a core reset, and a new one completes
+    write_entry(0, 0, 4'hF, {3'd4, 3'd4, 3'd4, 3'd4});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 1000);
+    run_plan_after(1500, epoch);
+    wait_passes(1);
+    wait_for_gap(30);
+    arm_swap();
+    wait_cycles(10);
+    at_edge_offset();
+    assert_core_reset(4);
+    wait_cycles(12);
+    read_reg(ADDR_STATUS, status);
+    if (status != 0) fail($sformatf("STATUS %h after the core reset", status));
+    load_tod(48'h0000_0000_8000);
+    configure_beams(RATE_60M, 20'd4267, 0);
+    enable_channels(16'h100);
+    write_entry(0, 0, 4'hF, {3'd6, 3'd6, 3'd6, 3'd6});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 1000);
+    arm_swap();
+    run_plan_after(1500, epoch);
+    wait_passes(1);
+    write_entry(0, 500, 4'hF, {3'd3, 3'd3, 3'd3, 3'd3});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 1000);
+    wait_for_gap(30);
+    arm_swap();
+    wait_swap();
+    wait_passes(2);
+    read_reg(ADDR_STATUS, status);
+    if (status[1]) fail("swap armed after the core reset did not complete");
+    $display("cycle %0d: swap after the core reset completed, %0d flips in all", cycle, reference.flips);
+  endtask
+
+  // ---------------------------------------------------------------
+  // FIFOs
+  // ---------------------------------------------------------------
+
+  task automatic send_list(input int ch, input int beam, input int count);
+    for (int k = 0; k < count; k++) begin
+      list_beam[ch].push_back(3'(beam));
+      list_data[ch].push_back(random_symbol());
+    end
+  endtask
+
+  task automatic wait_stall(input int ch, input int cycles);
+    int low;
+    low = 0;
+    while (low < cycles && cycle < watchdog_limit) begin
+      @(negedge clk);
+      if (fr_ready[ch]) low = 0;
+      else low++;
+    end
+  endtask
+
+  task automatic wait_list_empty(input int ch);
+    while (list_beam[ch].size() > 0 || offered[ch]) @(negedge clk);
+  endtask
+
+  task automatic test_fifo();
+    logic [47:0] epoch;
+    logic [31:0] data;
+    int pick [4];
+    logic [23:0] phase0;
+    int underruns;
+
+    watchdog_limit = 24000;
+    bring_up(0);
+    load_tod(48'h0000_0000_1000);
+
+    // register isolation between channels
+    for (int ch = 0; ch < 4; ch++) begin
+      write_channel(ch, WORD_RATE_WINDOW, 32'h100 + ch);
+      write_channel(ch, WORD_NOMINAL_RATE + 5, 32'h80_0000 + ch);
+      write_channel(ch, WORD_BEAM_ENABLE, 32'hFF);
+      for (int other = 0; other < 4; other++) begin
+        read_reg(channel_address(other, WORD_RATE_WINDOW), data);
+        read_reg(channel_address(other, WORD_NOMINAL_RATE + 5), data);
+      end
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      read_reg(channel_address(ch, WORD_RATE_WINDOW), data);
+      if (data != 32'h100 + ch) fail($sformatf("channel %0d RATE_WINDOW %h after writes to the others", ch, data));
+    end
+    $display("cycle %0d: channel registers kept apart", cycle);
+
+    configure_beams(RATE_60M, 20'd4267, 1);
+    write_reg(ADDR_LOOP_GAINS, {16'h6000, 16'h2000});
+    enable_channels(16'h800);
+
+    // fill beam 3 of channel 0 past its depth while no dwell runs
+    feed_mode[0] = FEED_LIST;
+    send_list(0, 3, FIFO_DEPTH + 20);
+    send_list(0, 1, 10);
+    wait_stall(0, 30);
+    read_reg(channel_address(0, WORD_FIFO_LEVEL + 3), data);
+    if (data != FIFO_DEPTH) fail($sformatf("full beam FIFO level %0d", data));
+    read_reg(channel_address(0, WORD_STALL_COUNT + 3), data);
+    if (data == 0) fail("a full beam stalled no cycle");
+    read_reg(channel_address(0, WORD_STALL_COUNT + 2), data);
+    if (data != 0) fail($sformatf("beam 2 counted %0d stalls", data));
+    if (fr_ready[0]) fail("channel 0 stream not stalled behind its full beam");
+    $display("cycle %0d: channel 0 stalled behind its full beam 3", cycle);
+
+    // clear beam 5 of channel 1 with symbols in it, then send it more
+    feed_mode[1] = FEED_LIST;
+    send_list(1, 5, 40);
+    wait_list_empty(1);
+    wait_cycles(40);
+    read_reg(channel_address(1, WORD_FIFO_LEVEL + 5), data);
+    if (data != 40) fail($sformatf("beam 13 FIFO level %0d after 40 symbols", data));
+    write_channel(1, WORD_BEAM_ENABLE, 32'hDF);
+    wait_cycles(10);
+    read_reg(channel_address(1, WORD_FIFO_LEVEL + 5), data);
+    if (data != 0) fail($sformatf("cleared beam FIFO level %0d", data));
+    send_list(1, 5, 12);
+    wait_list_empty(1);
+    wait_cycles(40);
+    read_reg(channel_address(1, WORD_DISCARD_COUNT + 5), data);
+    if (data != 12) fail($sformatf("DISCARD_COUNT %0d for 12 symbols to a disabled beam", data));
+    read_reg(channel_address(1, WORD_FIFO_LEVEL + 5), data);
+    write_channel(1, WORD_BEAM_ENABLE, 32'hFF);
+    wait_cycles(10);
+    send_list(1, 5, 30);
+    wait_list_empty(1);
+    $display("cycle %0d: a cleared beam emptied and counted its discards", cycle);
+
+    // every beam dwells once; beam 6 of channel 2 is never fed
+    feed_mode[1] = FEED_PACED;
+    feed_mode[2] = FEED_PACED;
+    feed_beams[2] = 8'hBF;
+    feed_mode[3] = FEED_PACED;
+    wait_cycles(300);
+    for (int k = 0; k < 8; k++) begin
+      logic [3:0][2:0] beams;
+      for (int ch = 0; ch < 4; ch++) beams[ch] = 3'((k + 3) % 8);
+      write_entry(k, 32'(k * 2400), 4'hF, beams);
+    end
+    write_reg(ADDR_PLAN_LENGTH, 8);
+    write_reg(ADDR_PLAN_PERIOD, 19200);
+    send_list(0, 4, 100);
+    arm_swap();
+    run_plan_after(2000, epoch);
+    wait_model();
+    while (reference.dwell_starts[0] == 0) @(negedge clk);
+    wait_list_empty(0);
+    if (fr_ready[0] != 1) fail("channel 0 stream still stalled after its full beam started to drain");
+    feed_mode[0] = FEED_PACED;
+    wait_passes(1);
+    wait_for_gap(40);
+    read_reg(channel_address(2, WORD_UNDERRUN_COUNT + 6), data);
+    underruns = reference.beam_underruns(22);
+    if (data == 0 || underruns == 0) fail("beam 22 never underran");
+    $display("cycle %0d: beam 22 counted %0d underruns and gave zero samples", cycle, data);
+    wait_for_gap(40);
+    write_channel(2, WORD_UNDERRUN_COUNT + 6, 0);
+    read_reg(channel_address(2, WORD_UNDERRUN_COUNT + 6), data);
+
+    // four stamps in one cycle: one beam per channel with the same phase
+    wait_model();
+    pick[0] = -1;
+    for (int b = 0; b < 8; b++) begin
+      if (pick[0] < 0 && reference.candidates(b) == 1) pick[0] = b;
+    end
+    if (pick[0] < 0) pick[0] = 0;
+    phase0 = reference.beam_phase(pick[0]);
+    for (int ch = 1; ch < 4; ch++) begin
+      pick[ch] = -1;
+      for (int b = 0; b < 8; b++) begin
+        if (pick[ch] < 0 && reference.candidates(8 * ch + b) == 1 && reference.beam_phase(8 * ch + b) == phase0)
+          pick[ch] = b;
+      end
+      if (pick[ch] < 0) begin
+        fail($sformatf("channel %0d has no beam in phase with beam %0d", ch, pick[0]));
+        pick[ch] = 0;
+      end
+    end
+    $display("cycle %0d: beams %0d %0d %0d %0d share one phase", cycle, pick[0], 8 + pick[1], 16 + pick[2],
+             24 + pick[3]);
+    write_entry(0, 0, 4'hF, {3'(pick[3]), 3'(pick[2]), 3'(pick[1]), 3'(pick[0])});
+    write_entry(1, 2000, 4'hF, {3'(7 - pick[3]), 3'(7 - pick[2]), 3'(7 - pick[1]), 3'(7 - pick[0])});
+    write_reg(ADDR_PLAN_LENGTH, 2);
+    write_reg(ADDR_PLAN_PERIOD, 4000);
+    wait_for_gap(40);
+    arm_swap();
+    wait_swap();
+    wait_for_gap(40);
+    write_reg(ADDR_LOOP_CONTROL, 1);
+    wait_passes(3);
+    wait_for_gap(40);
+    for (int ch = 0; ch < 4; ch++) read_reg(beam_address(ADDR_LOOP_ERROR, 8 * ch + pick[ch]), data);
+    for (int ch = 0; ch < 4; ch++) read_reg(channel_address(ch, WORD_RATE_ACC + pick[ch]), data);
+    wait_model();
+    if (reference.four_stamp_cycles < 2) fail($sformatf("%0d cycles with four stamps", reference.four_stamp_cycles));
+    $display("cycle %0d: %0d cycles with four stamps, %0d corrections", cycle, reference.four_stamp_cycles,
+             reference.corrections_applied);
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------
+
+  task automatic start_traffic();
+    logic [47:0] epoch;
+    feed_all(80);
+    load_tod(48'h0000_0004_0000);
+    configure_beams(RATE_60M, 20'd4267, 1);
+    write_reg(ADDR_LOOP_GAINS, {16'h4000, 16'h1000});
+    write_reg(ADDR_LOOP_CONTROL, 1);
+    enable_channels(16'h800);
+    write_hopping_plan(4, 1000, 1);
+    arm_swap();
+    run_plan_after(2000, epoch);
+  endtask
+
+  // an access offered in the first cycle after a reset must complete normally
+  task automatic access_after_reset(input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    read_full(ADDR_ID, data, response);
+    if (response != RESP_OKAY || data[31:16] != 16'hBAE0)
+      fail($sformatf("%s: first access read ID %h with response %b", what, data, response));
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    int delay;
+
+    watchdog_limit = 16000;
+    bring_up(0);
+    start_traffic();
+    wait_passes(1);
+    wait_cycles($urandom_range(50, 400));
+
+    // cut a partition read with the core reset
+    fork
+      begin
+        axi_start(0, channel_address(3, WORD_FIFO_LEVEL + 2), 0, 4'hF, 0);
+        axi_wait();
+      end
+      begin
+        while (!master.read_outstanding) @(posedge clk);
+        delay = $urandom_range(1, 4);
+        repeat (delay) @(posedge clk);
+        #2;
+        $display("cycle %0d: core reset for 4 cycles, %0d cycles into a read", cycle, delay);
+        assert_core_reset(4);
+        stop_streams();
+      end
+    join
+    report_access(0, channel_address(3, WORD_FIFO_LEVEL + 2), 0, 4'hF);
+    if (master.res_response != RESP_SLVERR)
+      fail($sformatf("read cut by the core reset answered %b", master.res_response));
+    while (!rst_n) @(posedge clk);
+    access_after_reset("core reset");
+
+    // reset values
+    expect_read(ADDR_STATUS, 0, "STATUS after the core reset");
+    expect_read(channel_address(1, WORD_CONTROL), 0, "CONTROL after the core reset");
+    expect_read(channel_address(2, WORD_NOMINAL_RATE + 3), 0, "NOMINAL_RATE after the core reset");
+    expect_read(ADDR_LOOP_CONTROL, 0, "LOOP_CONTROL after the core reset");
+    expect_read(ADDR_TOD_STEP, TOD_STEP_RESET, "TOD_STEP after the core reset");
+    read_reg(ADDR_TOD_LO, data);
+    read_reg(channel_address(0, WORD_FIFO_LEVEL), data);
+    if (data != 0) fail($sformatf("FIFO_LEVEL %0d after the core reset", data));
+    if (!stretch_seen) $display("note: axi_clk kept its phase through the core reset");
+
+    // traffic again
+    start_traffic();
+    wait_passes(3);
+    $display("cycle %0d: traffic after the core reset, %0d samples compared", cycle, reference.samples_checked);
+  endtask
+
+  // axi_rst_n while the core answers a partition read
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    int sweep;
+
+    watchdog_limit = 16000;
+    bring_up(0);
+    start_traffic();
+    wait_passes(1);
+
+    fork
+      begin
+        axi_start(0, channel_address(2, WORD_RATE_WINDOW), 0, 4'hF, 0);
+        axi_wait();
+      end
+      begin
+        while (!master.read_outstanding) @(posedge clk);
+        repeat (2) @(posedge clk);
+        #2;
+        $display("cycle %0d: AXI reset for 16 cycles during a partition read", cycle);
+        assert_axi_reset(16);
+      end
+    join
+    if (!master.res_aborted) fail("read answered although the AXI reset cut it");
+    while (!axi_rst_n) @(posedge clk);
+    access_after_reset("AXI reset");
+    wait_cycles(40);
+    expect_read(channel_address(1, WORD_CONTROL), 1, "partition read after the AXI reset");
+
+    // sweep the assertion across a write and a read
+    for (sweep = 0; sweep < 56; sweep++) begin
+      bit write;
+      int offset;
+      logic [15:0] address;
+      write = sweep % 2 == 0;
+      offset = sweep / 2;
+      address = write ? beam_address(ADDR_DELAY_TARGET, 31) : channel_address(3, WORD_RATE_WINDOW);
+      at_edge_offset();
+      fork
+        begin
+          axi_start(write ? 1 : 0, address, 32'h1000 + sweep, 4'hF, 0);
+          axi_wait();
+          report_access(write, address, 32'h1000 + sweep, 4'hF);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #2;
+          assert_axi_reset(16);
+        end
+      join
+      while (!axi_rst_n) @(posedge clk);
+      access_after_reset($sformatf("AXI reset %0d cycles into a transfer", offset));
+      read_reg(address, data);
+    end
+    $display("cycle %0d: AXI reset swept over %0d cycles of a write and a read", cycle, sweep / 2);
+    wait_passes(1);
+    $display("cycle %0d: samples untouched by the AXI resets, %0d compared", cycle, reference.samples_checked);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    logic [1:0] response;
+    int sweep;
+
+    watchdog_limit = 16000;
+    bring_up(0);
+    start_traffic();
+    wait_passes(1);
+    wait_cycles($urandom_range(20, 300));
+
+    for (sweep = 0; sweep < 52; sweep++) begin
+      bit write;
+      int offset;
+      logic [15:0] address;
+      write = sweep % 2 == 1;
+      offset = sweep / 2;
+      address = channel_address(sweep % 4, WORD_RATE_WINDOW);
+      at_edge_offset();
+      fork
+        begin
+          axi_start(write ? 1 : 0, address, 32'h55, 4'hF, 0);
+          axi_wait();
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #2;
+          assert_core_reset(4);
+          assert_axi_reset(16);
+        end
+      join
+      if (!master.res_aborted && master.res_hi > core_assert && master.res_response != RESP_SLVERR)
+        fail($sformatf("access cut by both resets answered %b", master.res_response));
+      while (!axi_rst_n || !rst_n) @(posedge clk);
+      access_after_reset($sformatf("both resets %0d cycles into a transfer", offset));
+      expect_read(address, 0, "RATE_WINDOW after both resets");
+    end
+    $display("cycle %0d: both resets swept over %0d cycles of a transfer", cycle, sweep / 2);
+    start_traffic();
+    wait_passes(3);
+    $display("cycle %0d: traffic after the resets, %0d samples compared", cycle, reference.samples_checked);
+  endtask
+
+  // ---------------------------------------------------------------
+  // DPLL
+  // ---------------------------------------------------------------
+
+  task automatic poll_dpll(input int count, input int spacing);
+    logic [31:0] data;
+    logic [47:0] tod;
+    for (int k = 0; k < count; k++) begin
+      read_reg(ADDR_DPLL_PHASE, data);
+      if (trace_dpll) $display("cycle %0d: DPLL_PHASE %0d, model %0d (model cycle %0d)", cycle, $signed(data),
+                               reference.dpll_phase(), reference.model_cycle);
+      read_reg(ADDR_DPLL_ADJUST, data);
+      if (trace_dpll) $display("cycle %0d: DPLL_ADJUST %0d, model %0d", cycle, $signed(data), reference.dpll_adjust());
+      read_reg(ADDR_STATUS, data);
+      read_tod(tod);
+      if (trace_dpll) $display("cycle %0d: ToD %0d, model %0d (model cycle %0d)", cycle, tod, reference.tod_now(),
+                               reference.model_cycle);
+      wait_cycles(spacing);
+    end
+  endtask
+
+  task automatic test_dpll();
+    logic [31:0] data;
+    logic [31:0] status;
+    int pe;
+    real shift;
+    bit saw_lock;
+    logic [47:0] tod_first;
+    logic [47:0] tod_last;
+    longint cycle_first;
+    longint cycle_last;
+
+    watchdog_limit = 9000;
+    bring_up(1);
+    load_tod(48'h0000_0000_0000);
+    ref_on = 1;
+    wait_cycles(200);
+    poll_dpll(3, 30);
+    wait_model();
+    pe = reference.dpll_phase();
+    $display("cycle %0d: phase error %0d/256 ns with the DPLL off, %0d hypotheses", cycle, pe,
+             reference.tod_candidates());
+
+    // move the reference by whole cycles so that its edges meet the grid
+    shift = real'(pe) / 256.0;
+    shift = period_ns * $floor(shift / (100.0 / 12.0) + 0.5);
+    ref_shift_ns = ref_shift_ns - shift;
+    wait_cycles(300);
+    poll_dpll(2, 40);
+
+    // derived gains: proportional at its largest, a trace of integral
+    write_reg(ADDR_DPLL_GAINS, {16'hFFFF, 16'h0001});
+    write_reg(ADDR_DPLL_CONTROL, 1);
+    wait_cycles(400);
+    poll_dpll(3, 40);
+    read_reg(ADDR_STATUS, status);
+    wait_model();
+    if (!status[3]) fail("DPLL not locked to an aligned reference");
+    $display("cycle %0d: locked, adjustment %0d", cycle, reference.dpll_adjust());
+
+    // a phase step of one cycle, then fast gains that drive the adjustment
+    // to its limit and the ToD rate with it
+    ref_shift_ns = ref_shift_ns + period_ns;
+    write_reg(ADDR_DPLL_GAINS, {16'h2000, 16'hFFFF});
+    if (trace_dpll) begin
+      for (int k = 0; k < 30; k++) begin
+        read_reg(ADDR_DPLL_ADJUST, data);
+        $display("cycle %0d: dense DPLL_ADJUST %0d", cycle, $signed(data));
+        read_reg(ADDR_DPLL_PHASE, data);
+        $display("cycle %0d: dense DPLL_PHASE %0d", cycle, $signed(data));
+      end
+    end
+    wait_cycles(300);
+    read_tod(tod_first);
+    cycle_first = cycle;
+    saw_lock = 0;
+    for (int k = 0; k < 24; k++) begin
+      poll_dpll(1, 150);
+      read_reg(ADDR_STATUS, status);
+      if (status[3]) saw_lock = 1;
+    end
+    read_tod(tod_last);
+    cycle_last = cycle;
+    wait_model();
+    $display("cycle %0d: ToD advanced %0d ns in %0d cycles, adjustment %0d, phase %0d", cycle,
+             tod_last - tod_first, cycle_last - cycle_first, reference.dpll_adjust(), reference.dpll_phase());
+    if (!saw_lock) fail("DPLL never locked again after the phase step");
+    $display("dpll: timing that fits every read:%s", reference.dpll_hypotheses());
+  endtask
+
+  // ---------------------------------------------------------------
+  // AXI
+  // ---------------------------------------------------------------
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    logic [47:0] previous;
+    logic [15:0] unmapped [$];
+    logic [15:0] read_only [$];
+    logic [15:0] read_write [$];
+
+    watchdog_limit = 12000;
+    bring_up(0);
+
+    // identity
+    read_reg(ADDR_ID, data);
+    if (data[31:16] != 16'hBAE0 || data[15:8] != 8'h01 || data[7:4] != 0)
+      fail($sformatf("ID reads %h", data));
+    if (data[3:0] != 2 && data[3:0] != 3) fail($sformatf("ID gives interpolator order %0d", data[3:0]));
+    if (data[3:0] != INTERP_ORDER) fail($sformatf("ID order %0d, package order %0d", data[3:0], INTERP_ORDER));
+    $display("cycle %0d: ID %h, interpolator order %0d", cycle, data, data[3:0]);
+
+    // reset values of every register
+    for (logic [15:0] address = 0; address <= ADDR_CORR_LIMIT; address += 4) begin
+      if (address != 16'h003C && address != ADDR_TOD_HI) read_reg(address, data);
+    end
+    for (int g = 0; g < NUM_BEAMS; g++) begin
+      read_reg(beam_address(ADDR_DELAY_TARGET, g), data);
+      read_reg(beam_address(ADDR_SYMBOL_PERIOD, g), data);
+      read_reg(beam_address(ADDR_LOOP_ERROR, g), data);
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int word = 0; word < 'h38; word++) begin
+        if (word < 4 || word >= 8) read_reg(channel_address(ch, word), data);
+      end
+    end
+    $display("cycle %0d: reset values read", cycle);
+
+    // unused bits read zero
+    read_write = '{ADDR_PLAN_PERIOD, ADDR_EPOCH_LO, ADDR_EPOCH_HI, ADDR_LOOP_CONTROL, ADDR_LOOP_GAINS,
+                   ADDR_CORR_LIMIT, ADDR_DPLL_GAINS, beam_address(ADDR_DELAY_TARGET, 3),
+                   beam_address(ADDR_SYMBOL_PERIOD, 30), channel_address(1, WORD_RATE_WINDOW),
+                   channel_address(2, WORD_BEAM_ENABLE), channel_address(3, WORD_NOMINAL_RATE + 6),
+                   channel_address(0, WORD_CONTROL), ADDR_PLAN_LENGTH};
+    foreach (read_write[k]) begin
+      write_reg(read_write[k], 32'hFFFF_FFFF);
+      read_reg(read_write[k], data);
+      write_reg(read_write[k], 32'h0000_0000);
+      read_reg(read_write[k], data);
+    end
+    write_reg(channel_address(0, WORD_CONTROL), 0);
+
+    // byte strobes other than 1111 write nothing
+    write_reg(ADDR_EPOCH_LO, 32'h1234_5678);
+    write_full(ADDR_EPOCH_LO, 32'hFFFF_FFFF, 4'b0111, response);
+    if (response != RESP_SLVERR) fail("write with strobes 0111 not refused");
+    write_full(ADDR_EPOCH_LO, 32'hFFFF_FFFF, 4'b1110, response);
+    if (response != RESP_SLVERR) fail("write with strobes 1110 not refused");
+    write_full(ADDR_EPOCH_LO, 32'hFFFF_FFFF, 4'b0000, response);
+    if (response != RESP_SLVERR) fail("write with strobes 0000 not refused");
+    write_full(channel_address(2, WORD_RATE_WINDOW), 32'h7777, 4'b0001, response);
+    if (response != RESP_SLVERR) fail("partition write with strobes 0001 not refused");
+    expect_read(ADDR_EPOCH_LO, 32'h1234_5678, "EPOCH_LO after refused writes");
+    expect_read(channel_address(2, WORD_RATE_WINDOW), 0, "RATE_WINDOW after a refused write");
+
+    // unmapped addresses
+    unmapped = '{16'h003C, 16'h004C, 16'h0100, 16'h03FC, 16'h0580, 16'h0FFC, 16'h2000, 16'h4000, 16'h7FFC,
+                 16'h9000, 16'hFFFC};
+    foreach (unmapped[k]) begin
+      write_full(unmapped[k], 32'hA5A5_A5A5, 4'hF, response);
+      if (response != RESP_SLVERR) fail($sformatf("write to unmapped %h answered %b", unmapped[k], response));
+      read_full(unmapped[k], data, response);
+      if (response != RESP_SLVERR || data != 0)
+        fail($sformatf("read of unmapped %h gave %h with %b", unmapped[k], data, response));
+    end
+    $display("cycle %0d: strobes and unmapped addresses refused", cycle);
+
+    // read-only registers ignore writes
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_DPLL_PHASE, ADDR_DPLL_ADJUST, beam_address(ADDR_LOOP_ERROR, 7),
+                  channel_address(1, WORD_CHANNEL_STATUS), channel_address(2, WORD_FIFO_LEVEL + 1),
+                  channel_address(3, WORD_RATE_ACC + 4)};
+    foreach (read_only[k]) begin
+      write_full(read_only[k], 32'h5A5A_5A5A, 4'hF, response);
+      if (response != RESP_OKAY) fail($sformatf("write to read-only %h answered %b", read_only[k], response));
+      read_reg(read_only[k], data);
+    end
+
+    // a write and a read offered together: the write goes first
+    write_and_read(ADDR_EPOCH_LO, 32'hCAFE_0001, ADDR_EPOCH_LO, read_data);
+    if (read_data != 32'hCAFE_0001) fail($sformatf("read offered with a write gave %h", read_data));
+    write_and_read(channel_address(3, WORD_RATE_WINDOW), 32'h0000_0ABC, channel_address(3, WORD_RATE_WINDOW), read_data);
+    if (read_data != 32'h0ABC) fail($sformatf("partition read offered with a write gave %h", read_data));
+    $display("cycle %0d: write taken first when offered with a read", cycle);
+
+    // no second access while a response is owed
+    master.bready = 0;
+    fork
+      begin
+        write_reg(ADDR_EPOCH_LO, 32'h0BAD_F00D);
+        read_reg(ADDR_ID, data);
+      end
+      begin
+        while (!master.write_outstanding) @(posedge clk);
+        repeat (40) @(posedge clk);
+        master.bready = 1;
+      end
+    join
+    wait_cycles(10);
+
+    // ToD halves stay consistent across a carry into the upper half
+    load_tod(48'h0012_FFFF_F800);
+    previous = 0;
+    for (int k = 0; k < 32; k++) begin
+      logic [47:0] tod;
+      read_tod(tod);
+      if (tod <= previous) fail($sformatf("ToD read %h after %h", tod, previous));
+      if (tod[47:32] == 16'h0012 && tod[31:0] < 32'hFFFF_0000) fail($sformatf("ToD read %h mixes its halves", tod));
+      if (tod[47:32] == 16'h0013 && tod[31:0] > 32'h0001_0000) fail($sformatf("ToD read %h mixes its halves", tod));
+      previous = tod;
+    end
+    if (previous[47:32] != 16'h0013) fail("ToD never carried into its upper half");
+    $display("cycle %0d: ToD read across its carry, last %h", cycle, previous);
+
+    // a step change reloads cleanly
+    write_reg(ADDR_TOD_STEP, 32'h0A00_0000);
+    load_tod(48'h0000_0010_0000);
+    wait_cycles(100);
+    read_tod(previous);
+    write_reg(ADDR_TOD_STEP, TOD_STEP_RESET);
+    load_tod(48'h0000_0000_0000);
+    read_tod(previous);
+  endtask
+
+  // ---------------------------------------------------------------
+  // interpolator vectors of the reference model
+  // ---------------------------------------------------------------
+
+  function automatic void check_vectors();
+    string path;
+    string line;
+    int file;
+    int cases;
+    int wrong;
+    int x0;
+    int x1;
+    int x2;
+    int x3;
+    int mu;
+    int y;
+    int expected;
+    logic signed [15:0] seen;
+    path = $sformatf("tests/cases/farrow_order%0d.txt", INTERP_ORDER);
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    cases = 0;
+    wrong = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%d %d %d %d %d %d %d", x0, x1, x2, x3, mu, y, expected) != 7) begin
+        fail($sformatf("%s: unreadable line %s", path, line));
+        break;
+      end
+      seen = interpolate(16'(x0), 16'(x1), 16'(x2), 16'(x3), 12'(mu), INTERP_ORDER);
+      if (int'(seen) != expected) begin
+        wrong++;
+        if (wrong <= 5) fail($sformatf("bench interpolator gives %0d for %s", seen, line));
+      end
+      cases++;
+    end
+    $fclose(file);
+    if (cases < 1000) fail($sformatf("%s holds only %0d cases", path, cases));
+    $display("bench: interpolator agrees with %0d of %0d model vectors", cases - wrong, cases);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // run
+  // ---------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("bench: test %s, clock period %0.3f ns", test_name, period_ns);
+    check_vectors();
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "loop": test_loop();
+      "plan": test_plan();
+      "fifo": test_fifo();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      "dpll": test_dpll();
+      "axi": test_axi();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    wait_cycles(LAG_MARGIN);
+    reference.finish();
+    total = errors + master.errors + reference.errors;
+    $display("bench: %0d cycles, %0d accesses (longest %0d cycles), %0d samples compared, %0d errors", cycle,
+             master.accesses, master.worst_latency, reference.samples_checked, total);
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_limit) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
