@@ -1,0 +1,71 @@
+# Bangor-BAE top level, functional mode
+
+# Core clock
+create_clock -name clk -period 8.333 [get_ports clk]
+
+# AXI clock: the AXI clock gate passes every second core pulse, enabled by the
+# divide-by-2 register, so aclk rises on core edges 1, 5, 9 and so on.
+set axi_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *axi*]
+if {[llength $axi_gate] != 1} { error "expected one AXI clock gate, found [llength $axi_gate]" }
+create_generated_clock -name aclk -source [get_ports clk] -edges {1 2 5} \
+  [get_pins -of_objects $axi_gate -filter "direction == output"]
+
+# Forwarded AXI clock: the inverted divide-by-2 register drives the axi_clk pin.
+# The register toggles on every core edge and its output falls on the edge where
+# the gate passes a pulse, so axi_clk rises together with aclk.
+create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 3 5} [get_ports axi_clk]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Derates for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls held inactive
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Framer streams, against the mean clock arrival
+set framer_inputs [get_ports {fr*_valid fr*_data* fr*_beam*}]
+set framer_outputs [get_ports fr*_ready]
+set_input_delay {*}$outside -max 3.3 $framer_inputs
+set_input_delay {*}$outside -min 0.0 $framer_inputs
+set_output_delay {*}$outside -max 3.3 $framer_outputs
+set_output_delay {*}$outside -min 0.0 $framer_outputs
+
+# Pulse-shaper outputs, against the mean clock arrival
+set shaper_outputs [get_ports ps*]
+set_output_delay {*}$outside -max 4.2 $shaper_outputs
+set_output_delay {*}$outside -min 0.0 $shaper_outputs
+
+# AXI4-Lite, against the forwarded clock at its pin
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay -clock axi_clk -max 7.5 $axi_inputs
+set_input_delay -clock axi_clk -min 0.0 $axi_inputs
+set_output_delay -clock axi_clk -max 7.5 $axi_outputs
+set_output_delay -clock axi_clk -min 0.0 $axi_outputs
+
+# Time reference: asynchronous to clk and taken by a two-stage synchronizer. Its
+# path to the first stage is bounded at 8 ns, and a hold check means nothing there.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports tod_ref]
+set_false_path -hold -from [get_ports tod_ref]
+
+# Resets: asserted asynchronously, each into its reset synchronizer, and bounded alike
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# Test ports
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 4.0 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

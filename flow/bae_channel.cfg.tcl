@@ -1,0 +1,85 @@
+# Channel partition settings
+
+# Synthesis
+set synth(top) bae_channel
+set synth(file_list) rtl/bae_channel.f
+set synth(srams) {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set synth(blackboxes) {}
+set synth(blackbox_lists) {}
+set synth(clock_period_ps) 8333
+
+# Constraints
+set sdc(func) constraints/bae_channel_func.sdc
+set sdc(shift) constraints/bae_channel_shift.sdc
+set sdc(flow) $sdc(func)
+
+# Port budgets for the sign-off configuration, counted from the mean clock arrival
+# at the partition's registers; the SDCs hold the same figures. A top station
+# register launches or captures each band port through one haul. Input: station
+# clock to output 0.45 ns, a haul of at most 3.5 mm with repeaters 1.5 ns, 5% derate
+# 0.1 ns, clock offset between the levels 0.4 ns (the top's 0.2 ns skew share and
+# 0.2 ns of variation), 2.45 ns. Output: haul 1.5 ns, station setup 0.15 ns, derate
+# 0.1 ns, offset 0.4 ns, 2.15 ns. Both are held at 2.5 ns, minimum 0 ns.
+set budget(band_ports_ns) {0.0 2.5}
+# test_mode, scan_en and scan_in come from the top's pins: its 4 ns and a 2 ns haul
+set budget(func_test_inputs_ns) {0.0 6.0}
+set budget(func_scan_out_ns) {0.0 6.0}
+# In shift the top gives 10 ns, so the pins' ports get 12 ns. A neighbour's lockup
+# latch opens on the falling edge, 20 ns in, and one haul later is 22.5 ns.
+set budget(shift_test_inputs_ns) {0.0 12.0}
+set budget(shift_scan_in_ns) {0.0 22.5}
+set budget(shift_scan_out_ns) {0.0 12.0}
+
+# Macros
+set macros(masters) {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set macros(fifo) RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Floorplan
+set floorplan(utilization) 0.53
+set floorplan(core_margin_x) 4.8
+set floorplan(core_margin_y) 3.78
+# Gaps beside the FIFO rows carry every pin's wiring to the logic: 39 sample
+# wires on the west side, and up to 133 band wires on Metal2 and Metal4 on the east.
+set floorplan(west_gap) 25.0
+set floorplan(east_gap) 50.0
+set floorplan(halo_x) 10.0
+set floorplan(halo_y) 15.0
+set floorplan(min_logic_height) 200.0
+set floorplan(max_core_height) 1150.0
+# Pin layers and pitch in tracks
+set floorplan(pin_layer_side) Metal3
+set floorplan(pin_layer_edge) Metal2
+set floorplan(pin_min_pitch) 3
+# Pin groups in order, at the heights of the crossing bands so that no top wire
+# turns in a channel. The clock trunk crosses the partitions in the north band.
+# The resets, test controls and scan wires cross in the south band.
+set floorplan(pins_north_east) {clk sym_valid sym_beam* sym_data* sym_credit dwell_valid dwell_beam* tod_time* reg_valid reg_write reg_addr* reg_wdata*}
+set floorplan(pins_south_east) {stamp_valid stamp_beam* stamp_time* stamp_phase* corr_valid corr_beam* corr_rate* reg_ready reg_rdata* rst_n test_mode scan_en scan_in* scan_out*}
+set floorplan(pins_north_west) {smp_valid smp_dwell smp_data*}
+# channel_id is tied at each instance and does not travel
+set floorplan(pins_middle_east) {channel_id*}
+
+# Power grid
+set pdn(rail_width) 0.44
+set pdn(tm1_width) 2.2
+set pdn(tm1_pitch) 50.4
+set pdn(tm1_offset) 12.6
+set pdn(sram_m5_width) 2.0
+# A VDD and VSS pair every eight rows
+set pdn(sram_m5_pitch) 30.24
+set pdn(sram_m5_offset) 7.56
+
+# Scan
+set scan(first_chain) 0
+set scan(chains) 4
+set scan(lockup) sg13g2_dllrq_1
+# Registers that must not end a chain: the first stage of every synchronizer
+set scan(no_tail) {*stage1*}
+
+# Placement
+set place(density) 0.62
+set place(timing_driven) 1
+set place(min_layer) Metal2
+set place(max_layer) Metal5
+set place(case_inputs) {test_mode}
+set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,118 @@
+# Physical design flow
+
+NUM_THREADS ?= 4
+FLOW_DIR ?= build/flow
+PARTITION := bae_channel
+TOP := bangor_bae
+SYNTH_FILE_LIST_bae_channel ?= rtl/bae_channel.f
+SYNTH_FILE_LIST_bangor_bae ?= rtl/bangor_bae.f
+
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys
+
+flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS)
+level_settings = flow/common.tcl flow/$(1).cfg.tcl
+rtl_files = $(SYNTH_FILE_LIST_$(1)) $(shell cat $(SYNTH_FILE_LIST_$(1)) 2>/dev/null) $(blackbox_rtl_$(1))
+blackbox_rtl_bangor_bae = $(call rtl_files,$(PARTITION))
+
+# A stage reruns when the content of its inputs changes. Each stage has a stamp
+# holding the inputs' sha256 sums, rewritten only when they differ, so that a
+# touched but unchanged file starts nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+FORCE:
+
+.SECONDEXPANSION:
+
+# Synthesis
+$(FLOW_DIR)/%/synth.stamp: flow/synth.tcl flow/abc.script flow/%.cfg.tcl $$(call rtl_files,$$*) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp
+	$(call flow_env,$*) SYNTH_FILE_LIST=$(SYNTH_FILE_LIST_$*) $(YOSYS) -q -c flow/synth.tcl -l $(@D)/synth.log
+
+# Floorplan, with the scan flops swapped in; the top needs the partition's abstract
+partition_views := $(FLOW_DIR)/$(PARTITION)/$(PARTITION).lef $(FLOW_DIR)/$(PARTITION)/$(PARTITION).bands.tcl $(foreach corner,slow fast typ,$(FLOW_DIR)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+views_bae_channel :=
+views_bangor_bae := $(partition_views)
+
+$(FLOW_DIR)/%/2_floorplan.stamp: $(FLOW_DIR)/%/synth.v flow/floorplan.tcl flow/scan.tcl $$(call level_settings,$$*) $$(views_$$*) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/2_floorplan.odb: $(FLOW_DIR)/%/2_floorplan.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
+
+# Power grid
+$(FLOW_DIR)/%/3_pdn.stamp: $(FLOW_DIR)/%/2_floorplan.odb flow/pdn.tcl $$(call level_settings,$$*) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/3_pdn.odb: $(FLOW_DIR)/%/3_pdn.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(@D)/3_pdn.log
+
+# Global placement and scan stitching
+$(FLOW_DIR)/%/4_global_place.stamp: $(FLOW_DIR)/%/3_pdn.odb flow/global_place.tcl flow/scan.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/4_global_place.odb: $(FLOW_DIR)/%/4_global_place.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/4_global_place.log
+
+# Timing repair and detailed placement
+$(FLOW_DIR)/%/5_place.stamp: $(FLOW_DIR)/%/4_global_place.odb flow/place.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/5_place.odb: $(FLOW_DIR)/%/5_place.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/5_place.log
+
+# Partition abstract: the LEF and a Liberty view for each corner, each corner in a
+# session of its own so that no view takes another corner's delays
+$(FLOW_DIR)/$(PARTITION)/abstract.stamp: $(FLOW_DIR)/$(PARTITION)/5_place.odb flow/abstract.tcl $(call level_settings,$(PARTITION)) constraints/$(PARTITION)_func.sdc FORCE
+	$(content_stamp)
+
+$(partition_views) &: $(FLOW_DIR)/$(PARTITION)/abstract.stamp
+	for corner in slow fast typ; do \
+	  $(call flow_env,$(PARTITION)) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log || exit 1; \
+	done
+
+# Layout pictures
+$(FLOW_DIR)/%/5_place.png: $(FLOW_DIR)/%/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call flow_env,$*) $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+.PHONY: synth floorplan pdn global-place place abstract pictures ci-place check-floorplan check-floorplan-fails
+synth: $(FLOW_DIR)/$(PARTITION)/synth.v $(FLOW_DIR)/$(TOP)/synth.v
+floorplan: $(FLOW_DIR)/$(PARTITION)/2_floorplan.odb $(FLOW_DIR)/$(TOP)/2_floorplan.odb
+pdn: $(FLOW_DIR)/$(PARTITION)/3_pdn.odb $(FLOW_DIR)/$(TOP)/3_pdn.odb
+global-place: $(FLOW_DIR)/$(PARTITION)/4_global_place.odb $(FLOW_DIR)/$(TOP)/4_global_place.odb
+place: $(FLOW_DIR)/$(PARTITION)/5_place.odb $(FLOW_DIR)/$(TOP)/5_place.odb
+abstract: $(partition_views)
+pictures: $(FLOW_DIR)/$(PARTITION)/5_place.png $(FLOW_DIR)/$(TOP)/5_place.png
+
+# CI: the partition through global placement, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+# supply, then the floorplan and scan check
+ci-place: $(FLOW_DIR)/$(PARTITION)/4_global_place.odb
+	$(call flow_env,$(PARTITION)) STAGE=4_global_place $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_DIR)/$(PARTITION)/5_place.odb $(FLOW_DIR)/$(TOP)/5_place.odb
+	$(call flow_env,$(PARTITION)) STAGE=5_place $(OPENROAD) scripts/check_floorplan.tcl
+	$(call flow_env,$(TOP)) STAGE=5_place $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the check fails on a bad input: a copy of the placed partition with
+# its north FIFO SRAM turned from R0 to MX, so that its pins face the die edge
+$(FLOW_DIR)/$(PARTITION)/wrong_orientation.odb: $(FLOW_DIR)/$(PARTITION)/4_global_place.odb
+	printf '%s\n' \
+	  'read_db $<' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock] && [$$inst getOrient] eq "R0"} { $$inst setPlacementStatus PLACED; $$inst setOrient MX; $$inst setPlacementStatus FIRM } }' \
+	  'write_db $@' > $(@D)/wrong_orientation.tcl
+	$(OPENROAD) $(@D)/wrong_orientation.tcl
+
+check-floorplan-fails: $(FLOW_DIR)/$(PARTITION)/wrong_orientation.odb
+	if $(call flow_env,$(PARTITION)) STAGE=4_global_place CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fails: the check passed a wrong orientation"; exit 1; \
+	fi
+	@echo "check-floorplan-fails: the check failed on the wrong orientation, as it must"

@@ -1,0 +1,35 @@
+# Timing repair and detailed placement
+source flow/common.tcl
+
+load_checkpoint $level_dir/4_global_place.odb
+set_routing_layers -signal $place(min_layer)-$place(max_layer)
+foreach {layer adjustment} $place(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# Buffer the ports. buffer_ports skips inputs under case analysis, so test_mode gets its own.
+buffer_ports -inputs -outputs
+foreach port $place(case_inputs) {
+  insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_2 -buffer_name input_$port
+}
+
+# Give each tied pin a tie cell nearby: synthesis left one tie cell for each value
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_stage 5_place
+write_db $level_dir/5_place.odb
