@@ -43,7 +43,7 @@ module loop_compare
   localparam int DIVIDEND_BITS = TARGET_BITS - 1;
   localparam int COUNT_BITS = $clog2(TARGET_BITS);
   localparam int PRODUCT_BITS = RESIDUE_BITS + PERIOD_BITS;
-  localparam int REFERENCE_BITS = STAMP_BITS + 8;
+  localparam int REFERENCE_BITS = STAMP_BITS + 4;
   localparam int BOUND_BITS = PERIOD_BITS + 4;
   localparam int SUM_BITS = GAIN_BITS + ERROR_BITS + 2;
   localparam int SHIFTED_BITS = SUM_BITS - GAIN_SHIFT;
@@ -235,7 +235,7 @@ module loop_compare
       end
     end
 
-    // residue times Ts, and the stamp less the reference 256 S + (D mod Ts)
+    // residue times Ts, and the stamp in 1/16 ns less the reference 256 S + (D mod Ts)
     assign lane_periods = period_table[CHANNEL_BEAMS*n +: CHANNEL_BEAMS];
     assign lane_modulos = modulo_table[CHANNEL_BEAMS*n +: CHANNEL_BEAMS];
     assign lane_period = lane_periods[receive_beam];
@@ -253,7 +253,7 @@ module loop_compare
         offset_beam <= receive_beam;
         offset_period <= lane_period;
         offset_product <= PERIOD_BITS'((PRODUCT_BITS'(receive_phase) * PRODUCT_BITS'(lane_period)) >> RESIDUE_BITS);
-        offset <= {receive_time - start_channel[n], 8'd0} - REFERENCE_BITS'(lane_modulo);
+        offset <= {receive_time - {start_channel[n][STAMP_BITS-5:0], 4'd0}, 4'd0} - REFERENCE_BITS'(lane_modulo);
       end
     end
 

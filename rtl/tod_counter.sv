@@ -27,12 +27,12 @@ module tod_counter
     end
   end
 
-  // broadcast station to the four partitions
+  // broadcast station to the four partitions, in 1/16 ns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast <= '0;
     end else begin
-      broadcast <= count[TOD_COUNT_BITS-1:TOD_FRAC_BITS];
+      broadcast <= count[TOD_COUNT_BITS-5:TOD_FRAC_BITS-4];
     end
   end
 

@@ -573,7 +573,7 @@ module bae_reference
       tod_state_t t;
       longint increment;
       t = tods[k];
-      t.tod_past = {t.tod_past[2:0], t.tod[71:24]};
+      t.tod_past = {t.tod_past[2:0], t.tod[67:20]};
       increment = longint'({32'd0, tod_step}) + longint'(t.enable ? t.adjust : 0);
       t.tod = t.tod + 72'(increment);
       t.grid = t.grid + increment;
@@ -602,10 +602,10 @@ module bae_reference
   // ToD of the cycle back cycles ago; every hypothesis must agree
   function automatic logic [47:0] tod_back(input int back);
     logic [47:0] value;
-    value = (back == 0) ? tods[0].tod[71:24] : tods[0].tod_past[back - 1];
+    value = (back == 0) ? tods[0].tod[67:20] : tods[0].tod_past[back - 1];
     foreach (tods[k]) begin
       logic [47:0] other;
-      other = (back == 0) ? tods[k].tod[71:24] : tods[k].tod_past[back - 1];
+      other = (back == 0) ? tods[k].tod[67:20] : tods[k].tod_past[back - 1];
       if (other != value) begin
         bench_problem("ToD is not resolved where a stamp needs it");
         break;

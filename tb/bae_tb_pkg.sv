@@ -130,13 +130,13 @@ package bae_tb_pkg;
   endfunction
 
   // sign of a 40-bit loop quantity
-  function automatic longint signed40(input longint value);
-    logic [39:0] bits;
-    bits = value[39:0];
+  function automatic longint signed36(input longint value);
+    logic [35:0] bits;
+    bits = value[35:0];
     return longint'(signed'(bits));
   endfunction
 
-  // wrapped boundary error of a stamp, in 1/256 ns
+  // wrapped boundary error of a stamp in 1/16 ns, in 1/256 ns
   function automatic longint loop_error(input logic [31:0] stamp_time, input logic [7:0] residue,
                                         input logic [19:0] period, input logic [23:0] target,
                                         input logic [47:0] start);
@@ -148,9 +148,9 @@ package bae_tb_pkg;
     longint e;
     if (period == 0) return 0;
     ts = longint'({44'd0, period});
-    boundary = (longint'({32'd0, stamp_time}) << 8) - ((longint'({56'd0, residue}) * ts) >> 8);
+    boundary = (longint'({32'd0, stamp_time}) << 4) - ((longint'({56'd0, residue}) * ts) >> 8);
     reference = (longint'({32'd0, start[31:0]}) << 8) + (longint'({40'd0, target}) % ts);
-    d = signed40(boundary - reference);
+    d = signed36(boundary - reference);
     h = ts >> 1;
     for (int k = -2; k <= 2; k++) begin
       e = d + longint'(k) * ts;
