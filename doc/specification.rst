@@ -38,7 +38,7 @@ The package ``bae_pkg`` holds every size and latency named here.
 =====================  =======  ==============================================
 Constant               Value    Meaning
 =====================  =======  ==============================================
-``INTERP_ORDER``       3        Interpolator order, 2 (parabolic) or 3 (cubic)
+``INTERP_ORDER``       2        Interpolator order, 2 (parabolic) or 3 (cubic)
 ``FIFO_DEPTH``         128      Symbols in each beam FIFO
 ``LANDING_DEPTH``      8        Entries in a channel's landing FIFO
 ``PHASE_BITS``         24       NCO phase and rate width

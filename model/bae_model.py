@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 # package sizes and latencies
-INTERP_ORDER = 3
+INTERP_ORDER = 2
 NUM_CHANNELS = 4
 CHANNEL_BEAMS = 8
 NUM_BEAMS = NUM_CHANNELS * CHANNEL_BEAMS
