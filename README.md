@@ -1,0 +1,85 @@
+# Bangor-BAE
+
+Bangor-BAE is the multi-beam symbol-clock alignment and timestamp engine of a
+beam-hopping gateway modulator, in IHP SG13G2 at 120 MHz. It takes symbols for
+32 beams from the framer, resamples each beam on its own symbol clock with a
+Farrow interpolator and hands one sample per cycle and channel to the pulse
+shaper. A time plan sequences the dwells, every dwell's first sample is stamped
+with time of day, and a proportional-integral loop steers each beam's symbol
+clock onto its delay target. The top level `bangor_bae` holds four copies of
+the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
+
+![Placed channel partition, run trial-1](runs/trial-1/bae_channel_place.png)
+
+The design is not signed off. It has reached placement at both levels (run
+trial-1), and the top misses its size and placed-timing targets.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 529a342 |
+| Logic cells per partition | about 16,000 | 20,751 at `INTERP_ORDER` 2 | trial-1, 845eb63 |
+| Logic cells at the top | about 14,000 (size check 42,000) | 47,212 | trial-1, 7fb3057 |
+| Logic cells in all | about 78,000 | 130,216 | trial-1 |
+| Placed WNS, partition, slow corner | at least -0.42 ns | +0.038 ns | trial-1 |
+| Placed WNS, top, slow corner | at least -0.42 ns | -3.438 ns | trial-1 |
+| Partition utilization | 53% at start | 53.0% | trial-1 |
+| Top utilization over the east region | 50% at start | 50.0% | trial-1 |
+| ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
+| Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
+| Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
+| NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
+| Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
+| Clock insertion, skew, IR drop, DRC, LVS | see the specification | not run | |
+
+Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
+ideal clocks. What was run and what was not is in `runs/`, and every open item
+is in `signoff/pending`.
+
+## What you need
+
+- The IHP SG13G2 kit at `$PDK_ROOT` and OpenROAD-flow-scripts' platform files at
+  `$FLOW_HOME`, read where they lie.
+- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout,
+  Python 3 with pytest.
+- The sign-off command `signoff`, which is the project's sign-off. Only its
+  verdict SIGNOFF PASS counts as signed off.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` installs what it needs and runs it. It runs the reference model's
+tests, `signoff run --only lock,design,bench,mutants` on the top (the bench's
+ten runs and the mutants), `--only lock,design,bench` on the partition, the
+partition's flow through global placement with the floorplan and scan check
+(`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
+partition and on the top's netlist.
+
+## Building
+
+| Target | Result |
+|---|---|
+| `make synth` | Netlists and cell counts of both levels |
+| `make place` | Both levels through detailed placement, the top on the partition's abstract |
+| `make abstract` | The partition's LEF and Liberty views, one corner per session |
+| `make pictures` | Layout pictures of the placed levels |
+| `make check-floorplan` | The floorplan and scan check on both placed levels |
+| `make check-floorplan-fails` | Shows the check failing on a wrongly turned SRAM |
+
+Every stage writes a checkpoint database under `build/flow/LEVEL/` and reruns
+only when the content of its inputs changes. `NUM_THREADS` sets the thread
+count (4 by default). Clock tree, routing, GDS and the other hand-off views
+are not built yet.
+
+## Documents
+
+- `doc/specification.rst`: function, arithmetic, timing, floorplan and clocking.
+- `doc/interface.rst`: ports, registers and the outcome of every collision.
+- `doc/bus_plan.rst`: the long buses, their bands, stations and track counts.
+- `doc/design_review.rst`: the plan review's findings with their fixes and tests.
+- `doc/integration.rst`: notes for chip integration.
+- `tb/README.rst`: the bench runs and what each covers.
