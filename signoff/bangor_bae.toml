@@ -25,3 +25,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The hardened partition; its views come from the partition's own flow
+[[macro]]
+name = "bae_channel"
