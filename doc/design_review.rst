@@ -174,6 +174,9 @@ the testbench run or flow check that covers it.
        symbols are accepted, discarded and counted in ``DISCARD_COUNT``.
      - fifo
 
-None of the covering runs and checks has been run yet. The testbench, the
-flow scripts and the flat timing run are still to be written, so every row
-stays open until its run passes.
+The bench runs named in the table pass on the RTL of run trial-1. The flow
+checks named for findings 9, 11 and 12 (the clock insertion and skew script,
+flat timing across ``aclk`` and ``clk``, and the TM2.bR spacing script) need a
+clock tree, routing and a GDS, which do not exist yet, so those rows stay open
+until their checks run. The floorplan check of finding 10 runs in CI on the
+partition through global placement.

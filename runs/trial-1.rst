@@ -78,6 +78,25 @@ Fixes for the next run
 * Correct the output load in the synthesis script and count again.
 * Reduce the top, starting with ``loop_compare``, and recompute the outline.
 
+Mutants
+-------
+
+``signoff run signoff/bangor_bae.toml --only mutants`` passed both bars on this
+RTL (483 s on 8 cores in the CI run). Nine mutants survived and still need
+better tests, since the bars allow for them but the bench does not yet catch
+them:
+
+* ``dwell_control.sv:165``, a lane's flush selected by a stuck beam bit.
+* ``input_station.sv:45``, the skid buffer's count without reset.
+* ``dwell_control.sv:227``, ``consume_mu`` without reset.
+* ``beam_fifo.sv:50``, the head-taken test stuck at 0.
+* ``plan_memory.sv:89``, bit 7 of the plan pointer stuck at 0 (plans of more
+  than 128 entries are not run).
+* ``event_counter_bank.sv:31``, two mutants of the shared counter adder.
+* ``channel_registers.sv:121``, the ``BEAM_ENABLE`` decode stuck at 0 in one
+  channel.
+* ``axi_lite_slave.sv:46``, the read side ignoring the core reset.
+
 Layout
 ------
 
