@@ -57,7 +57,8 @@ tests, `signoff run --only lock,design,bench,mutants` on the top (the bench's
 ten runs and the mutants), `--only lock,design,bench` on the partition, the
 partition's flow through global placement with the floorplan and scan check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-partition and on the top's netlist.
+partition and on the top's netlist. A run from an empty checkout took about
+22 minutes on 8 threads. Coverage joins it at RTL freeze.
 
 ## Building
 
