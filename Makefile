@@ -18,10 +18,10 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	$(SIGNOFF) run signoff/bangor_bae.toml --only lock,design,bench,mutants -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/ci-bangor_bae
+	$(SIGNOFF) run signoff/bangor_bae.toml --only lock,design,bench,mutants,coverage -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/ci-bangor_bae
 
 bench-channel:
-	$(SIGNOFF) run signoff/bae_channel.toml --only lock,design,bench -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/ci-bae_channel
+	$(SIGNOFF) run signoff/bae_channel.toml --only lock,design,bench,coverage -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/ci-bae_channel
 
 early-channel: $(FLOW_DIR)/$(PARTITION)/4_global_place.odb
 	$(SIGNOFF) run signoff/bae_channel.toml --early $< -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/early-bae_channel

@@ -49,8 +49,8 @@ Port                              Dir   Width   Description
 The framer ports are sampled and driven on ``clk``, as are the sample
 outputs. The AXI4-Lite ports are sampled and driven on the rising edge of
 ``axi_clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held low in
-functional use. ``scan_out`` then follows the last flip-flop of each chain and
-carries no information.
+functional use. ``scan_out`` then reads zero, because each chain ends in a gate
+that ``test_mode`` holds closed.
 
 Partition ports
 ---------------

@@ -7,6 +7,8 @@ set synth(srams) {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set synth(blackboxes) {}
 set synth(blackbox_lists) {}
 set synth(clock_period_ps) 8333
+# ABC maps for delay with the flow's own script
+set synth(abc_script) {flow/abc.script}
 
 # Constraints
 set sdc(func) constraints/bae_channel_func.sdc

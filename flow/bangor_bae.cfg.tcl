@@ -8,6 +8,10 @@ set synth(srams) {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 set synth(blackboxes) {bae_channel}
 set synth(blackbox_lists) {rtl/bae_channel.f}
 set synth(clock_period_ps) 8333
+# Yosys's own ABC script for the top. The flow's script sizes and buffers the
+# wide table fan-outs into about 50,000 buffers and duplicates logic (47,454
+# logic cells against 37,391), while the top's paths are bound by wire.
+set synth(abc_script) {}
 
 # Constraints
 set sdc(func) constraints/bangor_bae_func.sdc

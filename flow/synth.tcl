@@ -55,7 +55,11 @@ puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
 setundef -zero
-abc -script flow/abc.script -liberty $cell_lib -constr $constraints -D $synth(clock_period_ps) \
+set abc_args [list -liberty $cell_lib -constr $constraints -D $synth(clock_period_ps)]
+if {$synth(abc_script) ne ""} {
+  lappend abc_args -script $synth(abc_script)
+}
+abc {*}$abc_args \
   -dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2
 splitnets
 opt_clean -purge

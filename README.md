@@ -53,12 +53,13 @@ make ci
 ```
 
 `.ci/run` installs what it needs and runs it. It runs the reference model's
-tests, `signoff run --only lock,design,bench,mutants` on the top (the bench's
-ten runs and the mutants), `--only lock,design,bench` on the partition, the
-partition's flow through global placement with the floorplan and scan check
+tests, `signoff run --only lock,design,bench,mutants,coverage` on the top (the
+bench's runs, the mutants and line and branch coverage),
+`--only lock,design,bench,coverage` on the partition, the partition's flow
+through global placement with the floorplan and scan check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
 partition and on the top's netlist. A run from an empty checkout took about
-22 minutes on 8 threads. Coverage joins it at RTL freeze.
+22 minutes on 8 threads before coverage was added, which takes about 5 more.
 
 ## Building
 
