@@ -63,6 +63,11 @@ set_false_path -hold -from [get_ports tod_ref]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
+# Chains 0 to 3 leave each partition through its scan-output gate, which
+# test_mode holds low in this mode. The partition's timing view cannot carry that
+# case, so the paths from its lockup latches are cut here; shift mode times them.
+set_false_path -through [get_pins -filter "direction == output" */scan_out*]
+
 # Test ports
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$outside -max 4.0 $test_inputs

@@ -100,10 +100,14 @@ except the register bus answer, which the top ORs on its way east.
        strip, which drive ``ps<n>_*``.
      - 1 cycle, ``OUTPUT_LATENCY``, against a limit of 4, equal.
 
-Besides the buses, ``rst_n``, ``test_mode``, ``scan_en`` and the four scan
-wires that join the partitions' chains to the east pins cross ``u_channel1``
-to ``u_channel3`` in the south band (7 wires). Three tracks of the north band
-are kept for the clock trunk, the wire and a free track on each side.
+Besides the buses, the synchronized core reset, ``test_mode``, ``scan_en`` and
+the four scan wires that join the partitions' chains to the east pins cross
+``u_channel1`` to ``u_channel3`` in the south band (at most 9 wires). The core
+reset ends on one release register for each partition, in a channel strip,
+and that register drives the partition's ``rst_n`` pin alone, so each haul is
+one cycle and the partition's own reset tree starts at its pin. Three tracks
+of the north band are kept for the clock trunk, the wire and a free track on
+each side.
 ``channel_id`` is tied at each instance and does not travel.
 
 The longest hauls are the symbol link, stamp and correction of channel 0,

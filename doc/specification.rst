@@ -72,6 +72,12 @@ two-stage synchronizer before any use.
 Both resets are active low, asserted asynchronously and released through a
 two-stage reset synchronizer: ``rst_n`` on ``clk`` for the core domain, which
 includes the partitions, and ``axi_rst_n`` on ``aclk`` for the AXI slave.
+The core reset then passes one release register in each region of the
+floorplan (the east region, the input stations at the east edge, the west
+strip and each partition), so that no recovery path crosses the die. The
+release registers all have the same depth, so the whole core leaves reset on
+the third ``clk`` edge after ``rst_n`` rises. Assertion passes through them
+asynchronously.
 
 ========================  =====================================================
 Reset                     Effect
@@ -98,9 +104,10 @@ Reset             Minimum     Derivation
 ``rst_n``         4 cycles    Every core register resets asynchronously, so no
                               pipeline has to drain. The AXI slave samples the
                               core's reset state on ``aclk``, once every two
-                              cycles, and the synchronizer holds the reset for
-                              two more edges after release. Four cycles give
-                              the slave at least one ``aclk`` edge in reset.
+                              cycles, and the synchronizer and the release
+                              register hold the reset for three more edges
+                              after release. Four cycles give the slave at
+                              least one ``aclk`` edge in reset.
 ``axi_rst_n``     16 cycles   The longest forwarded access, a partition register
                               read, completes 9 cycles after the core takes it.
                               The reset must outlast it so that its response is
@@ -111,7 +118,8 @@ Reset             Minimum     Derivation
 
 No port accepts a transfer while the logic behind it is in reset. In shift
 mode the tester holds both resets inactive at their pins, and each reset
-synchronizer passes its pin directly while ``test_mode`` is high.
+synchronizer and release register passes its pin directly while
+``test_mode`` is high.
 
 Data flow
 ---------

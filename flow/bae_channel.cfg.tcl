@@ -84,4 +84,38 @@ set place(timing_driven) 1
 set place(min_layer) Metal2
 set place(max_layer) Metal5
 set place(case_inputs) {test_mode}
+# Largest legalizing move in um, across and along the rows
+set place(max_displacement) {240 378}
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree. Liberty's fanout limit of 8 binds the clock nets too, so leaves
+# are clustered by eight and the upper levels are buffered by distance.
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 100
+set cts(buffer_distance) 200
+set cts(max_insertion_ns) 1.6
+set cts(max_skew_ns) 0.3
+# SRAM clock pins may lead the flops by up to this much, never trail them
+set cts(sram_lead_ns) 0.15
+set cts(delay_buffer) sg13g2_dlygate4sd1_1
+
+# Timing repair after the tree and at each routing stage
+set repair(setup_margin_ns) 0.05
+set repair(hold_margin_ns) 0.05
+
+# Routing
+set route(min_layer) Metal2
+set route(max_layer) Metal5
+set route(clock_min_layer) Metal3
+set route(antenna_iterations) 5
+set route(antenna_margin) 20
+set route(diode) sg13g2_antennanp
+set route(end_iteration) 64
+
+# Decoupling before detailed routing and plain fill afterwards; decap in the
+# final fill would break Metal1 spacing. Capacitance in fF from the gate area.
+set finish(decap_cells) {sg13g2_decap_8 36 sg13g2_decap_4 18}
+set finish(decap_target_ff) 20000
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

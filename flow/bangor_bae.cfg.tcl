@@ -8,10 +8,11 @@ set synth(srams) {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bis
 set synth(blackboxes) {bae_channel}
 set synth(blackbox_lists) {rtl/bae_channel.f}
 set synth(clock_period_ps) 8333
-# Yosys's own ABC script for the top. The flow's script sizes and buffers the
-# wide table fan-outs into about 50,000 buffers and duplicates logic (47,454
-# logic cells against 37,391), while the top's paths are bound by wire.
-set synth(abc_script) {}
+# The top maps for area under a 6 ns target, which leaves the rest of the period
+# to the long wires. The partition's delay script gives 47,095 logic cells here,
+# over the size limit, and Yosys's own script, whose area restructuring turns the
+# ToD and loop adders into carry chains, 37,391 cells with a 10.1 ns path.
+set synth(abc_script) {flow/abc_top.script}
 
 # Constraints
 set sdc(func) constraints/bangor_bae_func.sdc
@@ -43,9 +44,10 @@ set floorplan(pin_layer_edge) Metal2
 set floorplan(pin_min_pitch) 3
 set floorplan(clock_pin_inset) 20.0
 # Pin registers: output registers in the west strip, input station registers
-# within the framer budget's 100 um of the east pins
-set floorplan(west_strip_cells) {ps*}
-set floorplan(east_edge_cells) {u_input_station*}
+# within the framer budget's 100 um of the east pins, each group with its reset
+# station
+set floorplan(west_strip_cells) {ps* u_clock_reset.g_lane*.output_released*}
+set floorplan(east_edge_cells) {u_input_station* u_clock_reset.g_lane*.input_released*}
 set floorplan(east_edge_depth) 100.0
 # East edge, north to south
 set floorplan(pins_east) {fr0_* fr1_* fr2_* fr3_* tod_ref rst_n axi_rst_n axi_clk s_axi_* test_mode scan_en scan_in* scan_out*}
@@ -73,4 +75,40 @@ set place(timing_driven) 1
 set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(case_inputs) {test_mode}
+# Largest legalizing move in um. Repair buffers long nets over the partitions,
+# where there are no rows, so their repeaters move to the nearest channel rows.
+set place(max_displacement) {800 400}
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Clock tree. Liberty's fanout limit of 8 binds the clock nets too, so leaves
+# are clustered by eight and the upper levels are buffered by distance.
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(root_buffer) sg13g2_buf_16
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 150
+set cts(macro_cluster_size) 4
+set cts(max_insertion_ns) 5.1
+set cts(max_skew_ns) 0.7
+set cts(sram_lead_ns) 0.15
+set cts(delay_buffer) sg13g2_dlygate4sd1_1
+
+# Timing repair after the tree and at each routing stage
+set repair(setup_margin_ns) 0.05
+set repair(hold_margin_ns) 0.05
+
+# Routing: signals up to TopMetal1, TopMetal2 carries supply only
+set route(min_layer) Metal2
+set route(max_layer) TopMetal1
+set route(clock_min_layer) Metal3
+set route(antenna_iterations) 5
+set route(antenna_margin) 20
+set route(diode) sg13g2_antennanp
+set route(partition_antennas) bae_channel
+set route(end_iteration) 64
+
+# Decoupling before detailed routing and plain fill afterwards; decap in the
+# final fill would break Metal1 spacing. Capacitance in fF from the gate area.
+set finish(decap_cells) {sg13g2_decap_8 36 sg13g2_decap_4 18}
+set finish(decap_target_ff) 20000
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -31,7 +31,7 @@ FORCE:
 .SECONDEXPANSION:
 
 # Synthesis
-$(FLOW_DIR)/%/synth.stamp: flow/synth.tcl flow/abc.script flow/%.cfg.tcl $$(call rtl_files,$$*) FORCE
+$(FLOW_DIR)/%/synth.stamp: flow/synth.tcl flow/abc.script flow/abc_top.script flow/%.cfg.tcl $$(call rtl_files,$$*) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp

@@ -22,8 +22,24 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_design
 repair_timing -setup -repair_tns 100
 
+# Release the fences before legalizing. Global placement has put their
+# registers beside the pins, while the legalizer, failing to fit a fence's
+# members and the buffers near it, packs them at the fence's south end, up to
+# 500 um from their place.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  puts "place: fence [$group getName] released, [llength $members] cells"
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Legalize
-detailed_placement
+detailed_placement -max_displacement $place(max_displacement)
 optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {

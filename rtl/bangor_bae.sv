@@ -73,9 +73,12 @@ module bangor_bae
 );
 
 
-  // clocks and resets
+  // clocks and resets, the core reset by region
   logic                                        aclk;
   logic                                        core_rst_n;
+  logic [NUM_CHANNELS-1:0]                     input_rst_n;
+  logic [NUM_CHANNELS-1:0]                     output_rst_n;
+  logic [NUM_CHANNELS-1:0]                     channel_rst_n;
   logic                                        aclk_rst_n;
   logic                                        tod_ref_sync;
 
@@ -91,7 +94,6 @@ module bangor_bae
   // time and dwells
   logic [TOD_BITS-1:0]                         tod_time;
   logic [TOD_COUNT_BITS-1:0]                   tod_count;
-  logic signed [INCREMENT_BITS-1:0]            tod_increment;
   logic [31:0]                                 tod_step;
   logic                                        tod_load;
   logic [TOD_BITS-1:0]                         tod_load_time;
@@ -170,17 +172,22 @@ module bangor_bae
   // Scan chains are joined at scan insertion.
   assign scan_out = '0;
 
-  clock_reset u_clock_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .test_mode    (test_mode),
-    .tod_ref      (tod_ref),
-    .aclk         (aclk),
-    .axi_clk      (axi_clk),
-    .core_rst_n   (core_rst_n),
-    .aclk_rst_n   (aclk_rst_n),
-    .tod_ref_sync (tod_ref_sync)
+  clock_reset #(
+    .LANES (NUM_CHANNELS)
+  ) u_clock_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .tod_ref       (tod_ref),
+    .aclk          (aclk),
+    .axi_clk       (axi_clk),
+    .core_rst_n    (core_rst_n),
+    .input_rst_n   (input_rst_n),
+    .output_rst_n  (output_rst_n),
+    .channel_rst_n (channel_rst_n),
+    .aclk_rst_n    (aclk_rst_n),
+    .tod_ref_sync  (tod_ref_sync)
   );
 
   // configuration access
@@ -284,7 +291,6 @@ module bangor_bae
     .adjust    (dpll_adjust),
     .load      (tod_load),
     .load_time (tod_load_time),
-    .increment (tod_increment),
     .count     (tod_count),
     .broadcast (tod_time)
   );
@@ -293,7 +299,7 @@ module bangor_bae
     .clk       (clk),
     .rst_n     (core_rst_n),
     .ref_sync  (tod_ref_sync),
-    .increment (tod_increment),
+    .step      (tod_step),
     .load      (tod_load),
     .enable    (dpll_enable),
     .kp        (dpll_kp),
@@ -379,7 +385,7 @@ module bangor_bae
   // framer input stations
   input_station u_input_station0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (input_rst_n[0]),
     .fr_valid   (fr0_valid),
     .fr_ready   (fr0_ready),
     .fr_data    (fr0_data),
@@ -392,7 +398,7 @@ module bangor_bae
 
   input_station u_input_station1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (input_rst_n[1]),
     .fr_valid   (fr1_valid),
     .fr_ready   (fr1_ready),
     .fr_data    (fr1_data),
@@ -405,7 +411,7 @@ module bangor_bae
 
   input_station u_input_station2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (input_rst_n[2]),
     .fr_valid   (fr2_valid),
     .fr_ready   (fr2_ready),
     .fr_data    (fr2_data),
@@ -418,7 +424,7 @@ module bangor_bae
 
   input_station u_input_station3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (input_rst_n[3]),
     .fr_valid   (fr3_valid),
     .fr_ready   (fr3_ready),
     .fr_data    (fr3_data),
@@ -432,7 +438,7 @@ module bangor_bae
   // channel partitions, west to east
   bae_channel u_channel0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (channel_rst_n[0]),
     .channel_id  (2'd0),
     .sym_valid   (sym_valid[0]),
     .sym_data    (sym_data[0]),
@@ -465,7 +471,7 @@ module bangor_bae
 
   bae_channel u_channel1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (channel_rst_n[1]),
     .channel_id  (2'd1),
     .sym_valid   (sym_valid[1]),
     .sym_data    (sym_data[1]),
@@ -498,7 +504,7 @@ module bangor_bae
 
   bae_channel u_channel2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (channel_rst_n[2]),
     .channel_id  (2'd2),
     .sym_valid   (sym_valid[2]),
     .sym_data    (sym_data[2]),
@@ -531,7 +537,7 @@ module bangor_bae
 
   bae_channel u_channel3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (channel_rst_n[3]),
     .channel_id  (2'd3),
     .sym_valid   (sym_valid[3]),
     .sym_data    (sym_data[3]),
@@ -565,7 +571,7 @@ module bangor_bae
   // sample pin registers
   output_station u_output_station0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (output_rst_n[0]),
     .smp_valid (smp_valid[0]),
     .smp_data  (smp_data[0]),
     .smp_dwell (smp_dwell[0]),
@@ -576,7 +582,7 @@ module bangor_bae
 
   output_station u_output_station1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (output_rst_n[1]),
     .smp_valid (smp_valid[1]),
     .smp_data  (smp_data[1]),
     .smp_dwell (smp_dwell[1]),
@@ -587,7 +593,7 @@ module bangor_bae
 
   output_station u_output_station2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (output_rst_n[2]),
     .smp_valid (smp_valid[2]),
     .smp_data  (smp_data[2]),
     .smp_dwell (smp_dwell[2]),
@@ -598,7 +604,7 @@ module bangor_bae
 
   output_station u_output_station3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (output_rst_n[3]),
     .smp_valid (smp_valid[3]),
     .smp_data  (smp_data[3]),
     .smp_dwell (smp_dwell[3]),

@@ -51,6 +51,44 @@ module dwell_sequencer
   logic                                issue;
   logic                                late;
   logic [NUM_CHANNELS-1:0]             flight_channels;
+  logic [TOD_COUNT_BITS:0]             hold_sum;
+  logic [TOD_COUNT_BITS-1:0]           start_bits;
+  logic [TOD_COUNT_BITS-1:0]           minus_step;
+  logic [TOD_COUNT_BITS-1:0]           minus_adjust;
+  logic [TOD_COUNT_BITS-1:0]           lead_sum;
+  logic [TOD_COUNT_BITS-1:0]           lead_majority;
+  logic [TOD_COUNT_BITS:0]             threshold_bits;
+  logic [TOD_COUNT_BITS:0]             reached_bits;
+
+  // Sum by a parallel-prefix carry, so that the carry settles in log2 of the
+  // width in gate levels. The flow's mapper keeps a plain sum as a ripple chain.
+  function automatic logic [TOD_COUNT_BITS:0] prefix_sum(
+    input logic [TOD_COUNT_BITS-1:0] a,
+    input logic [TOD_COUNT_BITS-1:0] b,
+    input logic carry_in
+  );
+    logic [TOD_COUNT_BITS-1:0] propagate;
+    logic [TOD_COUNT_BITS-1:0] group_generate;
+    logic [TOD_COUNT_BITS-1:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < TOD_COUNT_BITS; level++) begin
+      for (int i = 0; i < TOD_COUNT_BITS; i++) begin
+        if (i[level]) begin
+          int j;
+          j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    return {group_generate[TOD_COUNT_BITS-1], propagate ^ {group_generate[TOD_COUNT_BITS-2:0], carry_in}};
+  endfunction
+
+  // the start of the held entry, from the epoch of its pass
+  assign hold_sum = prefix_sum(TOD_COUNT_BITS'(epoch), TOD_COUNT_BITS'(entry[31:0]), 1'b0);
 
   // fetch the entry at the read-ahead pointer
   assign fetch = running & ~held & (fetch_wait == '0);
@@ -80,13 +118,24 @@ module dwell_sequencer
       end
       if (fetch_wait[FETCH_LATENCY-1]) begin
         held_age <= '0;
-        hold_start <= epoch + TOD_BITS'(entry[31:0]);
+        hold_start <= hold_sum[TOD_BITS-1:0];
         hold_channels <= entry[47:32];
       end else if (held_age != 2'd3) begin
         held_age <= held_age + 1'b1;
       end
     end
   end
+
+  // The start less 32 steps: a row of full adders takes the start and the two
+  // complemented terms to two, and both complements' ones go in as carries.
+  // The compare is the carry out of the ToD less the threshold.
+  assign start_bits = {hold_start, TOD_FRAC_BITS'(0)};
+  assign minus_step = ~(TOD_COUNT_BITS'(tod_step) << LOOKAHEAD_SHIFT);
+  assign minus_adjust = ~(TOD_COUNT_BITS'(adjust) << LOOKAHEAD_SHIFT);
+  assign lead_sum = start_bits ^ minus_step ^ minus_adjust;
+  assign lead_majority = (start_bits & minus_step) | (start_bits & minus_adjust) | (minus_step & minus_adjust);
+  assign threshold_bits = prefix_sum(lead_sum, {lead_majority[TOD_COUNT_BITS-2:0], 1'b1}, 1'b1);
+  assign reached_bits = prefix_sum(tod_count, ~threshold, 1'b1);
 
   // compare ToD 32 steps ahead with the start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,8 +144,8 @@ module dwell_sequencer
       reached <= 1'b0;
       reached_before <= 1'b0;
     end else begin
-      threshold <= {hold_start, TOD_FRAC_BITS'(0)} - (TOD_COUNT_BITS'(tod_step) << LOOKAHEAD_SHIFT) - (TOD_COUNT_BITS'(adjust) << LOOKAHEAD_SHIFT);
-      reached <= tod_count >= threshold;
+      threshold <= threshold_bits[TOD_COUNT_BITS-1:0];
+      reached <= reached_bits[TOD_COUNT_BITS];
       reached_before <= reached;
     end
   end

@@ -50,8 +50,13 @@ module input_station
       count <= 2'd0;
       fr_ready <= 1'b0;
     end else begin
-      if (push) begin
+      // Write every accepted symbol, so that the write enable waits on
+      // fr_valid through one gate only. A bypassed symbol lands in the free
+      // slot under the read pointer and is never read, since the count stays 0.
+      if (accept) begin
         entry[write_pointer] <= {fr_beam, fr_data};
+      end
+      if (push) begin
         write_pointer <= ~write_pointer;
       end
       if (pop) begin
@@ -79,7 +84,9 @@ module input_station
       sym_beam <= '0;
     end else begin
       sym_valid <= send;
-      if (bypass) begin
+      // Select by the count alone: the link carries data only with sym_valid,
+      // and an empty buffer sends only a bypassed symbol
+      if (count == 2'd0) begin
         {sym_beam, sym_data} <= {fr_beam, fr_data};
       end else begin
         {sym_beam, sym_data} <= entry[read_pointer];

@@ -5,7 +5,7 @@ module tod_dpll
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               ref_sync,
-  input  logic signed [INCREMENT_BITS-1:0]   increment,
+  input  logic [31:0]                        step,
   input  logic                               load,
   input  logic                               enable,
   input  logic [GAIN_BITS-1:0]               kp,
@@ -23,6 +23,7 @@ module tod_dpll
   localparam int LOCK_COUNT = 16;
   localparam int DIGITS = GAIN_BITS / 2 + 1;
   localparam int HIGH_BITS = 20;
+  localparam int GRID_SUM_BITS = GRID_BITS + 3;
 
   // one Booth digit times the operand
   function automatic logic signed [HIGH_BITS-1:0] booth_row(input logic [2:0] digit, input logic signed [DPLL_PHASE_BITS:0] operand);
@@ -36,8 +37,8 @@ module tod_dpll
   endfunction
 
   logic [GRID_BITS-1:0]               grid;
-  logic signed [GRID_BITS+2:0]        grid_sum;
-  logic signed [GRID_BITS+2:0]        grid_wrapped;
+  logic signed [GRID_SUM_BITS-1:0]    grid_sum;
+  logic signed [GRID_SUM_BITS-1:0]    grid_wrapped;
   logic [DPLL_PHASE_BITS-1:0]         grid_phase;
   logic signed [DPLL_PHASE_BITS-1:0]  error;
   logic                               error_small;
@@ -56,9 +57,63 @@ module tod_dpll
   logic signed [HIGH_BITS+1:0]        shifted;
   logic signed [HIGH_BITS+1:0]        adjust_next;
 
-  // 100 ns grid counter beside the ToD counter
-  assign grid_sum = $signed({3'b000, grid}) + (GRID_BITS+3)'(increment);
-  assign grid_wrapped = grid_sum - $signed({3'b000, GRID});
+  // Sum by a parallel-prefix carry, so that the carry settles in log2 of the
+  // width in gate levels. The flow's mapper keeps a plain sum as a ripple chain.
+  function automatic logic [GRID_SUM_BITS:0] prefix_sum(
+    input logic [GRID_SUM_BITS-1:0] a,
+    input logic [GRID_SUM_BITS-1:0] b,
+    input logic carry_in
+  );
+    logic [GRID_SUM_BITS-1:0] propagate;
+    logic [GRID_SUM_BITS-1:0] group_generate;
+    logic [GRID_SUM_BITS-1:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int level = 0; (1 << level) < GRID_SUM_BITS; level++) begin
+      for (int i = 0; i < GRID_SUM_BITS; i++) begin
+        if (i[level]) begin
+          int j;
+          j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    return {group_generate[GRID_SUM_BITS-1], propagate ^ {group_generate[GRID_SUM_BITS-2:0], carry_in}};
+  endfunction
+
+  logic [GRID_SUM_BITS-1:0] grid_bits;
+  logic [GRID_SUM_BITS-1:0] step_bits;
+  logic [GRID_SUM_BITS-1:0] adjust_bits;
+  logic [GRID_SUM_BITS-1:0] minus_grid;
+  logic [GRID_SUM_BITS-1:0] step_sum;
+  logic [GRID_SUM_BITS-1:0] step_majority;
+  logic [GRID_SUM_BITS-1:0] step_carry;
+  logic [GRID_SUM_BITS-1:0] wrap_sum;
+  logic [GRID_SUM_BITS-1:0] wrap_majority;
+  logic [GRID_SUM_BITS-1:0] wrap_carry;
+  logic [GRID_SUM_BITS:0]   grid_sum_bits;
+  logic [GRID_SUM_BITS:0]   grid_wrapped_bits;
+
+  // 100 ns grid counter beside the ToD counter. Rows of full adders take the
+  // grid, the step and the adjustment to two terms, and 100 ns off them in
+  // parallel, so that each result waits for one carry.
+  assign grid_bits = GRID_SUM_BITS'(grid);
+  assign step_bits = GRID_SUM_BITS'(step);
+  assign adjust_bits = GRID_SUM_BITS'(adjust);
+  assign minus_grid = ~GRID_SUM_BITS'(GRID);
+  assign step_sum = grid_bits ^ step_bits ^ adjust_bits;
+  assign step_majority = (grid_bits & step_bits) | (grid_bits & adjust_bits) | (step_bits & adjust_bits);
+  assign step_carry = {step_majority[GRID_SUM_BITS-2:0], 1'b0};
+  assign wrap_sum = step_sum ^ step_carry ^ minus_grid;
+  assign wrap_majority = (step_sum & step_carry) | (step_sum & minus_grid) | (step_carry & minus_grid);
+  assign wrap_carry = {wrap_majority[GRID_SUM_BITS-2:0], 1'b0};
+  assign grid_sum_bits = prefix_sum(step_sum, step_carry, 1'b0);
+  assign grid_wrapped_bits = prefix_sum(wrap_sum, wrap_carry, 1'b1);
+  assign grid_sum = $signed(grid_sum_bits[GRID_SUM_BITS-1:0]);
+  assign grid_wrapped = $signed(grid_wrapped_bits[GRID_SUM_BITS-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

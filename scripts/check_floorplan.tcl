@@ -516,7 +516,7 @@ if {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
     } elseif {$status eq "" && !$flops} {
       set status "holds no flops"
     }
-    judge scan/chain$chain [expr {$status eq ""}] [expr {$status eq "" ? "$flops flops [llength $partitions_passed] partitions, lockup latch and gate at scan_out\[$chain\]" : $status}]
+    judge scan/chain$chain [expr {$status eq ""}] [expr {$status ne "" ? $status : $direct ? "through [llength $partitions_passed] partitions to scan_out\[$chain\]" : "$flops flops, lockup latch and gate at scan_out\[$chain\]"}]
   }
   set scan_flop_count [llength [scan_flops]]
   judge scan/coverage [expr {[dict size $seen] == $scan_flop_count}] "[dict size $seen] of $scan_flop_count scan flops in a chain"
