@@ -9,6 +9,7 @@
     "rtl/clock_reset.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/register_file.sv",
+    "rtl/prefix_adder.sv",
     "rtl/plan_memory.sv",
     "rtl/dwell_sequencer.sv",
     "rtl/tod_counter.sv",

@@ -6,6 +6,7 @@ rtl/sram_1p_512x64.sv
 rtl/clock_reset.sv
 rtl/axi_lite_slave.sv
 rtl/register_file.sv
+rtl/prefix_adder.sv
 rtl/plan_memory.sv
 rtl/dwell_sequencer.sv
 rtl/tod_counter.sv

@@ -60,35 +60,13 @@ module dwell_sequencer
   logic [TOD_COUNT_BITS:0]             threshold_bits;
   logic [TOD_COUNT_BITS:0]             reached_bits;
 
-  // Sum by a parallel-prefix carry, so that the carry settles in log2 of the
-  // width in gate levels. The flow's mapper keeps a plain sum as a ripple chain.
-  function automatic logic [TOD_COUNT_BITS:0] prefix_sum(
-    input logic [TOD_COUNT_BITS-1:0] a,
-    input logic [TOD_COUNT_BITS-1:0] b,
-    input logic carry_in
-  );
-    logic [TOD_COUNT_BITS-1:0] propagate;
-    logic [TOD_COUNT_BITS-1:0] group_generate;
-    logic [TOD_COUNT_BITS-1:0] group_propagate;
-    propagate = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
-    group_propagate = propagate;
-    for (int level = 0; (1 << level) < TOD_COUNT_BITS; level++) begin
-      for (int i = 0; i < TOD_COUNT_BITS; i++) begin
-        if (i[level]) begin
-          int j;
-          j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
-          group_propagate[i] = group_propagate[i] & group_propagate[j];
-        end
-      end
-    end
-    return {group_generate[TOD_COUNT_BITS-1], propagate ^ {group_generate[TOD_COUNT_BITS-2:0], carry_in}};
-  endfunction
-
   // the start of the held entry, from the epoch of its pass
-  assign hold_sum = prefix_sum(TOD_COUNT_BITS'(epoch), TOD_COUNT_BITS'(entry[31:0]), 1'b0);
+  prefix_adder #(.WIDTH(TOD_COUNT_BITS)) u_hold_adder (
+    .a        (TOD_COUNT_BITS'(epoch)),
+    .b        (TOD_COUNT_BITS'(entry[31:0])),
+    .carry_in (1'b0),
+    .sum      (hold_sum)
+  );
 
   // fetch the entry at the read-ahead pointer
   assign fetch = running & ~held & (fetch_wait == '0);
@@ -134,8 +112,20 @@ module dwell_sequencer
   assign minus_adjust = ~(TOD_COUNT_BITS'(adjust) << LOOKAHEAD_SHIFT);
   assign lead_sum = start_bits ^ minus_step ^ minus_adjust;
   assign lead_majority = (start_bits & minus_step) | (start_bits & minus_adjust) | (minus_step & minus_adjust);
-  assign threshold_bits = prefix_sum(lead_sum, {lead_majority[TOD_COUNT_BITS-2:0], 1'b1}, 1'b1);
-  assign reached_bits = prefix_sum(tod_count, ~threshold, 1'b1);
+
+  prefix_adder #(.WIDTH(TOD_COUNT_BITS)) u_threshold_adder (
+    .a        (lead_sum),
+    .b        ({lead_majority[TOD_COUNT_BITS-2:0], 1'b1}),
+    .carry_in (1'b1),
+    .sum      (threshold_bits)
+  );
+
+  prefix_adder #(.WIDTH(TOD_COUNT_BITS)) u_reached_adder (
+    .a        (tod_count),
+    .b        (~threshold),
+    .carry_in (1'b1),
+    .sum      (reached_bits)
+  );
 
   // compare ToD 32 steps ahead with the start
   always_ff @(posedge clk or negedge rst_n) begin

@@ -79,36 +79,14 @@ module plan_memory
     end
   end
 
-  // Sum by a parallel-prefix carry, so that the carry settles in log2 of the
-  // width in gate levels. The flow's mapper keeps a plain sum as a ripple chain.
-  function automatic logic [TOD_BITS:0] prefix_sum(
-    input logic [TOD_BITS-1:0] a,
-    input logic [TOD_BITS-1:0] b,
-    input logic carry_in
-  );
-    logic [TOD_BITS-1:0] propagate;
-    logic [TOD_BITS-1:0] group_generate;
-    logic [TOD_BITS-1:0] group_propagate;
-    propagate = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
-    group_propagate = propagate;
-    for (int level = 0; (1 << level) < TOD_BITS; level++) begin
-      for (int i = 0; i < TOD_BITS; i++) begin
-        if (i[level]) begin
-          int j;
-          j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
-          group_propagate[i] = group_propagate[i] & group_propagate[j];
-        end
-      end
-    end
-    return {group_generate[TOD_BITS-1], propagate ^ {group_generate[TOD_BITS-2:0], carry_in}};
-  endfunction
-
   logic [TOD_BITS:0] epoch_next;
 
-  assign epoch_next = prefix_sum(epoch, TOD_BITS'(period[active_bank]), 1'b0);
+  prefix_adder #(.WIDTH(TOD_BITS)) u_epoch_adder (
+    .a        (epoch),
+    .b        (TOD_BITS'(period[active_bank])),
+    .carry_in (1'b0),
+    .sum      (epoch_next)
+  );
 
   // read-ahead pointer and the epoch of its pass
   always_ff @(posedge clk or negedge rst_n) begin

@@ -57,33 +57,6 @@ module tod_dpll
   logic signed [HIGH_BITS+1:0]        shifted;
   logic signed [HIGH_BITS+1:0]        adjust_next;
 
-  // Sum by a parallel-prefix carry, so that the carry settles in log2 of the
-  // width in gate levels. The flow's mapper keeps a plain sum as a ripple chain.
-  function automatic logic [GRID_SUM_BITS:0] prefix_sum(
-    input logic [GRID_SUM_BITS-1:0] a,
-    input logic [GRID_SUM_BITS-1:0] b,
-    input logic carry_in
-  );
-    logic [GRID_SUM_BITS-1:0] propagate;
-    logic [GRID_SUM_BITS-1:0] group_generate;
-    logic [GRID_SUM_BITS-1:0] group_propagate;
-    propagate = a ^ b;
-    group_generate = a & b;
-    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
-    group_propagate = propagate;
-    for (int level = 0; (1 << level) < GRID_SUM_BITS; level++) begin
-      for (int i = 0; i < GRID_SUM_BITS; i++) begin
-        if (i[level]) begin
-          int j;
-          j = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
-          group_propagate[i] = group_propagate[i] & group_propagate[j];
-        end
-      end
-    end
-    return {group_generate[GRID_SUM_BITS-1], propagate ^ {group_generate[GRID_SUM_BITS-2:0], carry_in}};
-  endfunction
-
   logic [GRID_SUM_BITS-1:0] grid_bits;
   logic [GRID_SUM_BITS-1:0] step_bits;
   logic [GRID_SUM_BITS-1:0] adjust_bits;
@@ -110,8 +83,21 @@ module tod_dpll
   assign wrap_sum = step_sum ^ step_carry ^ minus_grid;
   assign wrap_majority = (step_sum & step_carry) | (step_sum & minus_grid) | (step_carry & minus_grid);
   assign wrap_carry = {wrap_majority[GRID_SUM_BITS-2:0], 1'b0};
-  assign grid_sum_bits = prefix_sum(step_sum, step_carry, 1'b0);
-  assign grid_wrapped_bits = prefix_sum(wrap_sum, wrap_carry, 1'b1);
+
+  prefix_adder #(.WIDTH(GRID_SUM_BITS)) u_grid_adder (
+    .a        (step_sum),
+    .b        (step_carry),
+    .carry_in (1'b0),
+    .sum      (grid_sum_bits)
+  );
+
+  prefix_adder #(.WIDTH(GRID_SUM_BITS)) u_wrap_adder (
+    .a        (wrap_sum),
+    .b        (wrap_carry),
+    .carry_in (1'b1),
+    .sum      (grid_wrapped_bits)
+  );
+
   assign grid_sum = $signed(grid_sum_bits[GRID_SUM_BITS-1:0]);
   assign grid_wrapped = $signed(grid_wrapped_bits[GRID_SUM_BITS-1:0]);
 
