@@ -1,6 +1,11 @@
 include = "signoff/bangor_bae.limits.toml"
 design = "designs/bangor_bae.json"
 
+[files]
+synth = "build/flow/bangor_bae/synth.v"
+odb = "build/flow/bangor_bae/10_finish.odb"
+gds = "build/flow/bangor_bae/10_finish.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bangor_bae_func.sdc"]
@@ -26,6 +31,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The hardened partition; its views come from the partition's own flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_scan_out_*"]
+reason = "lockup latches at the top's own scan outputs, added with the chains"
+
+# Saturation of the event counters takes about 66,000 cycles, so it runs
+# apart from the bench and counts for coverage and mutants
+[[extra_bench]]
+top = "bangor_bae_tb"
+files = ["tb/bae_tb_pkg.sv", "tb/axi_lite_master.sv", "tb/bae_reference.sv", "tb/bangor_bae_tb.sv"]
+plusargs = ["+test=counters"]
+
+# The hardened partition; its views come from the partition's routed database
 [[macro]]
 name = "bae_channel"
+lef = "build/flow/bae_channel/bae_channel.lef"
+gds = "build/flow/bae_channel/10_finish.gds"
+lib = { slow = "build/flow/bae_channel/bae_channel_slow.lib", typical = "build/flow/bae_channel/bae_channel_typ.lib", fast = "build/flow/bae_channel/bae_channel_fast.lib" }
+
+# The register file answers a channel word that the map leaves unused (4 to 7,
+# 0x38 and above) with SLVERR and never forwards it on the register bus, so no
+# request reaches the default arms of the channel's read decode
+[[coverage.exclude]]
+module = "channel_registers"
+text = ["default: read_value = '0;"]
+reason = "unused channel words are refused by the register file and never reach the partition's register bus"

@@ -202,6 +202,12 @@ module bae_reference
   longint counter_busy_to [NUM_BEAMS];
   longint beam_enable_busy_from [4];
   longint beam_enable_busy_to [4];
+  logic [7:0] beam_enable_changing [4];
+  longint stall_busy_from [NUM_BEAMS];
+  longint stall_slack [NUM_BEAMS];
+  longint stall_run_start [NUM_BEAMS];
+  longint stall_last [NUM_BEAMS];
+  longint stall_busy_to [NUM_BEAMS];
   longint enable_busy_from [4];
   longint enable_busy_to [4];
 
@@ -275,6 +281,11 @@ module bae_reference
       symbol_cycle[g].delete();
       symbol_accept[g].delete();
       stall_cycles[g] = 0;
+      stall_busy_from[g] = -1;
+      stall_slack[g] = 0;
+      stall_run_start[g] = -10;
+      stall_last[g] = -10;
+      stall_busy_to[g] = -2;
       discards[g] = 0;
       nominal_reg[g] = 0;
       delay_target[g] = 0;
@@ -294,6 +305,7 @@ module bae_reference
       pending_start[ch] = '0;
       beam_enable_busy_from[ch] = -1;
       beam_enable_busy_to[ch] = -2;
+      beam_enable_changing[ch] = 0;
       landing_beam[ch].delete();
       landing_data[ch].delete();
       landing_accept[ch].delete();
@@ -446,6 +458,14 @@ module bae_reference
 
   function automatic int beam_underruns(input int g);
     return beams[g][0].underruns;
+  endfunction
+
+  function automatic longint beam_stalls(input int g);
+    return stall_cycles[g];
+  endfunction
+
+  function automatic longint beam_discards(input int g);
+    return discards[g];
   endfunction
 
   function automatic int beam_level(input int g);
@@ -732,7 +752,7 @@ module bae_reference
         end
         WORD_NOMINAL_RATE: value = {8'd0, nominal_reg[g]};
         WORD_UNDERRUN_COUNT: value = 32'(saturate(longint'(beams[g][0].underruns), 0, 65535));
-        WORD_STALL_COUNT: mask = 0;
+        WORD_STALL_COUNT: value = 32'(saturate(stall_cycles[g], 0, 65535));
         WORD_DISCARD_COUNT: value = 32'(saturate(discards[g], 0, 65535));
         WORD_RATE_ACC: value = 32'(signed'(beams[g][0].acc));
         default: value = 0;
@@ -778,6 +798,11 @@ module bae_reference
       other = (flips > 0) ? {22'd0, bank_length_raw[active_bank]} : 32'(effective_length(bank_length_raw[shadow]));
     end
     if (address == ADDR_PLAN_PERIOD && flips > 0) other = bank_period[active_bank];
+
+    // An entry issued late lands somewhere in its issue window, which no
+    // dwell start narrows when its channels are off.
+    if (address == ADDR_LATE_COUNT && late_count > 0 && late_count <= 65535 && model_cycle <= last_issue_hi + 4)
+      other = 32'(late_count - 1);
   endfunction
 
   // match a read against every hypothesis in this cycle
@@ -812,6 +837,21 @@ module bae_reference
         longint low;
         longint high;
         level_bounds(g, model_cycle, low, high);
+        if (!c.range) begin
+          c.range = 1;
+          c.low = low;
+          c.high = high;
+        end else begin
+          if (low < c.low) c.low = low;
+          if (high > c.high) c.high = high;
+        end
+        c.seen = longint'(c.value) >= c.low && longint'(c.value) <= c.high;
+      end
+      if ((word & 'hF8) == WORD_STALL_COUNT) begin
+        longint low;
+        longint high;
+        high = saturate(stall_cycles[g], 0, 65535);
+        low = saturate(stall_cycles[g] - stall_slack[g], 0, 65535);
         if (!c.range) begin
           c.range = 1;
           c.low = low;
@@ -925,6 +965,14 @@ module bae_reference
     if (a.write) begin
       if (a.strobes != 4'hF) return a;
       if (a.address == ADDR_TOD_HI) tod_hi_write = a.data;
+
+      // A cleared channel enable may stop the samples in any cycle of the
+      // access, and the pins of those cycles are checked before it settles.
+      if (a.address >= 16'h1000 && a.address <= 16'h1FFF && int'(a.address[9:2]) == WORD_CONTROL && !a.data[0]
+          && channel_enable[int'(a.address[11:10])]) begin
+        loose_from[int'(a.address[11:10])] = a.lo + PIN_LATENCY;
+        loose_to[int'(a.address[11:10])] = a.hi + 1 + PIN_LATENCY + 2;
+      end
       if (a.address == ADDR_TOD_LO) begin
         new_tod_window(a.lo + 1, a.hi + 2, {tod_hi_write[15:0], a.data});
         tod_dirty = 0;
@@ -1045,9 +1093,17 @@ module bae_reference
             end
             WORD_RATE_WINDOW: rate_window[ch] = data[15:0];
             WORD_BEAM_ENABLE: begin
+              // The write may land anywhere in its access, so the stalls
+              // counted here since it began may not have happened.
               for (int b = 0; b < 8; b++) begin
-                if (beam_enable[ch][b] && !data[b]) empty_fifo(8 * ch + b, a.lo);
+                if (beam_enable[ch][b] && !data[b]) begin
+                  empty_fifo(8 * ch + b, a.lo);
+                  if (stall_last[8 * ch + b] >= a.lo)
+                    stall_slack[8 * ch + b] += stall_last[8 * ch + b]
+                                               - ((stall_run_start[8 * ch + b] > a.lo) ? stall_run_start[8 * ch + b] : a.lo) + 1;
+                end
               end
+              beam_enable_changing[ch] = beam_enable[ch] ^ data[7:0];
               beam_enable[ch] = data[7:0];
               beam_enable_busy_from[ch] = a.lo - 16;
               beam_enable_busy_to[ch] = effect;
@@ -1061,6 +1117,12 @@ module bae_reference
           counter_busy_to[g] = effect;
         end
         WORD_DISCARD_COUNT: discards[g] = 0;
+        WORD_STALL_COUNT: begin
+          stall_cycles[g] = 0;
+          stall_slack[g] = 0;
+          stall_busy_from[g] = a.lo;
+          stall_busy_to[g] = effect;
+        end
         default: ;
       endcase
       return;
@@ -1210,7 +1272,8 @@ module bae_reference
       ch = g / 8;
       if (core_reset_from >= 0 && accepted >= core_reset_from && accepted <= core_reset_to + 2)
         fail($sformatf("framer %0d transferred a symbol during the core reset", ch));
-      if (accepted >= beam_enable_busy_from[ch] && accepted <= beam_enable_busy_to[ch])
+      if (accepted >= beam_enable_busy_from[ch] && accepted <= beam_enable_busy_to[ch]
+          && beam_enable_changing[ch][g % 8])
         bench_problem($sformatf("symbol for beam %0d sent while its enable changes", g));
       landing_beam[ch].push_back(5'(g));
       landing_data[ch].push_back(data);
@@ -1232,6 +1295,10 @@ module bae_reference
           void'(landing_beam[ch].pop_front());
         end else begin
           stall_cycles[g]++;
+          if (stall_last[g] != m - 1) stall_run_start[g] = m;
+          stall_last[g] = m;
+          if (m >= stall_busy_from[g] && m <= stall_busy_to[g])
+            bench_problem($sformatf("beam %0d stalls while its stall counter clears", g));
         end
       end
     end
@@ -1329,7 +1396,10 @@ module bae_reference
     logic [63:0] entry;
     if (!running) return;
     if (!issue_planned) plan_next_issue(m);
-    if (m != issue_lo) return;
+
+    // A late first entry may be planned only after its window opened, when
+    // the run write settles, and then issues at once.
+    if (m < issue_lo) return;
 
     // issue the entry to every channel it names
     entry = bank[active_bank][next_entry];

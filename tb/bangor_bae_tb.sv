@@ -565,6 +565,8 @@ module bangor_bae_tb;
   task automatic stop_streams();
     for (int ch = 0; ch < 4; ch++) begin
       feed_mode[ch] = FEED_OFF;
+      list_beam[ch].delete();
+      list_data[ch].delete();
       offered[ch] = 0;
       fr_valid[ch] = 0;
     end
@@ -679,6 +681,13 @@ module bangor_bae_tb;
       read_reg(beam_address(ADDR_LOOP_ERROR, g), data);
       read_reg(channel_address(g / 8, WORD_RATE_ACC + g % 8), data);
     end
+
+    // clear the underrun count of each channel's active beam during its dwell
+    for (int ch = 0; ch < 4; ch++) begin
+      read_reg(channel_address(ch, WORD_CHANNEL_STATUS), data);
+      if (!data[3]) fail($sformatf("channel %0d reports no active dwell", ch));
+      write_channel(ch, WORD_UNDERRUN_COUNT + int'(data[2:0]), 0);
+    end
     wait_model();
     if (reference.stamps_seen < 6 * 32) fail($sformatf("only %0d stamps in the workload", reference.stamps_seen));
     $display("cycle %0d: %0d stamps, %0d corrections, %0d samples compared", cycle, reference.stamps_seen,
@@ -693,6 +702,7 @@ module bangor_bae_tb;
     logic [47:0] epoch;
     logic [31:0] data;
     longint starts [4];
+    logic [1:0] rate_done;
 
     watchdog_limit = 12000;
     bring_up(0);
@@ -738,6 +748,34 @@ module bangor_bae_tb;
     // the error of each beam, as the loop saw it
     for (int g = 0; g < NUM_BEAMS; g += 3) read_reg(beam_address(ADDR_LOOP_ERROR, g), data);
     for (int g = 0; g < NUM_BEAMS; g += 7) read_reg(channel_address(g / 8, WORD_RATE_ACC + g % 8), data);
+
+    // Drive the rate of a beam of channel 0 past both ends while it waits
+    // for its next dwell: almost 1 over a positive ACC, and 0 under a
+    // negative one. Its next dwell shows the phase that the clamped rate left.
+    rate_done = 0;
+    for (int pass = 0; pass < 3 && rate_done != 2'b11; pass++) begin
+      for (int b = 0; b < 5 && rate_done != 2'b11; b++) begin
+        int acc;
+        wait_for_beam(0, b + 1, 2);
+        acc = reference.beam_acc(b);
+        if (reference.candidates(b) == 1 && !rate_done[0] && acc > 0) begin
+          write_channel(0, WORD_NOMINAL_RATE + b, 32'hFF_FFFF);
+          wait_cycles(20);
+          write_channel(0, WORD_NOMINAL_RATE + b, {8'd0, RATE_60M});
+          rate_done[0] = 1;
+          $display("cycle %0d: beam %0d held at a rate of 1 over ACC %0d", cycle, b, acc);
+        end else if (reference.candidates(b) == 1 && !rate_done[1] && acc < -256) begin
+          write_channel(0, WORD_NOMINAL_RATE + b, 32'h00_0100);
+          wait_cycles(20);
+          write_channel(0, WORD_NOMINAL_RATE + b, {8'd0, RATE_60M});
+          rate_done[1] = 1;
+          $display("cycle %0d: beam %0d held at a rate of 0 under ACC %0d", cycle, b, acc);
+        end
+      end
+    end
+    if (rate_done != 2'b11) fail($sformatf("no beam of channel 0 had an accumulated rate of each sign (%b)", rate_done));
+    wait_passes(1);
+
     wait_model();
     if (reference.corrections_applied < 40) fail($sformatf("only %0d corrections", reference.corrections_applied));
     if (reference.markers_checked < 40) fail($sformatf("only %0d markers", reference.markers_checked));
@@ -755,6 +793,7 @@ module bangor_bae_tb;
   // needs a lasting rate offset. Every stamp carries ToD in whole
   // nanoseconds, so a settled error still moves by up to 1 ns, and the
   // settling limit is two such steps.
+  localparam int LONG_PLAN = 136;
   localparam int LOOP_PERIOD_NS = 21600;
   localparam int LOOP_SPACING_NS = 5400;
   localparam logic [15:0] LOOP_KP = 16'd62976;
@@ -841,11 +880,16 @@ module bangor_bae_tb;
     $display("cycle %0d: plan running from epoch %0d, KP %0d, KI %0d", cycle, epoch, LOOP_KP, LOOP_KI);
 
     // settle, reading the errors and rates as the loop runs
+    // Beams 4 to 7 are never fed, and clearing their enables again and
+    // again, in the dwells of both read-ahead lanes, leaves beams 0 to 3 alone.
     for (int pass = 0; pass < SETTLE_DWELLS + 3; pass++) begin
       wait_passes(1);
       wait_for_gap(40);
       read_reg(beam_address(ADDR_LOOP_ERROR, 8 * (pass % 4) + pass % 4), data);
       read_reg(channel_address(pass % 4, WORD_RATE_ACC + pass % 4), data);
+      for (int ch = 0; ch < 4; ch++) write_channel(ch, WORD_BEAM_ENABLE, 32'h0F);
+      wait_cycles(LOOP_SPACING_NS * 12 / 100);
+      for (int ch = 0; ch < 4; ch++) write_channel(ch, WORD_BEAM_ENABLE, 32'h0F);
     end
     wait_model();
     check_settled(0, SETTLE_DWELLS, "off target");
@@ -908,8 +952,9 @@ module bangor_bae_tb;
     logic [47:0] epoch_seen [$];
     int bank_before;
     longint late_before;
+    longint starts_before;
 
-    watchdog_limit = 24000;
+    watchdog_limit = 36000;
     bring_up(0);
     feed_all(64);
     load_tod(48'h0000_0000_4000);
@@ -1000,7 +1045,10 @@ module bangor_bae_tb;
     wait_passes(2);
     $display("cycle %0d: second one-entry plan active, %0d flips", cycle, reference.flips);
 
-    // late entries: three starts 200 ns apart
+    // Late entries: three starts 200 ns apart. The dwells of entry 1 start
+    // about 333 ns late, so a period of 156.25 ns (40,000) leaves their
+    // error about two periods from zero on channels 0 to 2.
+    for (int ch = 0; ch < 3; ch++) write_reg(beam_address(ADDR_SYMBOL_PERIOD, 8 * ch + 1), 32'd40000);
     write_entry(0, 0, 4'hF, {3'd0, 3'd0, 3'd0, 3'd0});
     write_entry(1, 200, 4'hF, {3'd1, 3'd1, 3'd1, 3'd1});
     write_entry(2, 400, 4'hF, {3'd2, 3'd2, 3'd2, 3'd2});
@@ -1014,6 +1062,7 @@ module bangor_bae_tb;
     late_before = reference.late_dwells;
     wait_passes(2);
     wait_for_beam(0, 3, 30);
+    for (int ch = 0; ch < 3; ch++) read_reg(beam_address(ADDR_LOOP_ERROR, 8 * ch + 1), data);
     read_reg(ADDR_LATE_COUNT, data);
     if (data < 4) fail($sformatf("LATE_COUNT %0d after two passes with two late entries each", data));
     if (reference.late_dwells - late_before < 4) fail("the model saw fewer than four late entries");
@@ -1059,6 +1108,44 @@ module bangor_bae_tb;
     read_reg(ADDR_STATUS, status);
     if (status[1]) fail("swap armed after the core reset did not complete");
     $display("cycle %0d: swap after the core reset completed, %0d flips in all", cycle, reference.flips);
+
+    // A plan longer than 128 entries runs every entry and then repeats.
+    // Entries from 128 on name other beams than those 128 places earlier.
+    for (int k = 0; k < LONG_PLAN; k++) begin
+      logic [3:0][2:0] beams;
+      for (int ch = 0; ch < 4; ch++) beams[ch] = 3'((k + ch + (k >= 128 ? 4 : 0)) % 8);
+      write_entry(k, 32'(600 + k * 560), 4'hF, beams);
+    end
+    write_reg(ADDR_PLAN_LENGTH, LONG_PLAN);
+    write_reg(ADDR_PLAN_PERIOD, 600 + LONG_PLAN * 560);
+    write_reg(ADDR_LATE_COUNT, 0);
+    wait_for_gap(30);
+    arm_swap();
+    wait_swap();
+    starts_before = reference.dwell_starts[0];
+    wait_for_gap(30);
+    read_reg(ADDR_EPOCH_LO, data);
+    epoch_seen.delete();
+    epoch_seen.push_back({16'd0, data});
+    wait_passes(1);
+    wait_for_gap(30);
+    read_reg(ADDR_EPOCH_LO, data);
+    epoch_seen.push_back({16'd0, data});
+    if (epoch_seen[1] - epoch_seen[0] != 600 + LONG_PLAN * 560)
+      fail($sformatf("EPOCH of the %0d-entry plan advanced by %0d", LONG_PLAN, epoch_seen[1] - epoch_seen[0]));
+    wait_model();
+    if (reference.dwell_starts[0] - starts_before < LONG_PLAN)
+      fail($sformatf("%0d dwells in a pass of the %0d-entry plan", reference.dwell_starts[0] - starts_before, LONG_PLAN));
+    expect_read(ADDR_LATE_COUNT, 0, "LATE_COUNT after a pass of the long plan");
+    $display("cycle %0d: %0d-entry plan ran a whole pass", cycle, LONG_PLAN);
+
+    // a length above 512 is taken as 512
+    wait_for_gap(30);
+    write_reg(ADDR_PLAN_CONTROL, 0);
+    write_reg(ADDR_PLAN_LENGTH, 1000);
+    arm_swap();
+    read_reg(ADDR_STATUS, status);
+    read_reg(ADDR_PLAN_LENGTH, data);
   endtask
 
   // ---------------------------------------------------------------
@@ -1092,7 +1179,9 @@ module bangor_bae_tb;
     int pick [4];
     logic [23:0] phase0;
     int underruns;
+    logic [7:0] unfed [4];
 
+    unfed = '{8'h20, 8'h80, 8'h48, 8'h01};
     watchdog_limit = 24000;
     bring_up(0);
     load_tod(48'h0000_0000_1000);
@@ -1113,15 +1202,49 @@ module bangor_bae_tb;
     end
     $display("cycle %0d: channel registers kept apart", cycle);
 
+    // Fill every beam of every channel to its depth, and the landing FIFO
+    // and skid buffer behind it, until the stream stalls. Then empty the
+    // beam by clearing its enable, which discards the symbols that wait.
+    for (int b = 0; b < 8; b++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        feed_mode[ch] = FEED_LIST;
+        send_list(ch, b, FIFO_DEPTH + LANDING_DEPTH + 2);
+      end
+      for (int ch = 0; ch < 4; ch++) wait_stall(ch, 20);
+      for (int ch = 0; ch < 4; ch++) begin
+        expect_read(channel_address(ch, WORD_FIFO_LEVEL + b), FIFO_DEPTH, "level of a full beam");
+        read_reg(channel_address(ch, WORD_STALL_COUNT + b), data);
+        if (data == 0) fail($sformatf("beam %0d of channel %0d stalled its stream but counted no stall", b, ch));
+      end
+      for (int ch = 0; ch < 4; ch++) write_channel(ch, WORD_BEAM_ENABLE, ~(32'd1 << b) & 32'hFF);
+      wait_cycles(10);
+      for (int ch = 0; ch < 4; ch++) begin
+        expect_read(channel_address(ch, WORD_DISCARD_COUNT + b), LANDING_DEPTH + 2, "symbols discarded by a cleared beam");
+        expect_read(channel_address(ch, WORD_FIFO_LEVEL + b), 0, "level of a cleared beam");
+        write_channel(ch, WORD_BEAM_ENABLE, 32'hFF);
+      end
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      if (fr_ready[ch] != 1) fail($sformatf("stream %0d still stalled after its beams were emptied", ch));
+      for (int b = 0; b < 8; b++) begin
+        write_channel(ch, WORD_DISCARD_COUNT + b, 0);
+        write_channel(ch, WORD_STALL_COUNT + b, 0);
+      end
+    end
+    $display("cycle %0d: every beam filled, stalled, emptied and counted", cycle);
+
     configure_beams(RATE_60M, 20'd4267, 1);
     write_reg(ADDR_LOOP_GAINS, {16'h6000, 16'h2000});
     enable_channels(16'h800);
 
-    // fill beam 3 of channel 0 past its depth while no dwell runs
-    feed_mode[0] = FEED_LIST;
-    send_list(0, 3, FIFO_DEPTH + 20);
-    send_list(0, 1, 10);
+    // fill beam 3 of channels 0 and 3 past its depth while no dwell runs
+    for (int ch = 0; ch < 4; ch += 3) begin
+      feed_mode[ch] = FEED_LIST;
+      send_list(ch, 3, FIFO_DEPTH + 20);
+      send_list(ch, 1, 10);
+    end
     wait_stall(0, 30);
+    wait_stall(3, 30);
     read_reg(channel_address(0, WORD_FIFO_LEVEL + 3), data);
     if (data != FIFO_DEPTH) fail($sformatf("full beam FIFO level %0d", data));
     read_reg(channel_address(0, WORD_STALL_COUNT + 3), data);
@@ -1154,11 +1277,10 @@ module bangor_bae_tb;
     wait_list_empty(1);
     $display("cycle %0d: a cleared beam emptied and counted its discards", cycle);
 
-    // every beam dwells once; beam 6 of channel 2 is never fed
+    // every beam dwells once; one beam of each channel, two of channel 2, are never fed
     feed_mode[1] = FEED_PACED;
     feed_mode[2] = FEED_PACED;
-    feed_beams[2] = 8'hBF;
-    feed_mode[3] = FEED_PACED;
+    for (int ch = 0; ch < 4; ch++) feed_beams[ch] = ~unfed[ch];
     wait_cycles(300);
     for (int k = 0; k < 8; k++) begin
       logic [3:0][2:0] beams;
@@ -1168,19 +1290,38 @@ module bangor_bae_tb;
     write_reg(ADDR_PLAN_LENGTH, 8);
     write_reg(ADDR_PLAN_PERIOD, 19200);
     send_list(0, 4, 100);
+    send_list(3, 4, 100);
     arm_swap();
     run_plan_after(2000, epoch);
     wait_model();
     while (reference.dwell_starts[0] == 0) @(negedge clk);
     wait_list_empty(0);
-    if (fr_ready[0] != 1) fail("channel 0 stream still stalled after its full beam started to drain");
+    wait_list_empty(3);
+    if (fr_ready[0] != 1 || fr_ready[3] != 1) fail("stream still stalled after its full beam started to drain");
     feed_mode[0] = FEED_PACED;
+    feed_mode[3] = FEED_PACED;
     wait_passes(1);
     wait_for_gap(40);
-    read_reg(channel_address(2, WORD_UNDERRUN_COUNT + 6), data);
-    underruns = reference.beam_underruns(22);
-    if (data == 0 || underruns == 0) fail("beam 22 never underran");
-    $display("cycle %0d: beam 22 counted %0d underruns and gave zero samples", cycle, data);
+    for (int ch = 0; ch < 4; ch++) read_reg(channel_address(ch, WORD_CHANNEL_STATUS), data);
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (unfed[ch][b]) begin
+          read_reg(channel_address(ch, WORD_UNDERRUN_COUNT + b), data);
+          underruns = reference.beam_underruns(8 * ch + b);
+          if (data == 0 || underruns == 0) fail($sformatf("beam %0d never underran", 8 * ch + b));
+          $display("cycle %0d: beam %0d counted %0d underruns and gave zero samples", cycle, 8 * ch + b, data);
+        end
+      end
+    end
+
+    // The stall count of a full beam that drained ends with the cycle in
+    // which its last waiting symbol was written, equal in both channels.
+    for (int ch = 0; ch < 4; ch += 3) begin
+      read_reg(channel_address(ch, WORD_STALL_COUNT + 3), data);
+      if (longint'(data) != reference.beam_stalls(8 * ch + 3))
+        fail($sformatf("channel %0d counted %0d stalls of its full beam 3, expected %0d", ch, data,
+                       reference.beam_stalls(8 * ch + 3)));
+    end
     wait_for_gap(40);
     write_channel(2, WORD_UNDERRUN_COUNT + 6, 0);
     read_reg(channel_address(2, WORD_UNDERRUN_COUNT + 6), data);
@@ -1223,6 +1364,71 @@ module bangor_bae_tb;
     if (reference.four_stamp_cycles < 2) fail($sformatf("%0d cycles with four stamps", reference.four_stamp_cycles));
     $display("cycle %0d: %0d cycles with four stamps, %0d corrections", cycle, reference.four_stamp_cycles,
              reference.corrections_applied);
+  endtask
+
+  // ---------------------------------------------------------------
+  // counters
+  // ---------------------------------------------------------------
+
+  // Every event counter saturates at 65535: a full beam that stalls its
+  // stream, a disabled beam that discards a symbol in every cycle, and a
+  // dwell at a rate of almost 1 on a beam that is never fed. Channel 0 holds
+  // the stall and the dwell, so that the partition's own coverage sees both.
+  task automatic test_counters();
+    logic [47:0] epoch;
+    logic [31:0] data;
+
+    watchdog_limit = 76000;
+    bring_up(0);
+    load_tod(48'h0000_0000_1000);
+    write_channel(0, WORD_NOMINAL_RATE + 2, 32'hFF_FFFF);
+    write_channel(0, WORD_CONTROL, 1);
+    write_channel(1, WORD_BEAM_ENABLE, 32'hFD);
+    write_entry(0, 0, 4'b0001, {3'd0, 3'd0, 3'd0, 3'd2});
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, 32'hFFFF_FFFF);
+    arm_swap();
+    run_plan_after(1000, epoch);
+    feed_mode[0] = FEED_LIST;
+    send_list(0, 0, FIFO_DEPTH + 1);
+    feed_mode[1] = FEED_PACED;
+    feed_beams[1] = 8'h02;
+    wait_model();
+    while (reference.dwell_starts[0] == 0) @(negedge clk);
+    $display("cycle %0d: beam 0 stalls, beam 9 discards, beam 2 underruns", cycle);
+
+    // read each count on its way up, then once it has saturated
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(8000);
+      read_reg(channel_address(0, WORD_STALL_COUNT), data);
+      read_reg(channel_address(1, WORD_DISCARD_COUNT + 1), data);
+      read_reg(channel_address(0, WORD_UNDERRUN_COUNT + 2), data);
+      $display("cycle %0d: %0d underruns of beam 2", cycle, data);
+    end
+    wait_model();
+    while (reference.beam_underruns(2) < 65536 || reference.beam_stalls(0) < 65536
+           || reference.beam_discards(9) < 65536) @(negedge clk);
+    wait_cycles(LAG_MARGIN);
+    expect_read(channel_address(0, WORD_STALL_COUNT), 32'hFFFF, "saturated STALL_COUNT");
+    expect_read(channel_address(1, WORD_DISCARD_COUNT + 1), 32'hFFFF, "saturated DISCARD_COUNT");
+    expect_read(channel_address(0, WORD_UNDERRUN_COUNT + 2), 32'hFFFF, "saturated UNDERRUN_COUNT");
+
+    // stop every event, clear the counters and count again from zero
+    feed_mode[1] = FEED_OFF;
+    write_channel(0, WORD_CONTROL, 0);
+    write_channel(0, WORD_BEAM_ENABLE, 32'hFE);
+    wait_cycles(20);
+    write_channel(0, WORD_STALL_COUNT, 0);
+    write_channel(1, WORD_DISCARD_COUNT + 1, 0);
+    write_channel(0, WORD_UNDERRUN_COUNT + 2, 0);
+    expect_read(channel_address(0, WORD_STALL_COUNT), 0, "STALL_COUNT after a clear");
+    expect_read(channel_address(1, WORD_DISCARD_COUNT + 1), 0, "DISCARD_COUNT after a clear");
+    expect_read(channel_address(0, WORD_UNDERRUN_COUNT + 2), 0, "UNDERRUN_COUNT after a clear");
+    feed_mode[1] = FEED_LIST;
+    send_list(1, 1, 5);
+    wait_list_empty(1);
+    wait_cycles(10);
+    expect_read(channel_address(1, WORD_DISCARD_COUNT + 1), 5, "DISCARD_COUNT counting again");
   endtask
 
   // ---------------------------------------------------------------
@@ -1299,6 +1505,68 @@ module bangor_bae_tb;
     start_traffic();
     wait_passes(3);
     $display("cycle %0d: traffic after the core reset, %0d samples compared", cycle, reference.samples_checked);
+
+    // Stall every stream behind a full beam 7, which no dwell drains, and
+    // reset the core with a read offered. The read waits for the core, and
+    // no symbol that the top held at the reset reaches a beam FIFO after it.
+    for (int ch = 0; ch < 4; ch++) begin
+      feed_mode[ch] = FEED_LIST;
+      send_list(ch, 7, FIFO_DEPTH + 16);
+    end
+    for (int ch = 0; ch < 4; ch++) wait_stall(ch, 30);
+    if (fr_ready != 0) fail($sformatf("streams not stalled behind full beams, fr_ready %b", fr_ready));
+    read_reg(channel_address(3, WORD_FIFO_LEVEL + 7), data);
+    at_edge_offset();
+    assert_core_reset(12);
+    stop_streams();
+    wait_cycles(2);
+    read_full(ADDR_ID, data, response);
+    if (master.res_lo <= core_release)
+      fail($sformatf("read accepted in cycle %0d, the core reset ended in cycle %0d", master.res_lo + 1, core_release));
+    if (response != RESP_OKAY || data[31:16] != 16'hBAE0)
+      fail($sformatf("read offered in the core reset gave %h with response %b", data, response));
+    for (int g = 0; g < NUM_BEAMS; g++)
+      expect_read(channel_address(g / 8, WORD_FIFO_LEVEL + g % 8), 0, "FIFO_LEVEL after a reset with stalled streams");
+    $display("cycle %0d: read offered in the core reset accepted after it, FIFOs empty", cycle);
+
+    // In test mode each reset synchronizer passes its pin, so the core
+    // leaves reset on the first edge after rst_n rises.
+    master.monitor_on = 0;
+    at_edge_offset();
+    core_assert = cycle;
+    reference.core_reset(core_assert, core_assert + 12);
+    rst_n = 0;
+    wait_cycles(4);
+    #2;
+    test_mode = 1;
+    @(posedge clk);
+    #2;
+    rst_n = 1;
+    core_release = cycle;
+    @(posedge clk);
+    #1;
+    if (fr_ready != 4'hF) fail($sformatf("in test mode fr_ready %b on the first edge after rst_n rose", fr_ready));
+    rst_n = 0;
+    #1;
+    if (fr_ready != 0) fail($sformatf("in test mode fr_ready %b just after rst_n fell", fr_ready));
+    @(posedge clk);
+    #2;
+    test_mode = 0;
+    // Out of test mode the core leaves reset on the third edge after rst_n
+    // rises, so the registered fr_ready first rises on the fourth.
+    while (cycle < core_assert + 12) @(posedge clk);
+    #2;
+    rst_n = 1;
+    core_release = cycle;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (fr_ready != ((edge_count == 4) ? 4'hF : 4'h0))
+        fail($sformatf("fr_ready %b on edge %0d after the core reset ended", fr_ready, edge_count));
+    end
+    master.monitor_on = 1;
+    access_after_reset("core reset through test mode");
+    $display("cycle %0d: test mode passed the core reset from its pin", cycle);
   endtask
 
   // axi_rst_n while the core answers a partition read
@@ -1506,7 +1774,12 @@ module bangor_bae_tb;
     logic [15:0] unmapped [$];
     logic [15:0] read_only [$];
     logic [15:0] read_write [$];
+    logic [31:0] read_write_bits [$];
+    int unused_words [$];
+    logic [47:0] far_behind [$];
 
+    unused_words = '{'h04, 'h07, 'h38, 'hFF};
+    far_behind = '{48'h0002_0000_0000, 48'h0080_0000_0000};
     watchdog_limit = 12000;
     bring_up(0);
 
@@ -1540,13 +1813,36 @@ module bangor_bae_tb;
                    beam_address(ADDR_SYMBOL_PERIOD, 30), channel_address(1, WORD_RATE_WINDOW),
                    channel_address(2, WORD_BEAM_ENABLE), channel_address(3, WORD_NOMINAL_RATE + 6),
                    channel_address(0, WORD_CONTROL), ADDR_PLAN_LENGTH};
+    read_write_bits = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_7FFF,
+                        32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h000F_FFFF, 32'h0000_FFFF, 32'h0000_00FF,
+                        32'h00FF_FFFF, 32'h0000_0001, 32'h0000_03FF};
     foreach (read_write[k]) begin
       write_reg(read_write[k], 32'hFFFF_FFFF);
       read_reg(read_write[k], data);
+      if (data != read_write_bits[k] && !(read_write[k] == ADDR_PLAN_LENGTH && data == 512))
+        fail($sformatf("%h reads %h after all ones were written, expected %h", read_write[k], data,
+                       read_write_bits[k]));
       write_reg(read_write[k], 32'h0000_0000);
       read_reg(read_write[k], data);
+      if (data != 0 && !(read_write[k] == ADDR_PLAN_LENGTH && data == 1))
+        fail($sformatf("%h reads %h after zero was written", read_write[k], data));
     end
     write_reg(channel_address(0, WORD_CONTROL), 0);
+
+    // each channel keeps its own beam enables
+    for (int ch = 0; ch < 4; ch++) write_channel(ch, WORD_BEAM_ENABLE, 32'h5A ^ ch);
+    for (int ch = 0; ch < 4; ch++)
+      expect_read(channel_address(ch, WORD_BEAM_ENABLE), 32'h5A ^ ch, $sformatf("BEAM_ENABLE of channel %0d", ch));
+    for (int ch = 0; ch < 4; ch++) write_channel(ch, WORD_BEAM_ENABLE, 32'hFF);
+
+    // channel words that the map leaves unused read zero
+    foreach (unused_words[k]) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        read_full(channel_address(ch, unused_words[k]), data, response);
+        if (data != 0) fail($sformatf("unused word %h of channel %0d reads %h", unused_words[k], ch, data));
+      end
+    end
+    $display("cycle %0d: register bits, beam enables and unused channel words read back", cycle);
 
     // byte strobes other than 1111 write nothing
     write_reg(ADDR_EPOCH_LO, 32'h1234_5678);
@@ -1604,6 +1900,22 @@ module bangor_bae_tb;
       end
     join
     wait_cycles(10);
+    master.rready = 0;
+    fork
+      begin
+        read_reg(ADDR_EPOCH_LO, data);
+        write_reg(ADDR_EPOCH_LO, 32'h0000_0000);
+      end
+      begin
+        while (!master.read_outstanding) @(posedge clk);
+        repeat (40) @(posedge clk);
+        if (!s_axi_rvalid || s_axi_rdata != 32'h0BAD_F00D) fail("read response not held while rready was low");
+        master.rready = 1;
+      end
+    join
+    if (data != 32'h0BAD_F00D) fail($sformatf("read held by rready gave %h", data));
+    $display("cycle %0d: responses held while bready or rready was low", cycle);
+    wait_cycles(10);
 
     // ToD halves stay consistent across a carry into the upper half
     load_tod(48'h0012_FFFF_F800);
@@ -1627,6 +1939,29 @@ module bangor_bae_tb;
     write_reg(ADDR_TOD_STEP, TOD_STEP_RESET);
     load_tod(48'h0000_0000_0000);
     read_tod(previous);
+
+    // Entries whose starts lie far behind ToD, by about 2^33 ns and then by
+    // about 2^39 ns, are issued at once as late, one every 64 cycles. No
+    // channel is enabled, so only LATE_COUNT shows them.
+    write_entry(0, 0, 4'hF, {3'd1, 3'd1, 3'd1, 3'd1});
+    write_entry(1, 100, 4'hF, {3'd2, 3'd2, 3'd2, 3'd2});
+    write_reg(ADDR_PLAN_LENGTH, 2);
+    write_reg(ADDR_PLAN_PERIOD, 200);
+    arm_swap();
+    write_reg(ADDR_EPOCH_LO, 32'h1000_0000);
+    write_reg(ADDR_EPOCH_HI, 0);
+    foreach (far_behind[k]) begin
+      logic [31:0] late_before;
+      load_tod(48'h0000_1000_0000 + far_behind[k]);
+      if (k == 0) write_reg(ADDR_PLAN_CONTROL, 1);
+      read_reg(ADDR_LATE_COUNT, late_before);
+      wait_cycles(300);
+      read_reg(ADDR_LATE_COUNT, data);
+      if (data - late_before < 3)
+        fail($sformatf("%0d late entries in 300 cycles with ToD %h ns past the plan", data - late_before, far_behind[k]));
+      $display("cycle %0d: %0d entries issued late with ToD %h ns past the plan", cycle, data - late_before,
+               far_behind[k]);
+    end
   endtask
 
   // ---------------------------------------------------------------
@@ -1695,6 +2030,7 @@ module bangor_bae_tb;
       "reset_both": test_reset_both();
       "dpll": test_dpll();
       "axi": test_axi();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
