@@ -13,13 +13,11 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads of the top's repeaters and stations
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
-
-# The clock port gets the same driver, except in the sessions that write the
-# partition's timing views: write_timing_model would add it to every arc.
+# Drivers and loads of the top's repeaters and stations. The sessions that write
+# the partition's timing views set no driver, since write_timing_model would add
+# its delay to every arc and the top times its own drivers.
 if {![info exists ::timing_model_view]} {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
 set_load 0.02 [all_outputs]
 

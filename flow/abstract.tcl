@@ -2,9 +2,20 @@
 source flow/common.tcl
 
 set corner $::env(CORNER)
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "5_place"}]
 set timing_model_view 1
-load_checkpoint $level_dir/5_place.odb $corner
-estimate_parasitics -placement
+
+# Take the placed database with estimated wires, or a routed one with its
+# extracted parasitics and built tree
+if {$source eq "5_place"} {
+  load_checkpoint $level_dir/$source.odb $corner
+  estimate_parasitics -placement
+} else {
+  set clock_tree_built 1
+  load_checkpoint $level_dir/$source.odb $corner
+  read_spef $level_dir/$source.spef
+}
+puts "abstract: $corner corner from $level_dir/$source.odb"
 
 # Give every port its arcs: the model serves the top in both modes
 unset_case_analysis [get_ports test_mode]

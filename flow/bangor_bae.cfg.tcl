@@ -96,6 +96,10 @@ set cts(delay_buffer) sg13g2_dlygate4sd1_1
 # Timing repair after the tree and at each routing stage
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.05
+# After placement, setup repair takes only the worst path. The misses left lie
+# in loop_compare's logic, which repair cannot close, and a pass over every
+# violating endpoint took most of a stage's run time.
+set repair(tns_percent) 0
 
 # Routing: signals up to TopMetal1, TopMetal2 carries supply only
 set route(min_layer) Metal2

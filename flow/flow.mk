@@ -70,13 +70,19 @@ $(FLOW_DIR)/%/5_place.odb: $(FLOW_DIR)/%/5_place.stamp
 	$(call flow_env,$*) $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/5_place.log
 
 # Partition abstract: the LEF and a Liberty view for each corner, each corner in a
-# session of its own so that no view takes another corner's delays
-$(FLOW_DIR)/$(PARTITION)/abstract.stamp: $(FLOW_DIR)/$(PARTITION)/5_place.odb flow/abstract.tcl $(call level_settings,$(PARTITION)) constraints/$(PARTITION)_func.sdc FORCE
+# session of its own so that no view takes another corner's delays. The views
+# come from the placed partition, so that the top can start early, or with
+# ABSTRACT_SOURCE=10_finish from the routed one with its extracted parasitics.
+ABSTRACT_SOURCE ?= 5_place
+abstract_inputs_5_place := $(FLOW_DIR)/$(PARTITION)/5_place.odb
+abstract_inputs_10_finish := $(FLOW_DIR)/$(PARTITION)/10_finish.odb $(FLOW_DIR)/$(PARTITION)/10_finish.spef
+
+$(FLOW_DIR)/$(PARTITION)/abstract.stamp: $(abstract_inputs_$(ABSTRACT_SOURCE)) flow/abstract.tcl $(call level_settings,$(PARTITION)) constraints/$(PARTITION)_func.sdc FORCE
 	$(content_stamp)
 
 $(partition_views) &: $(FLOW_DIR)/$(PARTITION)/abstract.stamp
 	for corner in slow fast typ; do \
-	  $(call flow_env,$(PARTITION)) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log || exit 1; \
+	  $(call flow_env,$(PARTITION)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log || exit 1; \
 	done
 
 # Layout pictures
@@ -116,3 +122,81 @@ check-floorplan-fails: $(FLOW_DIR)/$(PARTITION)/wrong_orientation.odb
 	  echo "check-floorplan-fails: the check passed a wrong orientation"; exit 1; \
 	fi
 	@echo "check-floorplan-fails: the check failed on the wrong orientation, as it must"
+
+# Clock tree, routing, ECO and finishing. The top builds its own trunk.
+clock_scripts_bae_channel := flow/back_end.tcl
+clock_scripts_bangor_bae := flow/back_end.tcl flow/top_clock.tcl
+
+$(FLOW_DIR)/%/6_cts.stamp: $(FLOW_DIR)/%/5_place.odb flow/cts.tcl $$(clock_scripts_$$*) $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/6_cts.odb: $(FLOW_DIR)/%/6_cts.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/6_cts.log
+
+# Global routing with antenna repair; the top also protects the partitions' inputs
+route_scripts_bae_channel := flow/back_end.tcl
+route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl
+
+$(FLOW_DIR)/%/7_global_route.stamp: $(FLOW_DIR)/%/6_cts.odb flow/global_route.tcl $$(route_scripts_$$*) $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/7_global_route.odb: $(FLOW_DIR)/%/7_global_route.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/7_global_route.log
+
+# Detailed routing, with decap placed first
+$(FLOW_DIR)/%/8_detail_route.stamp: $(FLOW_DIR)/%/7_global_route.odb flow/detail_route.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef &: $(FLOW_DIR)/%/8_detail_route.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/8_detail_route.log
+
+# Timing ECO on the routed database; it runs whether or not anything is left to repair
+$(FLOW_DIR)/%/9_eco.stamp: $(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef flow/eco.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/9_eco.odb: $(FLOW_DIR)/%/9_eco.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/9_eco.log
+
+# Fill, final database, netlist, DEF and parasitics
+$(FLOW_DIR)/%/10_finish.stamp: $(FLOW_DIR)/%/9_eco.odb flow/finish.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/%/10_finish.odb $(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.def $(FLOW_DIR)/%/10_finish.spef &: $(FLOW_DIR)/%/10_finish.stamp
+	$(call flow_env,$*) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/10_finish.log
+
+# GDS, merging the kit's cells, the SRAMs and, at the top, the partition
+PYTHON_EXE ?= python3
+sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+gds_lefs_bae_channel := $(sram_dir)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+gds_lefs_bangor_bae := $(FLOW_DIR)/$(PARTITION)/$(PARTITION).lef $(sram_dir)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+gds_macros_bae_channel := $(sram_dir)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+gds_macros_bangor_bae := $(FLOW_DIR)/$(PARTITION)/10_finish.gds $(sram_dir)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(FLOW_DIR)/%/10_finish.gds: $(FLOW_DIR)/%/10_finish.def flow/stream_gds.py $$(gds_lefs_$$*) $$(gds_macros_$$*)
+	$(call flow_env,$*) $(PYTHON_EXE) flow/stream_gds.py $< $(@D)/10_finish.partial.gds "$(gds_lefs_$*)" "$(gds_macros_$*)" 2>&1 | tee $(@D)/stream.log
+	mv -f $(@D)/10_finish.partial.gds $@
+
+# Pictures of the routed levels
+$(FLOW_DIR)/%/10_finish.png: $(FLOW_DIR)/%/10_finish.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call flow_env,$*) STAGE=10_finish $(OPENROAD) flow/picture.tcl 2>&1 | tee $(@D)/picture_10_finish.log
+
+.PHONY: cts global-route detail-route eco finish gds routed-pictures signoff
+cts: $(FLOW_DIR)/$(PARTITION)/6_cts.odb $(FLOW_DIR)/$(TOP)/6_cts.odb
+global-route: $(FLOW_DIR)/$(PARTITION)/7_global_route.odb $(FLOW_DIR)/$(TOP)/7_global_route.odb
+detail-route: $(FLOW_DIR)/$(PARTITION)/8_detail_route.odb $(FLOW_DIR)/$(TOP)/8_detail_route.odb
+eco: $(FLOW_DIR)/$(PARTITION)/9_eco.odb $(FLOW_DIR)/$(TOP)/9_eco.odb
+finish: $(FLOW_DIR)/$(PARTITION)/10_finish.odb $(FLOW_DIR)/$(TOP)/10_finish.odb
+gds: $(FLOW_DIR)/$(PARTITION)/10_finish.gds $(FLOW_DIR)/$(TOP)/10_finish.gds
+routed-pictures: $(FLOW_DIR)/$(PARTITION)/10_finish.png $(FLOW_DIR)/$(TOP)/10_finish.png
+
+# Sign-off from a clean checkout: the partition to GDS, its views from the routed
+# database, then the top to GDS, and signoff on each level
+signoff:
+	$(MAKE) FLOW_DIR=build/flow $(PARTITION)-final
+	$(MAKE) FLOW_DIR=build/flow ABSTRACT_SOURCE=10_finish abstract
+	$(MAKE) FLOW_DIR=build/flow ABSTRACT_SOURCE=10_finish $(TOP)-final
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(PARTITION)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+
+.PHONY: $(PARTITION)-final $(TOP)-final
+$(PARTITION)-final $(TOP)-final: %-final: $(FLOW_DIR)/%/10_finish.odb $(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.gds

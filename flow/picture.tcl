@@ -1,6 +1,7 @@
 # Layout picture
 source flow/common.tcl
 
-read_db $level_dir/5_place.odb
-save_image -resolution [expr {$level eq "bangor_bae" ? 4.0 : 1.5}] $level_dir/5_place.png
-puts "picture: $level_dir/5_place.png"
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_place"}]
+read_db $level_dir/$stage.odb
+save_image -resolution [expr {$level eq "bangor_bae" ? 4.0 : 1.5}] $level_dir/$stage.png
+puts "picture: $level_dir/$stage.png"

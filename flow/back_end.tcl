@@ -1,0 +1,96 @@
+# Procedures of the stages after placement
+
+# Mean arrival of each sink of a clock at one corner, as {pin seconds}. Sinks are
+# the registers' and the SRAMs' clock pins; clock gates are no sinks.
+proc clock_sink_arrivals {clock corner} {
+  set arrivals {}
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock]} { return {} }
+  dict for {pin corners} [dict get $all $clock] {
+    if {[dict exists $corners $corner]} {
+      dict set arrivals [get_full_name $pin] [dict get $corners $corner]
+    }
+  }
+  return $arrivals
+}
+
+proc is_sram_pin {pin} {
+  return [string match RM_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+}
+
+# Report insertion, skew and the SRAMs' lead over the flops at every corner, and
+# return the slow corner's figures as a dict
+proc report_clock_tree {stage} {
+  global level_dir
+  set handle [open $level_dir/$stage.clock.rpt w]
+  set result {}
+  foreach corner [sta::scenes] {
+    foreach clock [lmap clock [all_clocks] { sta::get_name $clock }] {
+      set arrivals [clock_sink_arrivals $clock $corner]
+      if {[dict size $arrivals] == 0} continue
+      set flops {}
+      set srams {}
+      dict for {pin time} $arrivals {
+        if {[is_sram_pin $pin]} { lappend srams $time } else { lappend flops $time }
+      }
+      set all [dict values $arrivals]
+      set insertion [tcl::mathfunc::max {*}$all]
+      set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+      set line [format "%s %s: %d sinks, insertion %.3f ns, skew %.3f ns" $corner $clock [llength $all] [expr {$insertion * 1e9}] [expr {$skew * 1e9}]]
+      if {[llength $flops] && [llength $srams]} {
+        set flop_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$flops]] / [llength $flops]}]
+        set flop_min [tcl::mathfunc::min {*}$flops]
+        set lead_max [expr {$flop_mean - [tcl::mathfunc::min {*}$srams]}]
+        set lead_min [expr {$flop_min - [tcl::mathfunc::max {*}$srams]}]
+        append line [format ", SRAM lead over the flops' mean %.3f ns, over the earliest flop %.3f ns" [expr {$lead_max * 1e9}] [expr {$lead_min * 1e9}]]
+        dict set result $corner $clock sram_lead_ns [expr {$lead_max * 1e9}]
+      }
+      dict set result $corner $clock insertion_ns [expr {$insertion * 1e9}]
+      dict set result $corner $clock skew_ns [expr {$skew * 1e9}]
+      puts $handle $line
+      puts "clock: $line"
+    }
+  }
+  close $handle
+  return $result
+}
+
+# Delay each SRAM clock pin that leads the flops' mean arrival by more than the
+# allowed lead, with a delay cell on its own branch
+proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
+  set arrivals [clock_sink_arrivals $clock $corner]
+  set flops {}
+  dict for {pin time} $arrivals {
+    if {![is_sram_pin $pin]} { lappend flops $time }
+  }
+  set flop_mean [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set added 0
+  dict for {pin time} $arrivals {
+    if {![is_sram_pin $pin]} continue
+    set lead [expr {($flop_mean - $time) * 1e9}]
+    if {$lead <= $max_lead_ns} continue
+    set name [string map {/ _ . _ \[ _ \] _} $pin]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell -buffer_name clkdelay_$name -net_name clkdelay_$name
+    incr added
+    puts [format "clock: %s led by %.3f ns, delayed by %s" $pin $lead $delay_cell]
+  }
+  return $added
+}
+
+# Take the tree into the constraints: propagated clocks and port budgets counted
+# from the registers' mean arrival
+proc constrain_with_tree {} {
+  global sdc
+  set ::clock_tree_built 1
+  read_constraints $sdc(flow)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Extract the routed wires and time with them at every corner
+proc annotate_routed {stage} {
+  global level_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/$stage.spef
+  read_spef $level_dir/$stage.spef
+}

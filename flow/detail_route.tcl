@@ -1,0 +1,62 @@
+# Detailed routing
+source flow/common.tcl
+source flow/back_end.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $level_dir/7_global_route.odb
+if {![grt::have_routes]} {
+  error "detail_route: $level_dir/7_global_route.odb holds no global routes"
+}
+
+# Place decap at the drop's hot spots before routing, where the router keeps
+# Metal1 clear of them; the final fill has none
+set_pdnsim_net_voltage -net VDD -voltage 1.08
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap $finish(decap_target_ff) -cells $finish(decap_cells)
+
+# Legalize the decap cells alone, since insert_decap can put them over other
+# cells; every other cell is held where global routing found it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# Route
+set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
+set drc_report $level_dir/8_detail_route.drc.rpt
+set route_args [list -output_drc $drc_report \
+  -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair the antennas that routing left, and route the repaired nets again
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $level_dir/8_detail_route.antenna.rpt
+
+# Count the router's markers
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "detail_route: $markers router violations"
+
+# Write the database before extraction, which drops the router's patches, then
+# time it with extracted parasitics
+write_db $level_dir/8_detail_route.odb
+annotate_routed 8_detail_route
+report_clock_tree 8_detail_route
+report_stage 8_detail_route

@@ -1,0 +1,122 @@
+# Timing ECO on the routed database
+source flow/common.tcl
+source flow/back_end.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $level_dir/8_detail_route.odb
+read_spef $level_dir/8_detail_route.spef
+set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
+foreach {layer adjustment} $place(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Record each instance's master and place, and each net's pins
+proc net_pins {net} {
+  set pins [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]
+  return [lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_before [$net getName] [net_pins $net]
+}
+report_stage 9_eco_before
+
+# Repair the misses that remain with routed parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns [expr {[info exists repair(tns_percent)] ? $repair(tns_percent) : 100}]
+repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or whose cells moved or were resized
+set touched_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} { dict set touched_insts $name 1 }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach term [$net getITerms] {
+      if {[dict exists $touched_insts [[$term getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched_insts] instances added, moved or resized, wires of $destroyed nets destroyed"
+
+# Destroy the wires that end in an extended point as well. Read back in a new
+# session, the detailed router joins such an end to the point before its last
+# jog and stops on the diagonal (DRT-1010); these are mostly port and SRAM pin
+# nets. The DEF writer shows the extensions.
+proc extended_nets {def_file} {
+  set nets {}
+  set in_nets 0
+  set net ""
+  set handle [open $def_file]
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    regexp {^\s*- (\S+)} $line -> net
+    if {[regexp {\( \S+ \S+ -?\d+ \)} $line]} { dict set nets $net 1 }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+write_def $level_dir/9_eco_routes.def
+set extended 0
+foreach name [extended_nets $level_dir/9_eco_routes.def] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+  if {$net eq "NULL"} { error "eco: net $name of the DEF not found" }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr extended
+  }
+}
+file delete $level_dir/9_eco_routes.def
+puts "eco: wires of $extended more nets with extended ends destroyed"
+
+# Route the touched nets again
+global_route -end_incremental -congestion_report_file $level_dir/9_eco.congestion.rpt
+set drc_report $level_dir/9_eco.drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair the antennas that remain, and route the repaired nets again
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $level_dir/9_eco.antenna.rpt
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco: $markers router violations"
+
+# Write the database before extraction, which drops the router's patches
+write_db $level_dir/9_eco.odb
+annotate_routed 9_eco
+report_clock_tree 9_eco
+report_stage 9_eco

@@ -1,0 +1,48 @@
+# Global routing with antenna repair
+source flow/common.tcl
+source flow/back_end.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $level_dir/6_cts.odb
+set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
+foreach {layer adjustment} $place(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Protect the partitions' inputs, whose abstract has no antenna values
+if {[info exists route(partition_antennas)]} {
+  source flow/partition_antennas.tcl
+}
+
+# Route, and stop on any overflow
+proc route_checked {args} {
+  global level_dir
+  global_route -congestion_report_file $level_dir/7_global_route.congestion.rpt {*}$args
+}
+pin_access
+route_checked -congestion_iterations 100
+
+# Repair against global-route parasitics, then route the moved nets again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns [expr {[info exists repair(tns_percent)] ? $repair(tns_percent) : 100}]
+repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
+
+# Repair antennas with diodes, then check what is left
+repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+check_placement -verbose
+check_antennas -report_file $level_dir/7_global_route.antenna.rpt
+
+estimate_parasitics -global_routing
+report_clock_tree 7_global_route
+report_stage 7_global_route
+write_guides $level_dir/7_global_route.guide
+write_db $level_dir/7_global_route.odb

@@ -1,0 +1,278 @@
+# Top clock tree
+
+# Rename every net that carries a port's name but is not that port's net. Such a
+# net, written out as a bus bit, gives the port a second driver in the netlist.
+# Synthesis names the net that joins two outputs (s_axi_bresp[1] and
+# s_axi_rresp[1]) after one of them, and buffering the ports can leave that name
+# on the driver's side.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+    set index 0
+    while {[$block findNet "${name}_internal$index"] ne "NULL"} { incr index }
+    $net rename "${name}_internal$index"
+    puts "top_clock: net $name renamed ${name}_internal$index, port $name keeps net [[$bterm getNet] getName]"
+    incr renamed
+  }
+  puts "top_clock: $renamed nets named after a port renamed"
+  return $renamed
+}
+rename_port_named_nets
+
+# Read each partition's internal clock latency from its slow Liberty view
+proc partition_latency_ns {} {
+  set handle [open [macro_lib bae_channel slow]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    error "top_clock: no max_clock_tree_path in the partition's slow view"
+  }
+  return $latency
+}
+set partition_latency [partition_latency_ns]
+puts "top_clock: partition internal latency $partition_latency ns"
+
+# Place a clock buffer at x, y in um and drive a new clock net from it
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc move_loads {terms net} {
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+# Sort the clk pin's loads: the partitions' clock pins, and the registers of
+# the west strip, of each channel strip and of the east region
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bae_channel"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set strips {}
+set previous_east [[$block getCoreArea] xMin]
+foreach inst $partitions {
+  lappend strips [list $previous_east [[$inst getBBox] xMin]]
+  set previous_east [[$inst getBBox] xMax]
+}
+set groups {}
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {[[$inst getMaster] getName] eq "bae_channel"} continue
+  set x [lindex [$inst getLocation] 0]
+  set group east
+  for {set index 0} {$index < [llength $strips]} {incr index} {
+    lassign [lindex $strips $index] low high
+    if {$x >= $low && $x < $high} { set group strip$index }
+  }
+  dict lappend groups $group $term
+}
+dict for {group terms} $groups {
+  puts "top_clock: [llength $terms] clock sinks in group $group"
+}
+
+# Build the trunk along the north band. It enters at the clk pin, and a buffer in
+# the strip east of each partition drives that partition's clock pin and the
+# next trunk stage to the west. The partition pins lie on their east edges.
+set pin_y [expr {[lindex [[[lindex $partitions 0] findITerm clk] getAvgXY] 2] / double($dbu)}]
+set port_box [[$block findBTerm clk] getBBox]
+set trunk_net [clock_buffer clktrunk_head $cts(root_buffer) [expr {[$port_box xMin] / double($dbu) - 20}] $pin_y $clock_net]
+set partition_drivers {}
+for {set index [expr {[llength $partitions] - 1}]} {$index >= 0} {incr index -1} {
+  set inst [lindex $partitions $index]
+  set east [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  set trunk_net [clock_buffer clktrunk_$index $cts(root_buffer) [expr {$east + 12}] $pin_y $trunk_net]
+  set pin_net [clock_buffer clkpin_$index sg13g2_buf_8 [expr {$east + 4}] [expr {$pin_y - 8}] $trunk_net]
+  move_loads [list [$inst findITerm clk]] $pin_net
+  set partition_drivers [linsert $partition_drivers 0 [$block findInst clkpin_$index]]
+
+  # Hang the strip that holds this trunk stage on it, and the west strip on the last
+  set hung [expr {$index + 1 < [llength $partitions] ? [list [expr {$index + 1}]] : {}}]
+  if {$index == 0} { lappend hung 0 }
+  foreach strip_index $hung {
+    set strip strip$strip_index
+    if {![dict exists $groups $strip]} continue
+    lassign [lindex $strips $strip_index] low high
+    set root_net [clock_buffer clkroot_$strip $cts(root_buffer) [expr {($low + $high) / 2.0 / $dbu}] [expr {$pin_y - 16}] $trunk_net]
+    move_loads [dict get $groups $strip] $root_net
+    dict set group_roots $strip clkroot_$strip
+  }
+}
+
+# The east region's registers, SRAMs and clock gates have a root of their own at the clk pin
+set root_net [clock_buffer clkroot_east $cts(root_buffer) [expr {[$port_box xMin] / double($dbu) - 20}] [expr {$pin_y - 16}] $clock_net]
+move_loads [dict get $groups east] $root_net
+dict set group_roots east clkroot_east
+
+# List the groups' root nets and every net behind a clock gate or a clock
+# inverter below them, since the builder makes a tree only on listed nets
+set tree_nets {}
+set pending [lmap name [dict values $group_roots] { [$block findInst $name] findITerm X }]
+set pending [lmap term $pending { $term getNet }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets [$net getName]
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+    set master [[$term getInst] getMaster]
+    if {![string match {*lgcp*} [$master getName]] && ![string match {sg13g2_inv_*} [$master getName]] && ![string match {sg13g2_buf_*} [$master getName]]} continue
+    foreach output [[$term getInst] getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+puts "top_clock: trees on [llength $tree_nets] nets"
+
+# Build the trees below the trunk. The stock non-default rule on the root nets
+# stops repair_timing with ODB-0445, so the trees keep the default rule.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) \
+  -distance_between_buffers $cts(buffer_distance) \
+  -macro_clustering_size $cts(macro_cluster_size) \
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+detailed_placement
+
+# Time the clock with Metal5 wires, the only layer that crosses a partition, so
+# that the long trunk stages are not taken at the short-wire default
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Slow-corner clock arrival at a pin in ns
+proc clock_arrival_ns {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners slow]} { return [expr {[dict get $corners slow] * 1e9}] }
+  }
+  error "top_clock: no clock arrives at $pin"
+}
+
+# Mean slow-corner arrival of the sinks below a group root, in ns
+proc group_mean_ns {root} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq ""} continue
+      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      if {[dict exists $::sink_root $name] && [dict get $::sink_root $name] eq $root} {
+        lappend times [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+  }
+  if {![llength $times]} { error "top_clock: no timed sink below $root" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Delay a pin's clock by a chain of delay cells ahead of it until it arrives
+# within the smallest cell's delay of the target, and return the cells added
+proc delay_clock_to {load_pin target_ns measure prefix} {
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set chain {}
+  set now [{*}$measure]
+  while {$target_ns - $now > 0.04 && [llength $chain] < 40} {
+    set name ${prefix}_[llength $chain]
+    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $cells 0] -buffer_name $name -net_name ${name}_net
+    set after [{*}$measure]
+
+    # Take a smaller cell where the last one overshoots. insert_buffer may add a
+    # number to the name, so the cell is found as the load pin's driver.
+    set inst [[[[ord::get_db_block] findITerm $load_pin] getNet] getFirstOutput]
+    set inst [$inst getInst]
+    foreach smaller [lrange $cells 1 end] {
+      if {$after - $target_ns <= 0.04} break
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+      set after [{*}$measure]
+    }
+    lappend chain [[$inst getMaster] getName]
+    set now $after
+  }
+  puts "top_clock: $load_pin delayed by [llength $chain] cells: $chain"
+  return [llength $chain]
+}
+
+# Record which root each sink hangs below, by walking the clock network down
+set ::sink_root {}
+dict for {group root} $group_roots {
+  set pending [list [[[$block findInst $root] findITerm X] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      set outputs [lmap output [$inst getITerms] { expr {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" ? [$output getNet] : [continue]} }]
+      set master [[$inst getMaster] getName]
+      if {[string match {*lgcp*} $master] || [string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+        lappend pending {*}$outputs
+      } else {
+        dict set ::sink_root "[$inst getName]/[[$term getMTerm] getName]" $root
+      }
+    }
+  }
+}
+
+# Equalize the partition pins to the latest one
+set pin_times {}
+foreach inst $partitions { lappend pin_times [clock_arrival_ns [$inst getName]/clk] }
+set latest [tcl::mathfunc::max {*}$pin_times]
+foreach inst $partitions driver $partition_drivers time $pin_times {
+  set pin [$inst getName]/clk
+  set added [delay_clock_to [$driver getName]/A $latest [list clock_arrival_ns $pin] clkdelay_[$inst getName]]
+  puts [format "top_clock: %s at %.3f ns, %d delay cells, now %.3f ns" $pin $time $added [clock_arrival_ns $pin]]
+}
+
+# Match each group of the top's sinks to the partitions' flops
+set pin_times [lmap inst $partitions { clock_arrival_ns [$inst getName]/clk }]
+set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_latency}]
+puts [format "top_clock: partition flops at %.3f ns" $target]
+dict for {group root} $group_roots {
+  set before [group_mean_ns $root]
+  set added [delay_clock_to $root/A $target [list group_mean_ns $root] clkdelay_$group]
+  puts [format "top_clock: group %s at %.3f ns, %d delay cells, now %.3f ns" $group $before $added [group_mean_ns $root]]
+}
+
+# Return to the platform's wire models for the rest of the stage
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Report the partitions' clock pins, with their internal latency added
+proc report_partition_clocks {corner latency} {
+  set arrivals {}
+  foreach inst [get_cells -filter "ref_name == bae_channel"] {
+    set pin [get_pins [get_full_name $inst]/clk]
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $found clk $corner]} continue
+    set time [expr {[dict get $found clk $corner] * 1e9}]
+    lappend arrivals $time
+    puts [format "top_clock: %s/clk at %.3f ns, its flops at %.3f ns" [get_full_name $inst] $time [expr {$time + $latency}]]
+  }
+  if {[llength $arrivals]} {
+    puts [format "top_clock: partition pins spread %.3f ns" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
