@@ -59,7 +59,7 @@ Partition ports
 Port              Dir   Width  Description
 ================  ====  =====  =====================================================
 ``clk``           in    1      Core clock
-``rst_n``         in    1      Core reset from the top's synchronizer
+``rst_n``         in    1      Core reset from its release register at the top
 ``channel_id``    in    2      Channel number, tied at the top
 ``sym_valid``     in    1      Symbol from the top's input station
 ``sym_data``      in    32     Symbol

@@ -163,7 +163,13 @@ proc stitch_chain {input_port output_port elements lockup} {
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_gate_$tag"]
   [$gate findITerm A] connect $held
   [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
-  [$gate findITerm X] connect $out_net
+  set gated [odb::dbNet_create $block "scan_gated_$tag"]
+  [$gate findITerm X] connect $gated
+
+  # Drive the port through a buffer, as every other output is
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_buffer_$tag"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $out_net
   set high [$block findNet scan_lockup_high]
   if {$high eq "NULL"} {
     set high [odb::dbNet_create $block scan_lockup_high]
@@ -180,7 +186,7 @@ proc stitch_chain {input_port output_port elements lockup} {
   set core [$block getCoreArea]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-  foreach inst [list $latch $gate] {
+  foreach inst [list $latch $gate $buffer] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
