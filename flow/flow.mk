@@ -190,13 +190,20 @@ gds: $(FLOW_DIR)/$(PARTITION)/10_finish.gds $(FLOW_DIR)/$(TOP)/10_finish.gds
 routed-pictures: $(FLOW_DIR)/$(PARTITION)/10_finish.png $(FLOW_DIR)/$(TOP)/10_finish.png
 
 # Sign-off from a clean checkout: the partition to GDS, its views from the routed
-# database, then the top to GDS, and signoff on each level
+# database, then the top to GDS, signoff on each level and the own checks. Every
+# check runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) FLOW_DIR=build/flow $(PARTITION)-final
 	$(MAKE) FLOW_DIR=build/flow ABSTRACT_SOURCE=10_finish abstract
 	$(MAKE) FLOW_DIR=build/flow ABSTRACT_SOURCE=10_finish $(TOP)-final
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(PARTITION)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(PARTITION) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	$(MAKE) FLOW_DIR=build/flow FINAL_LEVELS="$(PARTITION) $(TOP)" own-checks || status=1; \
+	$(MAKE) FLOW_DIR=build/flow SCAN_TOP_NETLIST=$(SIGNOFF_OUT)/$(TOP)/layout/final.v \
+	  SCAN_PARTITION_NETLIST=$(SIGNOFF_OUT)/$(PARTITION)/layout/final.v scan-shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	exit $$status
 
 .PHONY: $(PARTITION)-final $(TOP)-final
 $(PARTITION)-final $(TOP)-final: %-final: $(FLOW_DIR)/%/10_finish.odb $(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.gds

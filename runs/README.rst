@@ -4,12 +4,17 @@ Runs
 Each row is one run of the flow. Slack figures are at the slow corner with
 5% derates and 250 ps setup uncertainty, before the clock tree.
 
-========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
-Run       Level        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Logic cells  Core area (um2)
-========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
-trial-1   bae_channel  placement  +0.038    0.000     -0.069     not run   not run  20,751       1,095,433
-trial-1   bangor_bae   placement  -3.438    -1238.8   -0.318     not run   not run  47,212       6,774,999
-========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
+==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
+Run         Level        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Logic cells  Core area (um2)
+==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
+trial-1     bae_channel  placement  +0.038    0.000     -0.069     not run   not run  20,751       1,095,433
+trial-1     bangor_bae   placement  -3.438    -1238.8   -0.318     not run   not run  47,212       6,774,999
+first-pass  bae_channel  sign-off   +0.418    0.000     +0.040     0         0        20,751       1,095,433
+first-pass  bangor_bae   placement  -1.619    -825.3    -0.423     not run   not run  39,230       6,604,735
+==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
+
+The partition's first-pass row is ``signoff``'s own figure after extraction,
+with the clock tree built.
 
 Records
 -------
@@ -18,3 +23,8 @@ Records
   cell counts at both interpolator orders and the top's placed timing.
 * ``loop-study.rst``: the loop gain study on the reference model, which also
   moved the stamps to 1/16 ns.
+* ``first-pass.rst``: the partition routed to GDS and signed off whole, the
+  top's synthesis script, reset release registers and placement, and the gate
+  simulation failure from random starts.
+* ``signoff.csv``: the figures of the last whole ``signoff`` run of each
+  level, written by ``signoff run --record``.

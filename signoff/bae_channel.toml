@@ -57,6 +57,16 @@ what = "latch"
 names = ["scan_lockup_scan_out_*"]
 reason = "lockup latches at the scan outputs, added with the chains"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+         "tod_time[32]", "tod_time[33]", "tod_time[34]", "tod_time[35]",
+         "tod_time[36]", "tod_time[37]", "tod_time[38]", "tod_time[39]",
+         "tod_time[40]", "tod_time[41]", "tod_time[42]", "tod_time[43]",
+         "tod_time[44]", "tod_time[45]", "tod_time[46]", "tod_time[47]"]
+reason = "the channel's registers hold at most 24 bits, and a stamp keeps ToD bits 31:0 only"
+
 # Saturation of the event counters takes about 66,000 cycles, so it runs
 # apart from the bench and counts for coverage and mutants
 [[extra_bench]]

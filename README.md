@@ -9,33 +9,41 @@ with time of day, and a proportional-integral loop steers each beam's symbol
 clock onto its delay target. The top level `bangor_bae` holds four copies of
 the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
-![Placed channel partition, run trial-1](runs/trial-1/bae_channel_place.png)
+![Placed top level with its four partitions, run first-pass](runs/first-pass/bangor_bae_place.png)
 
-The design is not signed off. It has reached placement at both levels (run
-trial-1), and the top misses its size and placed-timing targets.
+The design is not signed off. The partition has been routed to GDS and run
+through `signoff` whole (run first-pass). The top is placed and misses its
+placed-timing target by 1.2 ns in `loop_compare`, and its clock tree and
+routing are not finished. RTL freeze is not declared, because closing the top
+needs a change to `loop_compare`'s stages.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 529a342 |
-| Logic cells per partition | about 16,000 | 20,751 at `INTERP_ORDER` 2 | trial-1, 845eb63 |
-| Logic cells at the top | about 14,000 (size check 42,000) | 47,212 | trial-1, 7fb3057 |
-| Logic cells in all | about 78,000 | 130,216 | trial-1 |
+| Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 5099ee2 |
+| Logic cells per partition | about 16,000 (size check 48,000) | 20,751 at `INTERP_ORDER` 2 | first-pass, 845eb63 |
+| Logic cells at the top | about 14,000 (size check 42,000) | 39,230 | first-pass, 17e23a1 |
+| Logic cells in all | about 78,000 | 122,234 | first-pass |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.038 ns | trial-1 |
-| Placed WNS, top, slow corner | at least -0.42 ns | -3.438 ns | trial-1 |
-| Partition utilization | 53% at start | 53.0% | trial-1 |
-| Top utilization over the east region | 50% at start | 50.0% | trial-1 |
+| Placed WNS, top, slow corner | at least -0.42 ns | -1.619 ns | first-pass, 17e23a1 |
+| Routed WNS, partition, slow corner | 0 ns | +0.418 ns (sign-off) | first-pass |
+| Partition utilization | 53% at start | 53.0% | first-pass |
+| Top utilization over the east region | 50% at start, 65% after repair | 50.0%, 63.5% | first-pass |
+| Die area, partition | | 1,113,744 um2 (962.88 x 1,156.68 um) | first-pass |
+| Die area, top | about 3.5:1 | 6,659,080 um2 (5,719.68 x 1,164.24 um), 4.9:1 | first-pass |
+| Partition clock insertion and skew | 1.6 ns, 0.3 ns | 1.865 ns, 0.301 ns | first-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
-| Clock insertion, skew, IR drop, DRC, LVS | see the specification | not run | |
+| Line and branch coverage | 90% | 100%, 100% at both levels | bench, 5099ee2 |
+| Block clock insertion and skew, IR drop sum, top DRC and LVS | see the specification | not run | |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
-ideal clocks. What was run and what was not is in `runs/`, and every open item
-is in `signoff/pending`.
+ideal clocks before the clock tree. What was run and what was not is in
+`runs/`, and every open item is in `signoff/pending`.
 
 ## What you need
 
@@ -67,15 +75,20 @@ partition and on the top's netlist. A run from an empty checkout took about
 |---|---|
 | `make synth` | Netlists and cell counts of both levels |
 | `make place` | Both levels through detailed placement, the top on the partition's abstract |
-| `make abstract` | The partition's LEF and Liberty views, one corner per session |
-| `make pictures` | Layout pictures of the placed levels |
+| `make abstract` | The partition's LEF and Liberty views, one corner per session (`ABSTRACT_SOURCE=10_finish` takes them from the routed partition) |
+| `make cts global-route detail-route eco finish gds` | The back-end stages of both levels, to GDS |
+| `make signoff` | Both levels from a clean checkout to GDS, the partition's views from its routed database, then `signoff run` on each |
+| `make pictures routed-pictures` | Layout pictures of the placed and routed levels |
 | `make check-floorplan` | The floorplan and scan check on both placed levels |
-| `make check-floorplan-fails` | Shows the check failing on a wrongly turned SRAM |
+| `make own-checks` | Flat clock tree and timing, clock slew, TM2.bR, IR sum and the floorplan check on the final databases |
+| `make scan-shift fourstate` | Scan shift through every chain of the flat netlist, and the four-state reset run in Icarus |
+| `make equiv-rtl` | Equivalence of the changed RTL modules to a base commit |
 
+Each own check has a `-fails` target that shows it failing on a bad input.
 Every stage writes a checkpoint database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `NUM_THREADS` sets the thread
-count (4 by default). Clock tree, routing, GDS and the other hand-off views
-are not built yet.
+count (4 by default). `make signoff` has not yet run end to end: the partition
+was built stage by stage and the top has not been routed.
 
 ## Documents
 
