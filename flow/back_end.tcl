@@ -94,3 +94,27 @@ proc annotate_routed {stage} {
   write_spef $level_dir/$stage.spef
   read_spef $level_dir/$stage.spef
 }
+
+# Route in detail, repair the antennas that routing left and route the repaired
+# nets again, and return the router's violation count
+proc route_in_detail {stage} {
+  global level_dir route
+  set drc_report $level_dir/$stage.drc.rpt
+  set route_args [list -output_drc $drc_report -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    check_placement -verbose
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $level_dir/$stage.antenna.rpt
+
+  set markers 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "$stage: $markers router violations"
+  return $markers
+}

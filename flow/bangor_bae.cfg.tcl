@@ -92,14 +92,18 @@ set cts(max_insertion_ns) 5.1
 set cts(max_skew_ns) 0.7
 set cts(sram_lead_ns) 0.15
 set cts(delay_buffer) sg13g2_dlygate4sd1_1
+# Match the trunk and the top's registers again with global-route parasitics:
+# placement estimates take every clock wire on one layer, while the trunk runs
+# on Metal5 and the registers' trees on the lower layers
+set cts(match_after_route) 1
 
 # Timing repair after the tree and at each routing stage
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.05
-# After placement, setup repair takes only the worst path. The misses left lie
-# in loop_compare's logic, which repair cannot close, and a pass over every
-# violating endpoint took most of a stage's run time.
-set repair(tns_percent) 0
+# No setup repair after placement, only hold. The misses left lie in
+# loop_compare's logic, which repair cannot close, and with the built tree even
+# a repair of the worst path alone ran for over 20 minutes.
+set repair(setup) 0
 
 # Routing: signals up to TopMetal1, TopMetal2 carries supply only
 set route(min_layer) Metal2

@@ -41,7 +41,9 @@ if {[info exists cts(sram_lead_ns)]} {
 
 # Repair setup, then hold, against the built tree
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns [expr {[info exists repair(tns_percent)] ? $repair(tns_percent) : 100}]
+if {![info exists repair(setup)] || $repair(setup)} {
+  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+}
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 
 # Legalize

@@ -32,27 +32,7 @@ check_placement -verbose
 
 # Route
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
-set drc_report $level_dir/8_detail_route.drc.rpt
-set route_args [list -output_drc $drc_report \
-  -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas that routing left, and route the repaired nets again
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $level_dir/8_detail_route.antenna.rpt
-
-# Count the router's markers
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "detail_route: $markers router violations"
+route_in_detail 8_detail_route
 
 # Write the database before extraction, which drops the router's patches, then
 # time it with extracted parasitics

@@ -30,7 +30,9 @@ report_stage 9_eco_before
 # Repair the misses that remain with routed parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns [expr {[info exists repair(tns_percent)] ? $repair(tns_percent) : 100}]
+if {![info exists repair(setup)] || $repair(setup)} {
+  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+}
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 detailed_placement
 check_placement -verbose
@@ -96,24 +98,7 @@ puts "eco: wires of $extended more nets with extended ends destroyed"
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $level_dir/9_eco.congestion.rpt
-set drc_report $level_dir/9_eco.drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
-detailed_route {*}$route_args
-
-# Repair the antennas that remain, and route the repaired nets again
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $level_dir/9_eco.antenna.rpt
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "eco: $markers router violations"
+route_in_detail 9_eco
 
 # Write the database before extraction, which drops the router's patches
 write_db $level_dir/9_eco.odb

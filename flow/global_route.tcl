@@ -26,11 +26,17 @@ route_checked -congestion_iterations 100
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+if {[info exists cts(match_after_route)]} {
+  set top_clock_rematch 1
+  source flow/top_clock.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns [expr {[info exists repair(tns_percent)] ? $repair(tns_percent) : 100}]
+if {![info exists repair(setup)] || $repair(setup)} {
+  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+}
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 global_route -start_incremental
 detailed_placement

@@ -21,8 +21,6 @@ proc rename_port_named_nets {} {
   puts "top_clock: $renamed nets named after a port renamed"
   return $renamed
 }
-rename_port_named_nets
-
 # Read each partition's internal clock latency from its slow Liberty view
 proc partition_latency_ns {} {
   set handle [open [macro_lib bae_channel slow]]
@@ -33,9 +31,6 @@ proc partition_latency_ns {} {
   }
   return $latency
 }
-set partition_latency [partition_latency_ns]
-puts "top_clock: partition internal latency $partition_latency ns"
-
 # Place a clock buffer at x, y in um and drive a new clock net from it
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
@@ -56,6 +51,183 @@ proc move_loads {terms net} {
     $term connect $net
   }
 }
+
+# Slow-corner clock arrival at a pin in ns
+proc clock_arrival_ns {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  dict for {clock corners} $found {
+    if {[dict exists $corners slow]} { return [expr {[dict get $corners slow] * 1e9}] }
+  }
+  error "top_clock: no clock arrives at $pin"
+}
+
+# Mean slow-corner arrival of the sinks below a group root, in ns
+proc group_mean_ns {root} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq ""} continue
+      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      if {[dict exists $::sink_root $name] && [dict get $::sink_root $name] eq $root} {
+        lappend times [expr {[dict get $corners slow] * 1e9}]
+      }
+    }
+  }
+  if {![llength $times]} { error "top_clock: no timed sink below $root" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Delay a pin's clock by a chain of delay cells ahead of it until it arrives
+# within the smallest cell's delay of the target, and return the cells added
+proc delay_clock_to {load_pin target_ns measure prefix} {
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set chain {}
+  set now [{*}$measure]
+  while {$target_ns - $now > 0.04 && [llength $chain] < 40} {
+    set name ${prefix}_[llength $chain]
+    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $cells 0] -buffer_name $name -net_name ${name}_net
+    set after [{*}$measure]
+
+    # Take a smaller cell where the last one overshoots. insert_buffer may add a
+    # number to the name, so the cell is found as the load pin's driver.
+    set inst [[[[ord::get_db_block] findITerm $load_pin] getNet] getFirstOutput]
+    set inst [$inst getInst]
+    foreach smaller [lrange $cells 1 end] {
+      if {$after - $target_ns <= 0.04} break
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+      set after [{*}$measure]
+    }
+    lappend chain [[$inst getMaster] getName]
+    set now $after
+  }
+  puts "top_clock: $load_pin delayed by [llength $chain] cells: $chain"
+  return [llength $chain]
+}
+
+# Take the delay cells of a chain out, from the load pin back, while the pin
+# arrives later than the target
+proc undelay_clock_to {load_pin target_ns measure} {
+  set block [ord::get_db_block]
+  set removed 0
+  set now [{*}$measure]
+  while {$now - $target_ns > 0.04} {
+    set load [$block findITerm $load_pin]
+    set cell [[[$load getNet] getFirstOutput] getInst]
+    if {![string match clkdelay_* [$cell getName]]} break
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [$load getNet]
+    $load disconnect
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    $load connect $input_net
+    incr removed
+    set now [{*}$measure]
+  }
+  if {$removed} { puts "top_clock: $load_pin lost $removed delay cells" }
+  return $removed
+}
+
+# Record which group root each sink hangs below, by walking the clock network down
+proc map_clock_sinks {group_roots} {
+  set block [ord::get_db_block]
+  set ::sink_root {}
+  dict for {group root} $group_roots {
+    set pending [list [[[$block findInst $root] findITerm X] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$term getInst]
+        set outputs [lmap output [$inst getITerms] { expr {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" ? [$output getNet] : [continue]} }]
+        set master [[$inst getMaster] getName]
+        if {[string match {*lgcp*} $master] || [string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+          lappend pending {*}$outputs
+        } else {
+          dict set ::sink_root "[$inst getName]/[[$term getMTerm] getName]" $root
+        }
+      }
+    }
+  }
+}
+
+# Equalize the partition pins to the latest one, then match each group of the
+# top's sinks to the partitions' flops, adding delay cells where a pin or group
+# is early and taking them out where it is late
+proc match_clock {partition_latency prefix} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bae_channel"} { lappend partitions [list [[$inst getBBox] xMin] $inst] }
+  }
+  set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+  set group_roots {}
+  foreach inst [$block getInsts] {
+    if {[string match clkroot_* [$inst getName]]} { dict set group_roots [string range [$inst getName] 8 end] [$inst getName] }
+  }
+  map_clock_sinks $group_roots
+
+  # A delay cell on one trunk stage changes the load of the stages after it, so
+  # the pins take two passes
+  foreach pass {1 2} {
+    set pin_times [lmap inst $partitions { clock_arrival_ns [$inst getName]/clk }]
+    set latest [tcl::mathfunc::max {*}$pin_times]
+    set index 0
+    foreach inst $partitions time $pin_times {
+      set pin [$inst getName]/clk
+      set measure [list clock_arrival_ns $pin]
+      undelay_clock_to clkpin_$index/A $latest $measure
+      delay_clock_to clkpin_$index/A $latest $measure clkdelay_${prefix}${pass}_[$inst getName]
+      puts [format "top_clock: %s at %.3f ns, now %.3f ns" $pin $time [clock_arrival_ns $pin]]
+      incr index
+    }
+  }
+
+  set pin_times [lmap inst $partitions { clock_arrival_ns [$inst getName]/clk }]
+  set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_latency}]
+  puts [format "top_clock: partition pins %s ns, their flops at %.3f ns" [lmap time $pin_times { format %.3f $time }] $target]
+  dict for {group root} $group_roots {
+    set before [group_mean_ns $root]
+    set measure [list group_mean_ns $root]
+    undelay_clock_to $root/A $target $measure
+    delay_clock_to $root/A $target $measure clkdelay_${prefix}_$group
+    puts [format "top_clock: group %s at %.3f ns, now %.3f ns" $group $before [group_mean_ns $root]]
+  }
+}
+
+# Report the partitions' clock pins, with their internal latency added
+proc report_partition_clocks {corner latency} {
+  set arrivals {}
+  foreach inst [get_cells -filter "ref_name == bae_channel"] {
+    set pin [get_pins [get_full_name $inst]/clk]
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $found clk $corner]} continue
+    set time [expr {[dict get $found clk $corner] * 1e9}]
+    lappend arrivals $time
+    puts [format "top_clock: %s/clk at %.3f ns, its flops at %.3f ns" [get_full_name $inst] $time [expr {$time + $latency}]]
+  }
+  if {[llength $arrivals]} {
+    puts [format "top_clock: partition pins spread %.3f ns" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+
+set partition_latency [partition_latency_ns]
+puts "top_clock: partition internal latency $partition_latency ns"
+
+# After global routing, match again with the routes' parasitics
+if {[info exists top_clock_rematch]} {
+  match_clock $partition_latency route
+  report_partition_clocks slow $partition_latency
+  return
+}
+
+rename_port_named_nets
 
 # Sort the clk pin's loads: the partitions' clock pins, and the registers of
 # the west strip, of each channel strip and of the east region
@@ -154,125 +326,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts(buffers) -ro
   -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 detailed_placement
 
-# Time the clock with Metal5 wires, the only layer that crosses a partition, so
-# that the long trunk stages are not taken at the short-wire default
+# Match with Metal5 wires, the only layer that crosses a partition, so that the
+# trunk's long stages are not taken at the short-wire default. Global routing
+# matches again with the real layers.
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-
-# Slow-corner clock arrival at a pin in ns
-proc clock_arrival_ns {pin} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  dict for {clock corners} $found {
-    if {[dict exists $corners slow]} { return [expr {[dict get $corners slow] * 1e9}] }
-  }
-  error "top_clock: no clock arrives at $pin"
-}
-
-# Mean slow-corner arrival of the sinks below a group root, in ns
-proc group_mean_ns {root} {
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      if {![dict exists $corners slow]} continue
-      set term [sta::sta_to_db_pin $pin]
-      if {$term eq "NULL" || $term eq ""} continue
-      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-      if {[dict exists $::sink_root $name] && [dict get $::sink_root $name] eq $root} {
-        lappend times [expr {[dict get $corners slow] * 1e9}]
-      }
-    }
-  }
-  if {![llength $times]} { error "top_clock: no timed sink below $root" }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Delay a pin's clock by a chain of delay cells ahead of it until it arrives
-# within the smallest cell's delay of the target, and return the cells added
-proc delay_clock_to {load_pin target_ns measure prefix} {
-  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-  set chain {}
-  set now [{*}$measure]
-  while {$target_ns - $now > 0.04 && [llength $chain] < 40} {
-    set name ${prefix}_[llength $chain]
-    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $cells 0] -buffer_name $name -net_name ${name}_net
-    set after [{*}$measure]
-
-    # Take a smaller cell where the last one overshoots. insert_buffer may add a
-    # number to the name, so the cell is found as the load pin's driver.
-    set inst [[[[ord::get_db_block] findITerm $load_pin] getNet] getFirstOutput]
-    set inst [$inst getInst]
-    foreach smaller [lrange $cells 1 end] {
-      if {$after - $target_ns <= 0.04} break
-      $inst swapMaster [[ord::get_db] findMaster $smaller]
-      set after [{*}$measure]
-    }
-    lappend chain [[$inst getMaster] getName]
-    set now $after
-  }
-  puts "top_clock: $load_pin delayed by [llength $chain] cells: $chain"
-  return [llength $chain]
-}
-
-# Record which root each sink hangs below, by walking the clock network down
-set ::sink_root {}
-dict for {group root} $group_roots {
-  set pending [list [[[$block findInst $root] findITerm X] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      set outputs [lmap output [$inst getITerms] { expr {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" ? [$output getNet] : [continue]} }]
-      set master [[$inst getMaster] getName]
-      if {[string match {*lgcp*} $master] || [string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || [string match {sg13g2_dlygate*} $master]} {
-        lappend pending {*}$outputs
-      } else {
-        dict set ::sink_root "[$inst getName]/[[$term getMTerm] getName]" $root
-      }
-    }
-  }
-}
-
-# Equalize the partition pins to the latest one
-set pin_times {}
-foreach inst $partitions { lappend pin_times [clock_arrival_ns [$inst getName]/clk] }
-set latest [tcl::mathfunc::max {*}$pin_times]
-foreach inst $partitions driver $partition_drivers time $pin_times {
-  set pin [$inst getName]/clk
-  set added [delay_clock_to [$driver getName]/A $latest [list clock_arrival_ns $pin] clkdelay_[$inst getName]]
-  puts [format "top_clock: %s at %.3f ns, %d delay cells, now %.3f ns" $pin $time $added [clock_arrival_ns $pin]]
-}
-
-# Match each group of the top's sinks to the partitions' flops
-set pin_times [lmap inst $partitions { clock_arrival_ns [$inst getName]/clk }]
-set target [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times] + $partition_latency}]
-puts [format "top_clock: partition flops at %.3f ns" $target]
-dict for {group root} $group_roots {
-  set before [group_mean_ns $root]
-  set added [delay_clock_to $root/A $target [list group_mean_ns $root] clkdelay_$group]
-  puts [format "top_clock: group %s at %.3f ns, %d delay cells, now %.3f ns" $group $before $added [group_mean_ns $root]]
-}
+match_clock $partition_latency tree
 
 # Return to the platform's wire models for the rest of the stage
 source $platform/setRC.tcl
 estimate_parasitics -placement
-
-# Report the partitions' clock pins, with their internal latency added
-proc report_partition_clocks {corner latency} {
-  set arrivals {}
-  foreach inst [get_cells -filter "ref_name == bae_channel"] {
-    set pin [get_pins [get_full_name $inst]/clk]
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $found clk $corner]} continue
-    set time [expr {[dict get $found clk $corner] * 1e9}]
-    lappend arrivals $time
-    puts [format "top_clock: %s/clk at %.3f ns, its flops at %.3f ns" [get_full_name $inst] $time [expr {$time + $latency}]]
-  }
-  if {[llength $arrivals]} {
-    puts [format "top_clock: partition pins spread %.3f ns" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-  }
-}
