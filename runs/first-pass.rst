@@ -2,8 +2,8 @@ First full pass
 ===============
 
 This run takes the partition from its placed database through the clock tree,
-routing, a timing ECO and GDS, runs ``signoff`` whole on it, and places the top
-with its reset and adder fixes. It decided the top's synthesis script and
+routing, a timing ECO and GDS, runs ``signoff`` whole on it, places the top
+with its reset and adder fixes, and builds the top's clock tree. It decided the top's synthesis script and
 showed what closure still needs. The partition RTL is that of commit 845eb63
 (unchanged since), the top RTL that of commit 17e23a1, and the flow that of
 commit 229d44f.
@@ -206,8 +206,59 @@ The counters run, which saturates the three event counters (about 66,000
 cycles), is an extra bench, so it counts for coverage and mutants but not at a
 release.
 
+Top clock tree
+--------------
+
+The stock tree builder balanced the top's registers against the partitions'
+1.76 ns internal insertion with 1,137 delay buffers, many of them over the
+partitions where there are no rows, and legalization failed. The top's clock
+stage now builds its own trunk from the ``clk`` pin: one buffer in the strip
+east of each partition, one beside each partition's clock pin, and a root for
+each group of the top's sinks, below which the tree builder works. Delay cells
+then bring the four partition pins together and every group to the partition
+flip-flops' arrival. With the partition's routed views (clock pin 0.147 pF,
+internal path 1.431 ns at the slow corner) the stage ran in 10 minutes:
+
+==============================  ===================================
+Clock tree stage, slow corner   Figure
+==============================  ===================================
+Setup WNS / TNS                 -2.044 ns / -1305.0 ns
+Hold WNS                        -1.807 ns, 859 endpoints
+Insertion, all sinks            5.039 ns (limit 5.1 ns)
+Partition clock pins            spread 0.96 ns
+``aclk`` registers              1.1 ns ahead of the rest
+==============================  ===================================
+
+The delay cells were sized with a Metal5 wire model, under which the pins
+spread by 0.06 ns; the figures above use the platform's clock wire model. The
+stage's re-match after global routing is meant to settle the difference. Hold
+repair stopped after one buffer, because every fix costs setup on paths that
+already miss. The tree builder does not balance the gated AXI branch, and
+adding delay ahead of the AXI clock gate did not move ``aclk``'s latency in
+the timer within one session.
+
+The top's first global route was still running after 40 minutes when the
+session's time ran out, so the top has no routed database or GDS.
+
 Not run
 -------
 
-The top's clock tree, routing and GDS, its sign-off run, flat timing and the
-flat clock-tree check, the IR sum and TM2.bR on the final GDS.
+The top's routing and GDS, its sign-off run, the levels check, flat timing
+and the flat clock-tree check, the IR sum of both levels, and TM2.bR on the
+final GDS. ``make signoff`` has not run end to end. The scan shift simulation
+has not run on sign-off's final netlists.
+
+Weaknesses
+----------
+
+* During the partition's runs, make removed the detailed-route database three
+  times after a later recipe failed. The cause was not found, so a stage that
+  fails should be followed by a check that the earlier checkpoints still exist.
+* The four-state testbench repeats about 50 lines of the main testbench's
+  clock and reset set-up, and the four-state and scan shift scripts share
+  their tool checks.
+* The partition's SRAM clock pins arrive 0.023 ns after the flip-flops' mean,
+  where the plan has them lead by up to 0.15 ns.
+* The partition's views for the top were written from its 03:43 final
+  database, which is the one that was signed off; the top's clock tree is
+  balanced to them.

@@ -12,9 +12,10 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 ![Placed top level with its four partitions, run first-pass](runs/first-pass/bangor_bae_place.png)
 
 The design is not signed off. The partition has been routed to GDS and run
-through `signoff` whole (run first-pass). The top is placed and misses its
-placed-timing target by 1.2 ns in `loop_compare`, and its clock tree and
-routing are not finished. RTL freeze is not declared, because closing the top
+through `signoff` whole (run first-pass), with gate simulation, two antenna
+nets and two electrical items open. The top is placed and has its clock tree,
+misses its placed-timing target by 1.2 ns in `loop_compare`, and is not yet
+routed. RTL freeze is not declared, because closing the top
 needs a change to `loop_compare`'s stages.
 
 ## Targets and results
