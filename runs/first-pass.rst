@@ -259,6 +259,7 @@ Weaknesses
   their tool checks.
 * The partition's SRAM clock pins arrive 0.023 ns after the flip-flops' mean,
   where the plan has them lead by up to 0.15 ns.
-* The partition's views for the top were written from its 03:43 final
-  database, which is the one that was signed off; the top's clock tree is
-  balanced to them.
+* The partition's views for the top were written from the same final
+  database that was signed off, and the top's clock tree is balanced to them.
+  The flow's own rule for them (``ABSTRACT_SOURCE=10_finish``) has not yet run
+  through make.

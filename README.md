@@ -68,7 +68,7 @@ bench's runs, the mutants and line and branch coverage),
 through global placement with the floorplan and scan check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
 partition and on the top's netlist. A run from an empty checkout took about
-22 minutes on 8 threads before coverage was added, which takes about 5 more.
+27 minutes on 8 threads.
 
 ## Building
 
