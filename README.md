@@ -33,14 +33,16 @@ needs a change to `loop_compare`'s stages.
 | Top utilization over the east region | 50% at start, 65% after repair | 50.0%, 63.5% | first-pass |
 | Die area, partition | | 1,113,744 um2 (962.88 x 1,156.68 um) | first-pass |
 | Die area, top | about 3.5:1 | 6,659,080 um2 (5,719.68 x 1,164.24 um), 4.9:1 | first-pass |
-| Partition clock insertion and skew | 1.6 ns, 0.3 ns | 1.865 ns, 0.301 ns | first-pass |
+| Partition clock insertion and skew | 1.6 ns, 0.3 ns | 1.780 ns, 0.308 ns (sign-off) | first-pass |
+| Top clock insertion, all sinks | at most 5.1 ns | 5.039 ns after the tree, partition pins 0.96 ns apart | first-pass |
+| Partition `signoff run`, whole | SIGNOFF PASS | 25 checks pass, gatesim, antenna, electrical fail | first-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 5099ee2 |
-| Block clock insertion and skew, IR drop sum, top DRC and LVS | see the specification | not run | |
+| Block skew, IR drop sum, flat timing, top DRC and LVS | see the specification | not run | |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
 ideal clocks before the clock tree. What was run and what was not is in
