@@ -206,6 +206,15 @@ The counters run, which saturates the three event counters (about 66,000
 cycles), is an extra bench, so it counts for coverage and mutants but not at a
 release.
 
+The partition's own mutant draw in its sign-off run passed both bars (90% and
+95%) and left four survivors that still need a better test:
+
+* ``clock_gate.sv:10``, a FIFO slot gate's test enable stuck at 1, which only
+  costs power.
+* ``farrow_interpolator.sv:213``, ``y_5`` of component 0 without reset.
+* ``nco_bank.sv:57``, bit 10 of the negated rate window stuck at 1.
+* ``dwell_control.sv:168``, ``!lane_drop`` stuck at 1 in the lane load.
+
 Top clock tree
 --------------
 
