@@ -77,6 +77,55 @@ proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
   return $added
 }
 
+# Split every clock net that drives more pins than the Liberty fanout limit.
+# The tree builder can leave a gated net's root buffer driving all of its leaf
+# buffers (32 on the dwell history clock). Loads are grouped by location, one buffer a
+# group; the pass repeats until no driver is over the limit.
+proc split_clock_fanout {limit buffer} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set split 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set loads {}
+        set clocked 0
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          if {[dict exists $sinks $name]} { set clocked 1 }
+          lassign [[$load getInst] getLocation] x y
+          lappend loads [list $name $x $y]
+        }
+        if {[$net getSigType] eq "CLOCK"} { set clocked 1 }
+        if {!$clocked || [llength $loads] <= $limit} continue
+
+        # Group the loads by location, west to east and south to north
+        set loads [lsort -integer -index 1 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        for {set g 0} {$g < $groups} {incr g} {
+          set group [lrange $loads [expr {$g * $limit}] [expr {($g + 1) * $limit - 1}]]
+          set pins {}
+          foreach load $group { lappend pins [lindex $load 0] }
+          insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer \
+            -buffer_name clkfan_$added -net_name clkfan_${added}_net
+          incr added
+        }
+        puts "clock: [$net getName] drove [llength $loads] pins, split into $groups groups"
+        incr split
+      }
+    }
+    if {!$split} break
+  }
+  return $added
+}
+
 # Take the tree into the constraints: propagated clocks and port budgets counted
 # from the registers' mean arrival
 proc constrain_with_tree {} {
@@ -102,8 +151,8 @@ proc route_in_detail {stage} {
   set drc_report $level_dir/$stage.drc.rpt
   set route_args [list -output_drc $drc_report -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
   detailed_route {*}$route_args
-  for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+  for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas]} {incr round} {
+    repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
     check_placement -verbose
     detailed_route {*}$route_args
   }

@@ -111,6 +111,7 @@ set route(max_layer) Metal5
 set route(clock_min_layer) Metal3
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
+set route(antenna_rounds) 4
 set route(diode) sg13g2_antennanp
 set route(end_iteration) 64
 

@@ -21,7 +21,8 @@ if {$level eq "bangor_bae"} {
     -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 }
 
-# Legalize the clock buffers
+# Hold every clock driver to the Liberty fanout limit, then legalize the clock buffers
+split_clock_fanout $cts(cluster_size) [lindex $cts(buffers) 0]
 detailed_placement
 estimate_parasitics -placement
 constrain_with_tree

@@ -38,7 +38,12 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Legalize
+# Legalize, then repair again what legalizing stretched: cells that moved
+# away from their fence leave long wires on weak drivers
+detailed_placement -max_displacement $place(max_displacement)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $place(max_displacement)
 optimize_mirroring
 check_placement -verbose

@@ -73,9 +73,11 @@ module channel_registers
   // request register, loaded only for this channel
   assign selected = reg_valid && reg_addr[9:8] == channel_id;
 
+  // The gate stays open in reset, because a simulator that acts on reset
+  // edges alone would leave these registers unset after a reset that starts low.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (selected),
+    .enable      (~rst_n | selected),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );
@@ -138,9 +140,11 @@ module channel_registers
   end
 
   // correction window
+  // The gate stays open in reset, because a simulator that acts on reset
+  // edges alone would leave these registers unset after a reset that starts low.
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (write_hit && request_word == RATE_WINDOW),
+    .enable      (~rst_n | (write_hit && request_word == RATE_WINDOW)),
     .test_enable (test_mode),
     .gated_clk   (window_clk)
   );
@@ -158,9 +162,11 @@ module channel_registers
     logic                  nominal_clk;
     logic [PHASE_BITS-1:0] nominal;
 
+    // The gate stays open in reset, because a simulator that acts on reset
+    // edges alone would leave these registers unset after a reset that starts low.
     clock_gate u_nominal_gate (
       .clk         (clk),
-      .enable      (beam_hit[b] && group == NOMINAL_RATE),
+      .enable      (~rst_n | (beam_hit[b] && group == NOMINAL_RATE)),
       .test_enable (test_mode),
       .gated_clk   (nominal_clk)
     );

@@ -264,9 +264,11 @@ module dwell_control
     endcase
   end
 
+  // The gate stays open in reset, because a simulator that acts on reset
+  // edges alone would leave these registers unset after a reset that starts low.
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (needed != 2'd0),
+    .enable      (~rst_n | (needed != 2'd0)),
     .test_enable (test_mode),
     .gated_clk   (history_clk)
   );

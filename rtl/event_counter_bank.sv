@@ -26,9 +26,11 @@ module event_counter_bank
     logic        counter_clk;
     logic [15:0] counter;
 
+    // The gate stays open in reset, because a simulator that acts on reset
+    // edges alone would leave these registers unset after a reset that starts low.
     clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (clear[b] || (event_count != 2'd0 && event_beam == 3'(b))),
+      .enable      (~rst_n | (clear[b] || (event_count != 2'd0 && event_beam == 3'(b)))),
       .test_enable (test_mode),
       .gated_clk   (counter_clk)
     );

@@ -30,9 +30,11 @@ module link_receiver
     logic        entry_clk;
     logic [34:0] entry_value;
 
+    // The gate stays open in reset, because a simulator that acts on reset
+    // edges alone would leave these registers unset after a reset that starts low.
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (sym_valid && write_index[INDEX_BITS-1:0] == INDEX_BITS'(e)),
+      .enable      (~rst_n | (sym_valid && write_index[INDEX_BITS-1:0] == INDEX_BITS'(e))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );

@@ -61,6 +61,8 @@ module loop_compare
 
   // Keep the start S per channel. A stamp always belongs to its channel's
   // latest dwell, so this equals the start of the beam's latest dwell.
+  // Every row gate below is open during the core reset, so that a simulator
+  // that acts on reset edges alone still clears rows whose reset starts low.
   for (genvar n = 0; n < NUM_CHANNELS; n++) begin : g_start
 
     logic                  row_clk;
@@ -68,7 +70,7 @@ module loop_compare
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (start_write[n]),
+      .enable      (~rst_n | start_write[n]),
       .test_enable (test_mode),
       .gated_clk   (row_clk)
     );
@@ -159,7 +161,7 @@ module loop_compare
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (modulo_write & (modulo_beam == 5'(b))),
+      .enable      (~rst_n | (modulo_write & (modulo_beam == 5'(b)))),
       .test_enable (test_mode),
       .gated_clk   (row_clk)
     );
@@ -325,7 +327,7 @@ module loop_compare
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (offset_valid & (offset_beam == 3'(b))),
+        .enable      (~rst_n | (offset_valid & (offset_beam == 3'(b)))),
         .test_enable (test_mode),
         .gated_clk   (row_clk)
       );

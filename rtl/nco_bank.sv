@@ -69,9 +69,11 @@ module nco_bank
     logic [PHASE_BITS-1:0]        phase;
 
     // accumulator, clocked only by a correction of this beam
+    // The gate stays open in reset, because a simulator that acts on reset
+    // edges alone would leave these registers unset after a reset that starts low.
     clock_gate u_accumulator_gate (
       .clk         (clk),
-      .enable      (correction_valid && correction_beam == 3'(b)),
+      .enable      (~rst_n | (correction_valid && correction_beam == 3'(b))),
       .test_enable (test_mode),
       .gated_clk   (accumulator_clk)
     );

@@ -81,9 +81,11 @@ module read_ahead_lane
     logic        slot_clk;
     logic [31:0] slot_value;
 
+    // The gate stays open in reset, because a simulator that acts on reset
+    // edges alone would leave these registers unset after a reset that starts low.
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (land && tail == 2'(s)),
+      .enable      (~rst_n | (land && tail == 2'(s))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );

@@ -253,6 +253,8 @@ module register_file
   end
 
   // delay targets and symbol periods, each row with its own clock gate in place of a load enable
+  // Every row gate is open during the core reset, so that a simulator that acts
+  // on reset edges alone still clears rows whose reset starts low.
   for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_beam
 
     logic                   target_clk;
@@ -262,14 +264,14 @@ module register_file
 
     clock_gate u_target_gate (
       .clk         (clk),
-      .enable      (table_write & (table_select == TABLE_TARGET) & (word == 5'(b))),
+      .enable      (~rst_n | (table_write & (table_select == TABLE_TARGET) & (word == 5'(b)))),
       .test_enable (test_mode),
       .gated_clk   (target_clk)
     );
 
     clock_gate u_period_gate (
       .clk         (clk),
-      .enable      (table_write & (table_select == TABLE_PERIOD) & (word == 5'(b))),
+      .enable      (~rst_n | (table_write & (table_select == TABLE_PERIOD) & (word == 5'(b)))),
       .test_enable (test_mode),
       .gated_clk   (period_clk)
     );

@@ -65,9 +65,11 @@ module sram_2p_512x32 (
   end
 
   // clock the capture register only after a read
+  // The gate stays open in reset, because a simulator that acts on reset
+  // edges alone would leave these registers unset after a reset that starts low.
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_pending),
+    .enable      (~rst_n | read_pending),
     .test_enable (test_mode),
     .gated_clk   (capture_clk)
   );

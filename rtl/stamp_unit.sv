@@ -36,9 +36,11 @@ module stamp_unit
   end
 
   // hold the stamp fields until the next marked strobe
+  // The gate stays open in reset, because a simulator that acts on reset
+  // edges alone would leave these registers unset after a reset that starts low.
   clock_gate u_stamp_gate (
     .clk         (clk),
-    .enable      (marker),
+    .enable      (~rst_n | marker),
     .test_enable (test_mode),
     .gated_clk   (stamp_clk)
   );
