@@ -46,7 +46,16 @@ module loop_compare
   localparam int REFERENCE_BITS = STAMP_BITS + 4;
   localparam int BOUND_BITS = PERIOD_BITS + 4;
   localparam int SUM_BITS = GAIN_BITS + ERROR_BITS + 2;
-  localparam int SHIFTED_BITS = SUM_BITS - GAIN_SHIFT;
+  localparam int NEAR_BITS = BOUND_BITS + 1;
+  localparam int HIGH_BITS = REFERENCE_BITS - BOUND_BITS + 1;
+  localparam int WORD_BITS = 40;
+
+  typedef logic [WORD_BITS-1:0] word_t;
+
+  // carry row of a 3:2 compressor, one place up
+  function automatic word_t carry_row(word_t first, word_t second, word_t third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
   logic [NUM_BEAMS-1:0][PERIOD_BITS-1:0]        modulo_table;
   logic [NUM_CHANNELS-1:0][STAMP_BITS-1:0]      start_channel;
@@ -183,24 +192,35 @@ module loop_compare
 
     logic                                receive_valid;
     logic [2:0]                          receive_beam;
+    logic [CHANNEL_BEAMS-1:0]            receive_select;
     logic [STAMP_BITS-1:0]               receive_time;
     logic [RESIDUE_BITS-1:0]             receive_phase;
     logic [CHANNEL_BEAMS-1:0][PERIOD_BITS-1:0] lane_periods;
     logic [CHANNEL_BEAMS-1:0][PERIOD_BITS-1:0] lane_modulos;
     logic [PERIOD_BITS-1:0]              lane_period;
     logic [PERIOD_BITS-1:0]              lane_modulo;
+    word_t                               reference_row;
+    word_t                               reference_carry;
+    logic [REFERENCE_BITS:0]             reference;
 
     logic                                offset_valid;
     logic [2:0]                          offset_beam;
     logic [PERIOD_BITS-1:0]              offset_period;
     logic [PERIOD_BITS-1:0]              offset_product;
     logic [REFERENCE_BITS-1:0]           offset;
-    logic signed [REFERENCE_BITS-1:0]    difference;
     logic [PERIOD_BITS-2:0]              half;
-    logic [PERIOD_BITS-1:0]              upper;
-    logic signed [BOUND_BITS-1:0]        near;
+    logic [BOUND_BITS-1:0]               near_sum;
+    logic [HIGH_BITS-1:0]                offset_high;
     logic                                near_fits;
+    logic                                difference_sign;
+    word_t [5:0]                         bound_row;
+    word_t [5:0]                         bound_carry;
+    logic [5:0]                          bound_sign;
     logic [5:0]                          above;
+    logic [4:0][ERROR_BITS-1:0]          wrap_extra;
+    logic [4:0][ERROR_BITS-1:0]          wrapped;
+    logic [ERROR_BITS:0]                 below_half;
+    logic [ERROR_BITS:0]                 below_upper;
     logic signed [ERROR_BITS-1:0]        error;
 
     logic                                error_send;
@@ -215,33 +235,62 @@ module loop_compare
     logic [2:0]                          gain_beam;
     logic [SUM_BITS-1:0]                 gain_sum_bits;
     logic [SUM_BITS-1:0]                 gain_carry_bits;
-    logic signed [SUM_BITS-1:0]          gain_total;
-    logic signed [SHIFTED_BITS-1:0]      gain_shifted;
-    logic signed [SHIFTED_BITS-1:0]      limit;
+    logic [SUM_BITS:0]                   gain_result;
+    word_t                               over_row;
+    word_t                               over_carry;
+    logic [SUM_BITS:0]                   over_sum;
+    word_t                               under_row;
+    word_t                               under_carry;
+    logic [SUM_BITS:0]                   under_sum;
+    logic                                over_limit;
+    logic                                under_limit;
     logic                                lane_corr_valid;
     logic [2:0]                          lane_corr_beam;
     logic [CORR_BITS-1:0]                lane_corr_rate;
 
-    // receive register
+    // Receive register. The beam is also kept one-hot, so that the table
+    // reads below are a plain AND-OR with no decoder on the select.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         receive_valid <= 1'b0;
         receive_beam <= '0;
+        receive_select <= CHANNEL_BEAMS'(1);
         receive_time <= '0;
         receive_phase <= '0;
       end else begin
         receive_valid <= stamp_valid[n];
         receive_beam <= stamp_beam[n];
+        receive_select <= CHANNEL_BEAMS'(1) << stamp_beam[n];
         receive_time <= stamp_time[n];
         receive_phase <= stamp_phase[n];
       end
     end
 
-    // residue times Ts, and the stamp in 1/16 ns less the reference 256 S + (D mod Ts)
+    // read the beam's Ts and D mod Ts
     assign lane_periods = period_table[CHANNEL_BEAMS*n +: CHANNEL_BEAMS];
     assign lane_modulos = modulo_table[CHANNEL_BEAMS*n +: CHANNEL_BEAMS];
-    assign lane_period = lane_periods[receive_beam];
-    assign lane_modulo = lane_modulos[receive_beam];
+
+    always_comb begin
+      lane_period = '0;
+      lane_modulo = '0;
+      for (int b = 0; b < CHANNEL_BEAMS; b++) begin
+        lane_period = lane_period | (lane_periods[b] & {PERIOD_BITS{receive_select[b]}});
+        lane_modulo = lane_modulo | (lane_modulos[b] & {PERIOD_BITS{receive_select[b]}});
+      end
+    end
+
+    // stamp in 1/16 ns less 256 S and D mod Ts, as one three-row sum
+    assign reference_row = word_t'({receive_time, 4'd0}) ^ ~word_t'({start_channel[n][STAMP_BITS-5:0], 8'd0}) ^ ~word_t'(lane_modulo);
+    assign reference_carry = carry_row(word_t'({receive_time, 4'd0}), ~word_t'({start_channel[n][STAMP_BITS-5:0], 8'd0}), ~word_t'(lane_modulo)) | word_t'(1);
+
+    prefix_adder #(
+      .WIDTH (REFERENCE_BITS)
+    ) u_reference (
+      .a        (reference_row[REFERENCE_BITS-1:0]),
+      .b        (reference_carry[REFERENCE_BITS-1:0]),
+      .carry_in (1'b1),
+      .sum      (reference)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -255,52 +304,138 @@ module loop_compare
         offset_beam <= receive_beam;
         offset_period <= lane_period;
         offset_product <= PERIOD_BITS'((PRODUCT_BITS'(receive_phase) * PRODUCT_BITS'(lane_period)) >> RESIDUE_BITS);
-        offset <= {receive_time - {start_channel[n][STAMP_BITS-5:0], 4'd0}, 4'd0} - REFERENCE_BITS'(lane_modulo);
+        offset <= reference[REFERENCE_BITS-1:0];
       end
     end
 
-    // error d, and where it lies among the bounds k Ts - h
-    assign difference = $signed(offset - REFERENCE_BITS'(offset_product));
+    // low bits of the error d, the offset less the product
     assign half = offset_period[PERIOD_BITS-1:1];
-    assign upper = offset_period - PERIOD_BITS'(half);
-    assign near = difference[BOUND_BITS-1:0];
-    assign near_fits = (difference[REFERENCE_BITS-1:BOUND_BITS-1] == '0) | (difference[REFERENCE_BITS-1:BOUND_BITS-1] == '1);
+    assign offset_high = offset[REFERENCE_BITS-1:BOUND_BITS-1];
 
+    prefix_adder #(
+      .WIDTH (BOUND_BITS - 1)
+    ) u_near (
+      .a        (offset[BOUND_BITS-2:0]),
+      .b        (~(BOUND_BITS - 1)'(offset_product)),
+      .carry_in (1'b1),
+      .sum      (near_sum)
+    );
+
+    // The bits of d from BOUND_BITS-1 up are the offset's less the borrow of
+    // the low bits, so whether d fits the bounds' width and its sign come from
+    // that borrow alone.
+    assign near_fits = near_sum[BOUND_BITS-1] ? (offset_high == '0) | (offset_high == '1)
+                                              : (offset_high == '0) | (offset_high == HIGH_BITS'(1));
+    assign difference_sign = offset_high[HIGH_BITS-1] ^ (~near_sum[BOUND_BITS-1] & (offset_high[HIGH_BITS-2:0] == '0));
+
+    // Compare d + h against k Ts for k = -2 to 3, which is d against the
+    // bounds k Ts - h. Each test is the sign of one sum of compressed rows.
     always_comb begin
-      logic signed [BOUND_BITS-1:0] bound [6];
-      bound[0] = -$signed(BOUND_BITS'({offset_period, 1'b0})) - $signed(BOUND_BITS'(half));
-      bound[1] = -$signed(BOUND_BITS'(offset_period)) - $signed(BOUND_BITS'(half));
-      bound[2] = -$signed(BOUND_BITS'(half));
-      bound[3] = $signed(BOUND_BITS'(upper));
-      bound[4] = $signed(BOUND_BITS'(offset_period)) + $signed(BOUND_BITS'(upper));
-      bound[5] = $signed(BOUND_BITS'({offset_period, 1'b0})) + $signed(BOUND_BITS'(upper));
-      for (int j = 0; j < 6; j++) begin
-        above[j] = near_fits ? (near >= bound[j]) : ~difference[REFERENCE_BITS-1];
-      end
+      word_t period_word;
+      word_t centered_row;
+      word_t centered_carry;
+      period_word = word_t'(offset_period);
+      centered_row = word_t'(offset) ^ ~word_t'(offset_product) ^ word_t'(half);
+      centered_carry = carry_row(word_t'(offset), ~word_t'(offset_product), word_t'(half)) | word_t'(1);
+      bound_row[0] = centered_row ^ centered_carry ^ (period_word << 1);
+      bound_carry[0] = carry_row(centered_row, centered_carry, period_word << 1);
+      bound_row[1] = centered_row ^ centered_carry ^ period_word;
+      bound_carry[1] = carry_row(centered_row, centered_carry, period_word);
+      bound_row[2] = centered_row;
+      bound_carry[2] = centered_carry;
+      bound_row[3] = centered_row ^ centered_carry ^ ~period_word;
+      bound_carry[3] = carry_row(centered_row, centered_carry, ~period_word) | word_t'(1);
+      bound_row[4] = centered_row ^ centered_carry ^ ~(period_word << 1);
+      bound_carry[4] = carry_row(centered_row, centered_carry, ~(period_word << 1)) | word_t'(1);
+      bound_row[5] = bound_row[3] ^ bound_carry[3] ^ ~(period_word << 1);
+      bound_carry[5] = carry_row(bound_row[3], bound_carry[3], ~(period_word << 1)) | word_t'(1);
     end
+
+    for (genvar j = 0; j < 6; j++) begin : g_bound
+
+      logic [NEAR_BITS:0] bound_sum;
+
+      prefix_adder #(
+        .WIDTH (NEAR_BITS)
+      ) u_bound (
+        .a        (bound_row[j][NEAR_BITS-1:0]),
+        .b        (bound_carry[j][NEAR_BITS-1:0]),
+        .carry_in (1'b0),
+        .sum      (bound_sum)
+      );
+
+      assign bound_sign[j] = bound_sum[NEAR_BITS-1];
+      assign above[j] = near_fits ? ~bound_sign[j] : ~difference_sign;
+
+    end
+
+    // low bits of d + m Ts for m = 2 to -2, which wait on the compares
+    always_comb begin
+      logic [ERROR_BITS-1:0] period;
+      period = ERROR_BITS'(offset_period);
+      wrap_extra = {~(period << 1), ~period, ERROR_BITS'(0), period, period << 1};
+    end
+
+    for (genvar m = 0; m < 5; m++) begin : g_wrap
+
+      logic [ERROR_BITS:0] wrap_sum;
+
+      if (m == 2) begin : g_low
+        assign wrap_sum = near_sum[ERROR_BITS:0];
+      end else begin : g_add
+        prefix_adder #(
+          .WIDTH (ERROR_BITS)
+        ) u_wrap (
+          .a        (near_sum[ERROR_BITS-1:0]),
+          .b        (wrap_extra[m]),
+          .carry_in (m > 2),
+          .sum      (wrap_sum)
+        );
+      end
+
+      assign wrapped[m] = wrap_sum[ERROR_BITS-1:0];
+
+    end
+
+    // clamp values -h and Ts - h - 1
+    prefix_adder #(
+      .WIDTH (ERROR_BITS)
+    ) u_below_half (
+      .a        (~ERROR_BITS'(half)),
+      .b        ('0),
+      .carry_in (1'b1),
+      .sum      (below_half)
+    );
+
+    prefix_adder #(
+      .WIDTH (ERROR_BITS)
+    ) u_below_upper (
+      .a        (ERROR_BITS'(offset_period)),
+      .b        (~ERROR_BITS'(half)),
+      .carry_in (1'b0),
+      .sum      (below_upper)
+    );
 
     // wrap d by k Ts into [-h, Ts - h), or clamp when no k in -2 to 2 fits
     always_comb begin
-      logic [ERROR_BITS-1:0] low;
-      logic [ERROR_BITS-1:0] period;
-      low = difference[ERROR_BITS-1:0];
-      period = ERROR_BITS'(offset_period);
       if (offset_period == '0) begin
         error = '0;
-      end else if (!above[0]) begin
-        error = -$signed(ERROR_BITS'(half));
-      end else if (!above[1]) begin
-        error = $signed(low + (period << 1));
-      end else if (!above[2]) begin
-        error = $signed(low + period);
+      end else if (!(above[0] & above[1] & above[2])) begin
+        if (!above[0]) begin
+          error = $signed(below_half[ERROR_BITS-1:0]);
+        end else if (!above[1]) begin
+          error = $signed(wrapped[0]);
+        end else begin
+          error = $signed(wrapped[1]);
+        end
       end else if (!above[3]) begin
-        error = $signed(low);
+        error = $signed(wrapped[2]);
       end else if (!above[4]) begin
-        error = $signed(low - period);
+        error = $signed(wrapped[3]);
       end else if (!above[5]) begin
-        error = $signed(low - (period << 1));
+        error = $signed(wrapped[4]);
       end else begin
-        error = $signed(ERROR_BITS'(upper) - 1'b1);
+        error = $signed(below_upper[ERROR_BITS-1:0]);
       end
     end
 
@@ -378,11 +513,47 @@ module loop_compare
       end
     end
 
-    // saturated correction register
-    assign gain_total = $signed(gain_sum_bits + gain_carry_bits);
-    assign gain_shifted = SHIFTED_BITS'(gain_total >>> GAIN_SHIFT);
-    assign limit = SHIFTED_BITS'($signed({1'b0, corr_limit}));
+    // Sum the rows, and test the clamp bounds beside the sum: the shifted sum
+    // exceeds the limit L when the sum is at least (L + 1) 2^16, and lies
+    // below -L when it is below -L 2^16. Each bound's sign bit comes from a
+    // sum of the two rows and the bound, and holds only for a sum of the
+    // matching sign, so the sum's own sign is taken with it.
+    prefix_adder #(
+      .WIDTH (SUM_BITS)
+    ) u_total (
+      .a        (gain_sum_bits),
+      .b        (gain_carry_bits),
+      .carry_in (1'b0),
+      .sum      (gain_result)
+    );
 
+    assign over_row = word_t'(gain_sum_bits) ^ word_t'(gain_carry_bits) ^ (~word_t'(corr_limit) << GAIN_SHIFT);
+    assign over_carry = carry_row(word_t'(gain_sum_bits), word_t'(gain_carry_bits), ~word_t'(corr_limit) << GAIN_SHIFT);
+    assign under_row = word_t'(gain_sum_bits) ^ word_t'(gain_carry_bits) ^ (word_t'(corr_limit) << GAIN_SHIFT);
+    assign under_carry = carry_row(word_t'(gain_sum_bits), word_t'(gain_carry_bits), word_t'(corr_limit) << GAIN_SHIFT);
+
+    prefix_adder #(
+      .WIDTH (SUM_BITS)
+    ) u_over (
+      .a        (over_row[SUM_BITS-1:0]),
+      .b        (over_carry[SUM_BITS-1:0]),
+      .carry_in (1'b0),
+      .sum      (over_sum)
+    );
+
+    prefix_adder #(
+      .WIDTH (SUM_BITS)
+    ) u_under (
+      .a        (under_row[SUM_BITS-1:0]),
+      .b        (under_carry[SUM_BITS-1:0]),
+      .carry_in (1'b0),
+      .sum      (under_sum)
+    );
+
+    assign over_limit = ~gain_result[SUM_BITS-1] & ~over_sum[SUM_BITS-1];
+    assign under_limit = gain_result[SUM_BITS-1] & under_sum[SUM_BITS-1];
+
+    // saturated correction register
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_corr_valid <= 1'b0;
@@ -391,12 +562,12 @@ module loop_compare
       end else begin
         lane_corr_valid <= gain_valid & loop_enable;
         lane_corr_beam <= gain_beam;
-        if (gain_shifted > limit) begin
-          lane_corr_rate <= limit[CORR_BITS-1:0];
-        end else if (gain_shifted < -limit) begin
-          lane_corr_rate <= -limit[CORR_BITS-1:0];
+        if (over_limit) begin
+          lane_corr_rate <= {1'b0, corr_limit};
+        end else if (under_limit) begin
+          lane_corr_rate <= -{1'b0, corr_limit};
         end else begin
-          lane_corr_rate <= gain_shifted[CORR_BITS-1:0];
+          lane_corr_rate <= gain_result[GAIN_SHIFT +: CORR_BITS];
         end
       end
     end
