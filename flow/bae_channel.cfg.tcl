@@ -112,6 +112,7 @@ set route(clock_min_layer) Metal3
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
 set route(antenna_rounds) 4
+set route(congestion_iterations) 50
 set route(diode) sg13g2_antennanp
 set route(end_iteration) 64
 

@@ -96,6 +96,7 @@ set cts(delay_buffer) sg13g2_dlygate4sd1_1
 # placement estimates take every clock wire on one layer, while the trunk runs
 # on Metal5 and the registers' trees on the lower layers
 set cts(match_after_route) 1
+set cts(matched_gates) {u_clock_reset.u_axi_gate.u_cell}
 
 # Timing repair after the tree and at each routing stage
 set repair(setup_margin_ns) 0.05
@@ -112,6 +113,7 @@ set route(clock_min_layer) Metal3
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
 set route(antenna_rounds) 4
+set route(congestion_iterations) 50
 set route(diode) sg13g2_antennanp
 set route(partition_antennas) bae_channel
 set route(end_iteration) 64

@@ -80,7 +80,10 @@ abstract_inputs_10_finish := $(FLOW_DIR)/$(PARTITION)/10_finish.odb $(FLOW_DIR)/
 $(FLOW_DIR)/$(PARTITION)/abstract.stamp: $(abstract_inputs_$(ABSTRACT_SOURCE)) flow/abstract.tcl $(call level_settings,$(PARTITION)) constraints/$(PARTITION)_func.sdc FORCE
 	$(content_stamp)
 
-$(partition_views) &: $(FLOW_DIR)/$(PARTITION)/abstract.stamp
+abstract_last := $(FLOW_DIR)/$(PARTITION)/$(PARTITION)_typ.lib
+$(filter-out $(abstract_last),$(partition_views)): $(abstract_last) ;
+
+$(abstract_last): $(FLOW_DIR)/$(PARTITION)/abstract.stamp
 	for corner in slow fast typ; do \
 	  $(call flow_env,$(PARTITION)) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log || exit 1; \
 	done
@@ -147,8 +150,12 @@ $(FLOW_DIR)/%/7_global_route.odb: $(FLOW_DIR)/%/7_global_route.stamp
 $(FLOW_DIR)/%/8_detail_route.stamp: $(FLOW_DIR)/%/7_global_route.odb flow/detail_route.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef &: $(FLOW_DIR)/%/8_detail_route.stamp
+# The other outputs hang on the database with an empty recipe. As grouped
+# targets (&:) they were remade whenever the stamp's recipe ran, changed or not.
+$(FLOW_DIR)/%/8_detail_route.odb: $(FLOW_DIR)/%/8_detail_route.stamp
 	$(call flow_env,$*) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(@D)/8_detail_route.log
+
+$(FLOW_DIR)/%/8_detail_route.spef: $(FLOW_DIR)/%/8_detail_route.odb ;
 
 # Timing ECO on the routed database; it runs whether or not anything is left to repair
 $(FLOW_DIR)/%/9_eco.stamp: $(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef flow/eco.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
@@ -161,8 +168,10 @@ $(FLOW_DIR)/%/9_eco.odb: $(FLOW_DIR)/%/9_eco.stamp
 $(FLOW_DIR)/%/10_finish.stamp: $(FLOW_DIR)/%/9_eco.odb flow/finish.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/%/10_finish.odb $(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.def $(FLOW_DIR)/%/10_finish.spef &: $(FLOW_DIR)/%/10_finish.stamp
+$(FLOW_DIR)/%/10_finish.odb: $(FLOW_DIR)/%/10_finish.stamp
 	$(call flow_env,$*) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/10_finish.log
+
+$(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.def $(FLOW_DIR)/%/10_finish.spef: $(FLOW_DIR)/%/10_finish.odb ;
 
 # GDS, merging the kit's cells, the SRAMs and, at the top, the partition
 PYTHON_EXE ?= python3

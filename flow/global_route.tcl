@@ -14,13 +14,17 @@ if {[info exists route(partition_antennas)]} {
   source flow/partition_antennas.tcl
 }
 
-# Route, and stop on any overflow
-proc route_checked {args} {
-  global level_dir
-  global_route -congestion_report_file $level_dir/7_global_route.congestion.rpt {*}$args
-}
+# Route, and stop on any overflow. The router is allowed to finish congested so
+# that its congestion report is written for the stop.
+set congestion_report $level_dir/7_global_route.congestion.rpt
+file delete -force $congestion_report
 pin_access
-route_checked -congestion_iterations 100
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+  -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  write_db $level_dir/7_global_route_congested.odb
+  error "global_route: overflow left, see $congestion_report"
+}
 
 # Repair against global-route parasitics, then route the moved nets again
 estimate_parasitics -global_routing

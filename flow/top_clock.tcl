@@ -156,6 +156,33 @@ proc map_clock_sinks {group_roots} {
   }
 }
 
+# Take the sinks below each listed clock gate out of their group, under the gate's name
+proc map_gate_sinks {gates} {
+  set block [ord::get_db_block]
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} { error "top_clock: no clock gate $gate" }
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    set count 0
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set load [$term getInst]
+        set master [[$load getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+          lappend pending [[$load findITerm [expr {[string match {sg13g2_inv_*} $master] ? "Y" : "X"}]] getNet]
+        } else {
+          dict set ::sink_root "[$load getName]/[[$term getMTerm] getName]" $gate
+          incr count
+        }
+      }
+    }
+    puts "top_clock: $count sinks below $gate"
+  }
+}
+
 # Equalize the partition pins to the latest one, then match each group of the
 # top's sinks to the partitions' flops, adding delay cells where a pin or group
 # is early and taking them out where it is late
@@ -171,6 +198,7 @@ proc match_clock {partition_latency prefix} {
     if {[string match clkroot_* [$inst getName]]} { dict set group_roots [string range [$inst getName] 8 end] [$inst getName] }
   }
   map_clock_sinks $group_roots
+  map_gate_sinks $::cts(matched_gates)
 
   # A delay cell on one trunk stage changes the load of the stages after it, so
   # the pins take two passes
@@ -197,6 +225,17 @@ proc match_clock {partition_latency prefix} {
     undelay_clock_to $root/A $target $measure
     delay_clock_to $root/A $target $measure clkdelay_${prefix}_$group
     puts [format "top_clock: group %s at %.3f ns, now %.3f ns" $group $before [group_mean_ns $root]]
+  }
+
+  # Match each listed clock gate's registers on their own, by delay ahead of the
+  # gate. The tree builder does not balance a gated branch against the free ones,
+  # and the AXI clock gate's registers came out 1.1 ns early.
+  foreach gate $::cts(matched_gates) {
+    set before [group_mean_ns $gate]
+    set measure [list group_mean_ns $gate]
+    undelay_clock_to $gate/CLK $target $measure
+    delay_clock_to $gate/CLK $target $measure clkdelay_${prefix}_[string map {. _} $gate]
+    puts [format "top_clock: gate %s at %.3f ns, now %.3f ns" $gate $before [group_mean_ns $gate]]
   }
 }
 
