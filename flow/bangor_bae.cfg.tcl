@@ -101,10 +101,7 @@ set cts(matched_gates) {u_clock_reset.u_axi_gate.u_cell}
 # Timing repair after the tree and at each routing stage
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.05
-# No setup repair after placement, only hold. The misses left lie in
-# loop_compare's logic, which repair cannot close, and with the built tree even
-# a repair of the worst path alone ran for over 20 minutes.
-set repair(setup) 0
+set repair(max_transition_ns) 0.5
 
 # Routing: signals up to TopMetal1, TopMetal2 carries supply only
 set route(min_layer) Metal2

@@ -62,6 +62,13 @@ proc read_constraints {file} {
   set warnings [regexp -all -line {^\[(WARNING|ERROR) } $log]
   if {$warnings} { error "constraints: $file gave $warnings warnings" }
   puts "constraints: $file read cleanly"
+
+  # Hold repair to a transition under the sign-off limit of the slow corner
+  # (0.595 ns). Liberty's own limits allowed 1.8 ns on long top-level wires.
+  global repair
+  if {[info exists repair(max_transition_ns)]} {
+    set_max_transition $repair(max_transition_ns) [current_design]
+  }
 }
 
 # Open a checkpoint with its libraries, constraints and wire models

@@ -104,7 +104,7 @@ proc delay_clock_to {load_pin target_ns measure prefix} {
     set now $after
   }
   puts "top_clock: $load_pin delayed by [llength $chain] cells: $chain"
-  return [llength $chain]
+  return $chain
 }
 
 # Take the delay cells of a chain out, from the load pin back, while the pin
@@ -127,6 +127,38 @@ proc undelay_clock_to {load_pin target_ns measure} {
     $load connect $input_net
     incr removed
     set now [{*}$measure]
+  }
+  if {$removed} { puts "top_clock: $load_pin lost $removed delay cells" }
+  return $removed
+}
+
+# Mean arrival of the sinks below a clock gate. OpenSTA keeps a generated
+# clock's source latency from before a netlist edit, so the constraints are
+# read again first.
+proc gate_mean_ns {gate} {
+  constrain_with_tree
+  set_propagated_clock [all_clocks]
+  return [group_mean_ns $gate]
+}
+
+# Take every delay cell of a chain out from ahead of a pin
+proc strip_delay_chain {load_pin} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set load [$block findITerm $load_pin]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} break
+    set cell [$driver getInst]
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [$load getNet]
+    $load disconnect
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    $load connect $input_net
+    incr removed
   }
   if {$removed} { puts "top_clock: $load_pin lost $removed delay cells" }
   return $removed
@@ -227,15 +259,14 @@ proc match_clock {partition_latency prefix} {
     puts [format "top_clock: group %s at %.3f ns, now %.3f ns" $group $before [group_mean_ns $root]]
   }
 
-  # Match each listed clock gate's registers on their own, by delay ahead of the
-  # gate. The tree builder does not balance a gated branch against the free ones,
-  # and the AXI clock gate's registers came out 1.1 ns early.
+  # Match each listed clock gate's registers on their own, by delay ahead of
+  # the gate. The tree builder does not balance a gated branch against the free
+  # ones, and the AXI gate's registers came out 1.2 ns early.
   foreach gate $::cts(matched_gates) {
-    set before [group_mean_ns $gate]
-    set measure [list group_mean_ns $gate]
-    undelay_clock_to $gate/CLK $target $measure
-    delay_clock_to $gate/CLK $target $measure clkdelay_${prefix}_[string map {. _} $gate]
-    puts [format "top_clock: gate %s at %.3f ns, now %.3f ns" $gate $before [group_mean_ns $gate]]
+    strip_delay_chain $gate/CLK
+    set before [gate_mean_ns $gate]
+    delay_clock_to $gate/CLK $target [list gate_mean_ns $gate] clkdelay_${prefix}_[string map {. _} $gate]
+    puts [format "top_clock: gate %s at %.3f ns, now %.3f ns" $gate $before [gate_mean_ns $gate]]
   }
 }
 
