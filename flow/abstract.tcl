@@ -34,8 +34,67 @@ if {$corner eq "slow"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
+  # Give the SRAM straps in the bands to the supply pins. The global router
+  # merges a block's obstructions on a layer into one rectangle, and pushes an
+  # upper layer's rectangle down onto the layers below, so straps written as
+  # obstructions, or the TopMetal1 obstruction over the whole partition, closed
+  # the bands' Metal5 to the top (84,000 gcells of Metal5 overflow).
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macros(fifo)} { lappend bands [$inst getBBox] }
+  }
+  set strap_pins 0
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5"} continue
+        foreach band $bands {
+          if {[$shape yMin] >= [$band yMin] - 2000 && [$shape yMax] <= [$band yMax] + 2000} {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $metal5 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $bpin setPlacementStatus FIRM
+            incr strap_pins
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "abstract: $strap_pins Metal5 straps in the bands written as supply pins"
   write_abstract_lef $level_dir/$level.lef
-  puts "abstract: wrote $level_dir/$level.lef"
+
+  # Drop the obstructions that the strap pins and the TopMetal1 supply pins
+  # already stand for: TopMetal1 carries no signal of the partition's own
+  set handle [open $level_dir/$level.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obs 0
+  set layer ""
+  set dropped 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} { set in_obs 1 }
+    if {$in_obs && [lindex $words 0] eq "LAYER"} { set layer [lindex $words 1] }
+    if {$in_obs && [lindex $words 0] eq "RECT"} {
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      set in_band 0
+      foreach band $bands {
+        if {$y0 >= [$band yMin] / 1000.0 - 2.0 && $y1 <= [$band yMax] / 1000.0 + 2.0} { set in_band 1 }
+      }
+      if {$layer eq "TopMetal1" || ($layer eq "Metal5" && $in_band)} {
+        incr dropped
+        continue
+      }
+    }
+    if {$in_obs && [lindex $words 0] eq "END"} { set in_obs 0 }
+    lappend kept $line
+  }
+  set handle [open $level_dir/$level.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "abstract: wrote $level_dir/$level.lef, $dropped supply obstructions left to the pins"
 
   # Record the bands' heights for the top's floorplan
   set handle [open $level_dir/$level.bands.tcl w]

@@ -104,6 +104,11 @@ set cts(delay_buffer) sg13g2_dlygate4sd1_1
 # Timing repair after the tree and at each routing stage
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.05
+# Sign-off's extraction read a reset path into a clock gate 0.27 ns slower than
+# the flow's (run second-pass), so the routed ECO repairs setup against 0.3 ns
+# more than the constraints' 0.25 ns uncertainty
+set repair(eco_setup_uncertainty_ns) 0.55
+set repair(eco_gate_buffer) sg13g2_buf_4
 
 # Routing
 set route(min_layer) Metal2

@@ -76,8 +76,9 @@ set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(case_inputs) {test_mode}
 # Largest legalizing move in um. Repair buffers long nets over the partitions,
-# where there are no rows, so their repeaters move to the nearest channel rows.
-set place(max_displacement) {800 400}
+# where there are no rows, so their repeaters move to the nearest channel rows,
+# which lie at the band heights only: {800 400} left 42 of them unplaced.
+set place(max_displacement) {1000 1200}
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Clock tree. Liberty's fanout limit of 8 binds the clock nets too, so leaves
@@ -102,6 +103,10 @@ set cts(matched_gates) {u_clock_reset.u_axi_gate.u_cell}
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.05
 set repair(max_transition_ns) 0.5
+# The routed ECO repairs setup against 0.2 ns more uncertainty than the
+# constraints', since the flow's extraction reads faster than sign-off's
+set repair(eco_setup_uncertainty_ns) 0.45
+set repair(eco_gate_buffer) sg13g2_buf_4
 
 # Routing: signals up to TopMetal1, TopMetal2 carries supply only
 set route(min_layer) Metal2

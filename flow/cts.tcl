@@ -43,7 +43,7 @@ if {[info exists cts(sram_lead_ns)]} {
 # Repair setup, then hold, against the built tree
 repair_design
 if {![info exists repair(setup)] || $repair(setup)} {
-  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+  repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 

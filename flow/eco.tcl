@@ -27,11 +27,38 @@ foreach net [$block getNets] {
 }
 report_stage 9_eco_before
 
-# Repair the misses that remain with routed parasitics
+# Repair the misses that remain with routed parasitics. The flow's extraction
+# reads some paths faster than sign-off's, so setup may be repaired against a
+# larger uncertainty, and the constraints are read again after it.
 global_route -start_incremental
 repair_design
 if {![info exists repair(setup)] || $repair(setup)} {
-  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+  if {[info exists repair(eco_setup_uncertainty_ns)]} {
+    set_clock_uncertainty -setup $repair(eco_setup_uncertainty_ns) [all_clocks]
+  }
+  repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
+
+  # repair_timing leaves clock-gating checks alone: upsize the small buffers on
+  # each gate enable path that misses under the ECO's uncertainty
+  set upsized 0
+  set gate_paths [expr {[info exists repair(eco_gate_buffer)] ? [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] : {}}]
+  foreach path_end $gate_paths {
+    set end_pin [get_full_name [$path_end pin]]
+    if {![string match */GATE $end_pin]} continue
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $inst swapMaster [[ord::get_db] findMaster $repair(eco_gate_buffer)]
+        incr upsized
+      }
+    }
+  }
+  puts "eco: $upsized buffers upsized on clock-gate enable paths"
+  constrain_with_tree
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 detailed_placement

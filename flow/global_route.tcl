@@ -39,7 +39,7 @@ global_route -end_incremental -congestion_report_file $level_dir/7_global_route.
 
 estimate_parasitics -global_routing
 if {![info exists repair(setup)] || $repair(setup)} {
-  repair_timing -setup -setup_margin $repair(setup_margin_ns) -repair_tns 100
+  repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 global_route -start_incremental
