@@ -109,6 +109,9 @@ set repair(hold_margin_ns) 0.05
 # more than the constraints' 0.25 ns uncertainty
 set repair(eco_setup_uncertainty_ns) 0.55
 set repair(eco_gate_buffer) sg13g2_buf_4
+# Sign-off read the reset path into a clock gate 0.56 ns slower than the
+# flow did at the ECO's input, so gate enable paths keep 0.6 ns
+set repair(eco_gate_slack_ns) 0.6
 
 # Routing
 set route(min_layer) Metal2

@@ -76,8 +76,8 @@ set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(case_inputs) {test_mode}
 # Largest legalizing move in um. Repair buffers long nets over the partitions,
-# where there are no rows, so their repeaters move to the nearest channel rows,
-# which lie at the band heights only: {800 400} left 42 of them unplaced.
+# where there are no rows, so their repeaters move to the nearest channel rows.
+# The 0.5 ns transition limit adds many of them.
 set place(max_displacement) {1000 1200}
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
@@ -107,6 +107,9 @@ set repair(max_transition_ns) 0.5
 # constraints', since the flow's extraction reads faster than sign-off's
 set repair(eco_setup_uncertainty_ns) 0.45
 set repair(eco_gate_buffer) sg13g2_buf_4
+# Sign-off read the reset path into a clock gate 0.56 ns slower than the
+# flow did at the ECO's input, so gate enable paths keep 0.6 ns
+set repair(eco_gate_slack_ns) 0.6
 
 # Routing: signals up to TopMetal1, TopMetal2 carries supply only
 set route(min_layer) Metal2

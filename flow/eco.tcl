@@ -39,17 +39,18 @@ if {![info exists repair(setup)] || $repair(setup)} {
   repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 
   # repair_timing leaves clock-gating checks alone: upsize the small buffers on
-  # each gate enable path that misses under the ECO's uncertainty
+  # each gate enable path with less slack than the ECO keeps for gates
   set upsized 0
-  set gate_paths [expr {[info exists repair(eco_gate_buffer)] ? [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] : {}}]
+  set gate_paths {}
+  if {[info exists repair(eco_gate_buffer)]} {
+    set gate_paths [find_timing_paths -path_delay max -to [get_pins -quiet */GATE] \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $repair(eco_gate_slack_ns)]
+  }
   foreach path_end $gate_paths {
-    set end_pin [get_full_name [$path_end pin]]
-    if {![string match */GATE $end_pin]} continue
     foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} continue
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL"} continue
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq ""} continue
+      set inst [$term getInst]
       set master [[$inst getMaster] getName]
       if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
         $inst swapMaster [[ord::get_db] findMaster $repair(eco_gate_buffer)]

@@ -226,20 +226,17 @@ if {$level eq "bae_channel"} {
     puts "floorplan: $side band $band($side) um, $removed row pieces removed"
   }
 } else {
-  # The channels keep rows only at the band heights. A bus crosses a partition
-  # in a band, so a station or repeater in the channel between the bands drew
-  # every crossing wire down the channel and up again: 132,000 gcells of
-  # overflow at the first global route, with half the crossing nets routed
-  # through the partitions' bodies. The via stacks to the rails in the channel
-  # rows block the band's Metal5 only at the rails' heights beside each strap.
+  # The top's buses cross the channels at the partitions' band heights, so the
+  # channels have no rows there either. A row is left out on each side too, since
+  # one lone row at the die edge would get no ground strap.
   set channel_x [lmap inst $partitions { expr {[[$inst getBBox] xMax] / double($dbu)} }]
-  set band_tops [lsort -real [lmap span $partition_bands { lindex $span 1 }]]
-  set band_bottoms [lsort -real [lmap span $partition_bands { lindex $span 0 }]]
-  set body [list [expr {$part_y + [lindex $band_tops 0]}] [expr {$part_y + [lindex $band_bottoms end]}]]
   foreach x0 $channel_x {
-    clear_rows $x0 [expr {$x0 + $channel}] {*}$body
+    foreach span $partition_bands {
+      lassign $span y0 y1
+      clear_rows $x0 [expr {$x0 + $channel}] [expr {$part_y + $y0 - $row_height}] [expr {$part_y + $y1 + $row_height}]
+    }
   }
-  puts "floorplan: channels cleared of rows between the bands, [lindex $body 0] to [lindex $body 1] um"
+  puts "floorplan: channels cleared of rows at the band heights"
 }
 
 # Pins
