@@ -1083,8 +1083,10 @@ module bae_reference
               if (data[0] != channel_enable[ch]) begin
                 enable_busy_from[ch] = a.lo;
                 enable_busy_to[ch] = effect;
+                // A dwell command still waiting is forgotten with the enable.
                 if (!data[0]) begin
                   has_dwell[ch] = 0;
+                  pending_start[ch].valid = 0;
                   loose_from[ch] = a.lo + PIN_LATENCY;
                   loose_to[ch] = effect + PIN_LATENCY + 2;
                 end
@@ -1405,8 +1407,8 @@ module bae_reference
     entry = bank[active_bank][next_entry];
     for (int ch = 0; ch < 4; ch++) begin
       if (entry[35 + 4 * ch]) begin
-        if (m >= enable_busy_from[ch] - 1 && m <= enable_busy_to[ch] + 1)
-          bench_problem($sformatf("dwell command for channel %0d while its enable changes", ch));
+        if (m >= enable_busy_from[ch] - 1 && m <= enable_busy_to[ch] + 1 && channel_enable[ch])
+          bench_problem($sformatf("dwell command for channel %0d while its enable rises", ch));
         if (channel_enable[ch]) begin
           start_t s;
           s.valid = 1;

@@ -698,13 +698,17 @@ module bangor_bae_tb;
   // latency
   // ---------------------------------------------------------------
 
+  localparam int ENABLE_SWEEP = 14;
+  localparam int ENABLE_LEAD = 12;
+
   task automatic test_latency();
     logic [47:0] epoch;
     logic [31:0] data;
     longint starts [4];
     logic [1:0] rate_done;
+    longint dwells_before;
 
-    watchdog_limit = 12000;
+    watchdog_limit = 22000;
     bring_up(0);
     feed_all(100);
     load_tod(48'h0000_2000_0000);
@@ -776,6 +780,30 @@ module bangor_bae_tb;
     if (rate_done != 2'b11) fail($sformatf("no beam of channel 0 had an accumulated rate of each sign (%b)", rate_done));
     wait_passes(1);
 
+    // Clear CONTROL.ENABLE of channel 0 around the cycle in which the first
+    // dwell command after its enable reaches it, one cycle later on each try.
+    // The channel forgets the command, so it starts no dwell and its samples
+    // stay invalid. Each clear lands well before that dwell would start, and
+    // the channel holds no dwell between tries, so no symbol is consumed.
+    wait_for_gap(40);
+    write_channel(0, WORD_CONTROL, 0);
+    wait_model();
+    dwells_before = reference.dwell_starts[0];
+    for (int shift = 0; shift < ENABLE_SWEEP; shift++) begin
+      longint issue;
+      wait_for_gap(40);
+      issue = reference.issue_lo;
+      write_channel(0, WORD_CONTROL, 1);
+      while (cycle < issue - ENABLE_LEAD + shift) @(posedge clk);
+      write_channel(0, WORD_CONTROL, 0);
+      $display("cycle %0d: channel 0 disabled by a write of cycles %0d to %0d, command in cycle %0d", cycle,
+               master.res_lo, master.res_hi, issue);
+    end
+    wait_model();
+    if (dwells_before != reference.dwell_starts[0])
+      fail("channel 0 started a dwell while it was enabled only around its commands");
+    wait_passes(1);
+
     wait_model();
     if (reference.corrections_applied < 40) fail($sformatf("only %0d corrections", reference.corrections_applied));
     if (reference.markers_checked < 40) fail($sformatf("only %0d markers", reference.markers_checked));
@@ -802,6 +830,8 @@ module bangor_bae_tb;
   localparam int SETTLE_ERROR = 512;
   localparam int CLAMP_WINDOW = 'h400;
   localparam int CLAMP_BEAM = 16;
+  localparam int LOW_WINDOW = 'h800;
+  localparam int LOW_STEP = 1536;
 
   // the dwell, counted from 1, from which every error stays below the limit
   function automatic int settle_dwell(input int g, input int first, input int last);
@@ -841,6 +871,8 @@ module bangor_bae_tb;
     int acc_after;
     int acc_next;
     int error_now;
+    int low_before;
+    int acc_low;
 
     watchdog_limit = 30000;
     bring_up(0);
@@ -911,8 +943,25 @@ module bangor_bae_tb;
     corrections_before = reference.acc_log[CLAMP_BEAM].size();
     stepped = 4267 - 1536;
     write_reg(beam_address(ADDR_DELAY_TARGET, CLAMP_BEAM), stepped);
+
+    // Step beam 0 the other way, 6 ns later, under a window of 0x800. Its
+    // rate falls to within 1024 of the window's lower edge, where bit 10 of
+    // the edge decides whether the correction is cut.
+    wait_for_gap(80);
+    low_before = reference.acc_log[0].size();
+    write_channel(0, WORD_RATE_WINDOW, LOW_WINDOW);
+    write_reg(beam_address(ADDR_DELAY_TARGET, 0), LOW_STEP);
     wait_passes(3);
     wait_model();
+    if (reference.acc_log[0].size() <= low_before) begin
+      fail("beam 0 got no correction after its step");
+    end else begin
+      acc_low = reference.acc_log[0][low_before];
+      $display("loop: beam 0 with its target 6 ns later, accumulated rate %0d (window %0d)", acc_low, LOW_WINDOW);
+      if (acc_low <= -LOW_WINDOW || acc_low > -LOW_WINDOW + 1024)
+        fail($sformatf("rate of beam 0 after its step %0d, expected within 1024 above %0d", acc_low, -LOW_WINDOW));
+    end
+    read_reg(channel_address(0, WORD_RATE_ACC), data);
     count = reference.acc_log[CLAMP_BEAM].size();
     if (count < corrections_before + 2) begin
       fail("the narrow-window beam got no corrections after its step");
@@ -1249,8 +1298,16 @@ module bangor_bae_tb;
     if (data != FIFO_DEPTH) fail($sformatf("full beam FIFO level %0d", data));
     read_reg(channel_address(0, WORD_STALL_COUNT + 3), data);
     if (data == 0) fail("a full beam stalled no cycle");
-    read_reg(channel_address(0, WORD_STALL_COUNT + 2), data);
-    if (data != 0) fail($sformatf("beam 2 counted %0d stalls", data));
+    // The other counters hold their cleared value while beam 3 stalls at the head.
+    for (int ch = 0; ch < 4; ch += 3) begin
+      for (int b = 0; b < 8; b++) begin
+        if (b != 3) begin
+          read_reg(channel_address(ch, WORD_STALL_COUNT + b), data);
+          if (data != 0) fail($sformatf("beam %0d counted %0d stalls while beam %0d stalled", 8 * ch + b, data,
+                                        8 * ch + 3));
+        end
+      end
+    end
     if (fr_ready[0]) fail("channel 0 stream not stalled behind its full beam");
     $display("cycle %0d: channel 0 stalled behind its full beam 3", cycle);
 
