@@ -480,20 +480,21 @@ Physical plan
 The outline was planned as a rectangle of about 3.5:1, about 4,200 by
 1,200 um. It is computed by the floorplan script from the synthesized cell
 area, scan flip-flops included, at the starting utilization: 53% in a
-partition and 50% for the top's logic over the east region alone. The
-synthesis of commit 17e23a1 gave the following outline (run first-pass).
+partition and 50% for the top's logic over the east region alone. The RTL is
+frozen at commit 05b0354, and its synthesis gives the following outline
+(run second-pass).
 
 ================  ====================  ==========  ==============  ============
 Level             Die (um)              Area (um2)  Cell area       Start
                                                     (um2)           utilization
 ================  ====================  ==========  ==============  ============
-``bae_channel``   962.88 x 1,156.68     1,113,744   347,213         53.0%
-``bangor_bae``    5,719.68 x 1,164.24   6,659,080   742,697 (top)   50.0% (east)
+``bae_channel``   969.12 x 1,156.68     1,120,977   349,477         53.0%
+``bangor_bae``    5,745.12 x 1,164.24   6,688,698   742,928 (top)   50.0% (east)
 ================  ====================  ==========  ==============  ============
 
-The block is 4.9:1, not 3.5:1, because the top's logic is 39,230 cells
+The block is 4.9:1, not 3.5:1, because the top's logic is 40,262 cells
 against its estimate of 14,000, which widens the east region to about
-1,590 um.
+1,580 um.
 
 From west to east the block holds a 40 um strip of output pin
 registers, the four partitions in a row with channels of at most 60 um between

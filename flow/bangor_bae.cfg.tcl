@@ -115,6 +115,11 @@ set repair(eco_gate_slack_ns) 0.6
 set route(min_layer) Metal2
 set route(max_layer) TopMetal1
 set route(clock_min_layer) Metal3
+# The top crosses a partition on the bands' Metal5 alone, with the bands 85%
+# full by the bus plan, so routing keeps no Metal5 or TopMetal1 in reserve.
+# A ten-iteration global route of the placed top left 37,800 gcells of
+# overflow with 0.15 on both and 6,400 with none.
+set route(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
 set route(antenna_rounds) 4

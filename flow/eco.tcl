@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 load_checkpoint $level_dir/8_detail_route.odb
 read_spef $level_dir/8_detail_route.spef
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
-foreach {layer adjustment} $place(layer_adjustment) {
+foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ source flow/back_end.tcl
 set ::clock_tree_built 1
 load_checkpoint $level_dir/6_cts.odb
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
-foreach {layer adjustment} $place(layer_adjustment) {
+foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
