@@ -25,6 +25,12 @@ in the west strip or in the east region, it uses TopMetal1 between its own
 straps, with Metal4 below. A partition's east and west pins for these buses
 stand at the height of their band, so no wire turns in a channel strip.
 
+The partition's abstract view keeps the bands open to the top's router. It
+writes the SRAM straps in the bands as shapes of the supply pins, not as
+obstructions, and has no TopMetal1 obstruction, because the global router
+merges a block's obstructions on each layer into one rectangle and extends an
+upper layer's rectangle onto the layers below it.
+
 Buses
 -----
 

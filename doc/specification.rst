@@ -488,7 +488,7 @@ frozen at commit 05b0354, and its synthesis gives the following outline
 Level             Die (um)              Area (um2)  Cell area       Start
                                                     (um2)           utilization
 ================  ====================  ==========  ==============  ============
-``bae_channel``   969.12 x 1,156.68     1,120,977   349,477         53.0%
+``bae_channel``   969.12 x 1,156.68     1,120,962   349,477         53.0%
 ``bangor_bae``    5,745.12 x 1,164.24   6,688,698   742,928 (top)   50.0% (east)
 ================  ====================  ==========  ==============  ============
 

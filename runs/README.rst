@@ -4,17 +4,19 @@ Runs
 Each row is one run of the flow. Slack figures are at the slow corner with
 5% derates and 250 ps setup uncertainty, before the clock tree.
 
-==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
-Run         Level        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Logic cells  Core area (um2)
-==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
-trial-1     bae_channel  placement  +0.038    0.000     -0.069     not run   not run  20,751       1,095,433
-trial-1     bangor_bae   placement  -3.438    -1238.8   -0.318     not run   not run  47,212       6,774,999
-first-pass  bae_channel  sign-off   +0.418    0.000     +0.040     0         0        20,751       1,095,433
-first-pass  bangor_bae   placement  -1.619    -825.3    -0.423     not run   not run  39,230       6,604,735
-==========  ===========  =========  ========  ========  =========  ========  =======  ===========  ===============
+===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
+Run          Level        Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC      Logic cells  Core area (um2)
+===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
+trial-1      bae_channel  placement  +0.038    0.000     -0.069     not run     not run  20,751       1,095,433
+trial-1      bangor_bae   placement  -3.438    -1238.8   -0.318     not run     not run  47,212       6,774,999
+first-pass   bae_channel  sign-off   +0.418    0.000     +0.040     0           0        20,751       1,095,433
+first-pass   bangor_bae   placement  -1.619    -825.3    -0.423     not run     not run  39,230       6,604,735
+second-pass  bae_channel  sign-off   +0.415    0.000     +0.037     0           0        21,074       1,102,604
+second-pass  bangor_bae   placement  -0.549    -1.930    -0.399     see record  not run  40,262       6,634,161
+===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
-The partition's first-pass row is ``signoff``'s own figure after extraction,
-with the clock tree built.
+The partitions' sign-off rows are ``signoff``'s own figures after
+extraction, with the clock tree built.
 
 Records
 -------
@@ -26,5 +28,8 @@ Records
 * ``first-pass.rst``: the partition routed to GDS and signed off whole, the
   top's synthesis script, reset release registers and placement, and the gate
   simulation failure from random starts.
+* ``second-pass.rst``: the RTL freeze, the partition routed again and signed
+  off, the top placed on the frozen RTL with its clock tree, and the cause of
+  the top's routing stall.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -9,40 +9,42 @@ with time of day, and a proportional-integral loop steers each beam's symbol
 clock onto its delay target. The top level `bangor_bae` holds four copies of
 the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
-![Placed top level with its four partitions, run first-pass](runs/first-pass/bangor_bae_place.png)
+![Placed top level with its four partitions, run second-pass](runs/second-pass/bangor_bae_place.png)
 
-The design is not signed off. The partition has been routed to GDS and run
-through `signoff` whole (run first-pass), with gate simulation, two antenna
-nets and two electrical items open. The top is placed and has its clock tree,
-misses its placed-timing target by 1.2 ns in `loop_compare`, and is not yet
-routed. RTL freeze is not declared, because closing the top
-needs a change to `loop_compare`'s stages.
+The RTL is frozen at commit 05b0354. The partition is routed to GDS and passes
+every check of `signoff run` whole (run second-pass). The top is placed on the
+frozen RTL and has its clock tree; it misses its placed-timing target by
+0.13 ns and is not yet routed. Its first global route showed why routing had
+stalled in the first pass (the partition's abstract closed the crossing
+bands), and the flow now writes the abstract so that the bands stay open.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 5099ee2 |
-| Logic cells per partition | about 16,000 (size check 48,000) | 20,751 at `INTERP_ORDER` 2 | first-pass, 845eb63 |
-| Logic cells at the top | about 14,000 (size check 42,000) | 39,230 | first-pass, 17e23a1 |
-| Logic cells in all | about 78,000 | 122,234 | first-pass |
-| Placed WNS, partition, slow corner | at least -0.42 ns | +0.038 ns | trial-1 |
-| Placed WNS, top, slow corner | at least -0.42 ns | -1.619 ns | first-pass, 17e23a1 |
-| Routed WNS, partition, slow corner | 0 ns | +0.418 ns (sign-off) | first-pass |
-| Partition utilization | 53% at start | 53.0% | first-pass |
-| Top utilization over the east region | 50% at start, 65% after repair | 50.0%, 63.5% | first-pass |
-| Die area, partition | | 1,113,744 um2 (962.88 x 1,156.68 um) | first-pass |
-| Die area, top | about 3.5:1 | 6,659,080 um2 (5,719.68 x 1,164.24 um), 4.9:1 | first-pass |
-| Partition clock insertion and skew | 1.6 ns, 0.3 ns | 1.780 ns, 0.308 ns (sign-off) | first-pass |
-| Top clock insertion, all sinks | at most 5.1 ns | 5.039 ns after the tree, partition pins 0.96 ns apart | first-pass |
-| Partition `signoff run`, whole | SIGNOFF PASS | 25 checks pass, gatesim, antenna, electrical fail | first-pass |
+| Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 8ac8bb1 |
+| Logic cells per partition | about 16,000 (size check 48,000) | 21,074 at `INTERP_ORDER` 2 | second-pass, 05b0354 |
+| Logic cells at the top | about 14,000 (size check 42,000) | 40,262 | second-pass, 05b0354 |
+| Logic cells in all | about 78,000 | 124,558 | second-pass |
+| Placed WNS, partition, slow corner | at least -0.42 ns | +0.123 ns | second-pass |
+| Placed WNS, top, slow corner | at least -0.42 ns | -0.549 ns (TNS -1.930 ns) | second-pass, 05b0354 |
+| Routed WNS and hold, partition | 0 ns | +0.415 ns, +0.037 ns (sign-off) | second-pass |
+| Partition utilization | 53% at start | 53.0%, 64.6% routed | second-pass |
+| Top utilization over the east region | 50% at start | 50.0% | second-pass |
+| Die area, partition | | 1,120,962 um2 (969.12 x 1,156.68 um) | second-pass |
+| Die area, top | about 3.5:1 | 6,688,698 um2 (5,745.12 x 1,164.24 um), 4.9:1 | second-pass |
+| Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.777 ns, 0.276 ns (sign-off) | second-pass |
+| Partition IR drop and power | 2% | 0.069%, 23.2 mW | second-pass |
+| Top clock insertion, all sinks | at most 5.1 ns | 4.950 ns after the tree | second-pass |
+| Partition `signoff run`, whole | SIGNOFF PASS | see `runs/second-pass.rst` | second-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | bench, 5099ee2 |
-| Block skew, IR drop sum, flat timing, top DRC and LVS | see the specification | not run | |
+| Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
+| Mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 90%, 100% | bench, 8ac8bb1 |
+| Block skew, IR drop sum, flat timing, top DRC and LVS | see the specification | not run: the top is not routed | |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
 ideal clocks before the clock tree. What was run and what was not is in
