@@ -132,3 +132,29 @@ which the top crosses a partition, so the top's routing now keeps no Metal5 or
 TopMetal1 in reserve. Channel rows at the band heights only were tried and
 dropped: legalizing left 16 repair buffers unplaced even with 1,000 um of
 allowed movement.
+
+Top clock tree
+--------------
+
+The top's own trunk and the matching of its register groups to the
+partitions' flops ran as in the first pass. The AXI clock gate's registers are
+now matched on their own, from 3.023 to 3.387 ns at the slow corner, against
+3.380 ns for the partitions' flops. After the tree and its repairs:
+
+==============================================  ============================
+Top after the clock tree, slow corner           Figure
+==============================================  ============================
+Insertion, all 5,925 top sinks                  4.950 ns
+Skew, platform wire model                       2.537 ns
+AXI clock insertion and skew                    3.734 ns, 0.086 ns
+Partition clock pins, platform wire model       2.412 to 3.474 ns
+WNS, TNS                                        -1.509 ns, -78.756 ns
+Worst hold                                      -2.116 ns (RSZ-0064)
+==============================================  ============================
+
+The trunk is matched with Metal5 wires, the only layer that crosses a
+partition, while the stage's report uses the platform's wire model, which is
+why the partition pins read 1.06 ns apart here. The global-route stage matches
+the trunk again with the routes' parasitics. Hold repair stopped with 681
+endpoints left to mend after the tree; the worst are scan paths into the AXI
+registers.
