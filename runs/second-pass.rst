@@ -155,6 +155,6 @@ Worst hold                                      -2.116 ns (RSZ-0064)
 The trunk is matched with Metal5 wires, the only layer that crosses a
 partition, while the stage's report uses the platform's wire model, which is
 why the partition pins read 1.06 ns apart here. The global-route stage matches
-the trunk again with the routes' parasitics. Hold repair stopped with 681
-endpoints left to mend after the tree; the worst are scan paths into the AXI
-registers.
+the trunk again with the routes' parasitics. Hold repair found 681
+endpoints after the tree and stopped (RSZ-0064) with the worst at about
+-2.1 ns, a scan path into an AXI register (``request_data[4]``).
