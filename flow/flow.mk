@@ -138,7 +138,7 @@ $(FLOW_DIR)/%/6_cts.odb: $(FLOW_DIR)/%/6_cts.stamp
 
 # Global routing with antenna repair; the top also protects the partitions' inputs
 route_scripts_bae_channel := flow/back_end.tcl
-route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl
+route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl flow/top_clock.tcl
 
 $(FLOW_DIR)/%/7_global_route.stamp: $(FLOW_DIR)/%/6_cts.odb flow/global_route.tcl $$(route_scripts_$$*) $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)

@@ -107,26 +107,29 @@ proc delay_clock_to {load_pin target_ns measure prefix} {
   return $chain
 }
 
+# Take the delay cell just ahead of a load pin out, and return 1 if there was one
+proc remove_delay_cell {load_pin} {
+  set load [[ord::get_db_block] findITerm $load_pin]
+  set driver [[$load getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} { return 0 }
+  set cell [$driver getInst]
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [$load getNet]
+  $load disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+  $load connect $input_net
+  return 1
+}
+
 # Take the delay cells of a chain out, from the load pin back, while the pin
 # arrives later than the target
 proc undelay_clock_to {load_pin target_ns measure} {
-  set block [ord::get_db_block]
   set removed 0
-  set now [{*}$measure]
-  while {$now - $target_ns > 0.04} {
-    set load [$block findITerm $load_pin]
-    set cell [[[$load getNet] getFirstOutput] getInst]
-    if {![string match clkdelay_* [$cell getName]]} break
-    set input_net [[$cell findITerm A] getNet]
-    set output_net [$load getNet]
-    $load disconnect
-    [$cell findITerm A] disconnect
-    [$cell findITerm X] disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
-    $load connect $input_net
+  while {[{*}$measure] - $target_ns > 0.04 && [remove_delay_cell $load_pin]} {
     incr removed
-    set now [{*}$measure]
   }
   if {$removed} { puts "top_clock: $load_pin lost $removed delay cells" }
   return $removed
@@ -143,21 +146,8 @@ proc gate_mean_ns {gate} {
 
 # Take every delay cell of a chain out from ahead of a pin
 proc strip_delay_chain {load_pin} {
-  set block [ord::get_db_block]
   set removed 0
-  while 1 {
-    set load [$block findITerm $load_pin]
-    set driver [[$load getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkdelay_* [[$driver getInst] getName]]} break
-    set cell [$driver getInst]
-    set input_net [[$cell findITerm A] getNet]
-    set output_net [$load getNet]
-    $load disconnect
-    [$cell findITerm A] disconnect
-    [$cell findITerm X] disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
-    $load connect $input_net
+  while {[remove_delay_cell $load_pin]} {
     incr removed
   }
   if {$removed} { puts "top_clock: $load_pin lost $removed delay cells" }

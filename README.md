@@ -71,8 +71,8 @@ bench's runs, the mutants and line and branch coverage),
 `--only lock,design,bench,coverage` on the partition, the partition's flow
 through global placement with the floorplan and scan check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-partition and on the top's netlist. A run from an empty checkout took about
-27 minutes on 8 threads.
+partition and on the top's netlist. A run from an empty checkout of commit 2761be5
+took 33 minutes on 8 threads beside other runs.
 
 ## Building
 
