@@ -62,6 +62,26 @@ buffers). The antenna and fanout failures of the first pass are gone: the
 clock fanout split held every clock driver to 8, and four rounds of antenna
 repair cleared the two port nets.
 
+The whole ``signoff run`` of the routed partition, in both modes at the three
+corners, ends in SIGNOFF PASS: 28 checks pass, and frozen, rebuilt, levels,
+goals, faults and record have nothing to judge. A run before it failed only
+on the pending rows of the first pass, which no longer matched a failure.
+
+==============================  ==============================
+Partition sign-off              Figure
+==============================  ==============================
+Setup, slow corner, ``func``    +0.415 ns
+Hold, fast corner               +0.037 ns
+Clock latency and skew          1.777 ns, 0.276 ns
+Port skew, ``func``, slow       0.168 ns
+IR drop, VDD and VSS            0.069%, 0.058%
+Power, ``workload``, typical    23.16 mW
+DRC, LVS, antenna               0, clean, 0 nets
+Utilization, routed             64.6%
+Coverage, lines and branches    100%, 100%
+Mutants, all and control        93.3%, 95.0%
+==============================  ==============================
+
 Flow faults found
 -----------------
 

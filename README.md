@@ -36,7 +36,7 @@ bands), and the flow now writes the abstract so that the bands stay open.
 | Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.777 ns, 0.276 ns (sign-off) | second-pass |
 | Partition IR drop and power | 2% | 0.069%, 23.2 mW | second-pass |
 | Top clock insertion, all sinks | at most 5.1 ns | 4.950 ns after the tree | second-pass |
-| Partition `signoff run`, whole | SIGNOFF PASS | see `runs/second-pass.rst` | second-pass |
+| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | second-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
