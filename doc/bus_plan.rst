@@ -20,7 +20,14 @@ straps.
 
 Over the partitions and the channel strips, a bus stays on Metal5 at one
 height. In the channel strips the repeaters sit under the band and connect to
-it through via stacks. Where the top runs north-south, along a channel strip,
+it through via stacks. The channel strips have rows only under the bands, so
+that no cell of the top lies between them: a repeater there left its net two
+ways back to the band, up the strip, whose vertical tracks its neighbours
+needed, or across a partition, which has no horizontal track for the top.
+Under the bands, only every fourth rail of a channel strip keeps its supply
+via stack up to TopMetal1; a Metal4 stripe under each TopMetal1 strap joins
+the other rails to it, so that the stacks take about 5% of the band's Metal5
+tracks in the strip rather than 22%. Where the top runs north-south, along a channel strip,
 in the west strip or in the east region, it uses TopMetal1 between its own
 straps, with Metal4 below. A partition's east and west pins for these buses
 stand at the height of their band, so no wire turns in a channel strip.

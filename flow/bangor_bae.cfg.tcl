@@ -61,6 +61,9 @@ set pdn(tm1_offset) 12.6
 set pdn(tm2_width) 3.0
 set pdn(tm2_pitch) 40.0
 set pdn(tm2_offset) 10.0
+# In the channels, under the bands, every fourth rail keeps its via stack to
+# TopMetal1 (about 5% of the bands' Metal5 tracks taken there, not 22%)
+set pdn(channel_stack_step) 4
 
 # Scan: chains 0 to 3 run through the partitions, 4 to 7 through the top's own flops
 set scan(partition_chains) 4
@@ -79,6 +82,11 @@ set place(case_inputs) {test_mode}
 # where there are no rows, so their repeaters move to the nearest channel rows.
 # The 0.5 ns transition limit adds many of them.
 set place(max_displacement) {1000 1200}
+# Signal wires are estimated with Metal4's resistance and capacitance until
+# global route: the top's long nets run on Metal4, Metal5 and TopMetal1 by the
+# bus plan, and Metal4 is the most resistive of them. The platform's average
+# (2.07 ohm/um) made repair buffer every long net about each 300 um.
+set place(signal_wire_layer) Metal4
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Clock tree. Liberty's fanout limit of 8 binds the clock nets too, so leaves

@@ -81,7 +81,17 @@ proc load_checkpoint {odb {corners {slow fast}}} {
   # own setup belongs to the 40 ns shift mode, not to the core clock.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set_wire_models
+}
+
+# The platform's layer and wire resistance and capacitance, with the level's
+# own signal wire layer where its configuration names one
+proc set_wire_models {} {
+  global platform place
   source $platform/setRC.tcl
+  if {[info exists place(signal_wire_layer)]} {
+    set_wire_rc -signal -layer $place(signal_wire_layer)
+  }
 }
 
 # Report slow-corner setup and both corners' hold

@@ -226,17 +226,20 @@ if {$level eq "bae_channel"} {
     puts "floorplan: $side band $band($side) um, $removed row pieces removed"
   }
 } else {
-  # The top's buses cross the channels at the partitions' band heights, so the
-  # channels have no rows there either. A row is left out on each side too, since
-  # one lone row at the die edge would get no ground strap.
+  # The top's buses cross the channels at the partitions' band heights, on
+  # Metal5, so their repeaters belong under the bands. The channels keep rows
+  # only there: a repeater between the bands left its net two ways to the band,
+  # up the crowded channel or across a partition that has no horizontal track
+  # for the top (22,971 gcells of overflow at zero capacity, run third-pass).
+  # pdn.tcl keeps the bands' Metal5 open over these rows.
   set channel_x [lmap inst $partitions { expr {[[$inst getBBox] xMax] / double($dbu)} }]
+  set band_spans [lsort -real -index 0 $partition_bands]
   foreach x0 $channel_x {
-    foreach span $partition_bands {
-      lassign $span y0 y1
-      clear_rows $x0 [expr {$x0 + $channel}] [expr {$part_y + $y0 - $row_height}] [expr {$part_y + $y1 + $row_height}]
+    foreach lower [lrange $band_spans 0 end-1] upper [lrange $band_spans 1 end] {
+      clear_rows $x0 [expr {$x0 + $channel}] [expr {$part_y + [lindex $lower 1]}] [expr {$part_y + [lindex $upper 0]}]
     }
   }
-  puts "floorplan: channels cleared of rows at the band heights"
+  puts "floorplan: channels keep rows only at the band heights"
 }
 
 # Pins

@@ -98,6 +98,77 @@ if {$level eq "bangor_bae"} {
     }
   }
   puts "pdn: $removed supply vias over the plan SRAMs removed at the band heights"
+
+  # The channels' rows lie under the bands. A via stack from every rail to the
+  # TopMetal1 straps would take about two Metal5 tracks in nine across each
+  # strap, so only every pdn(channel_stack_step)th rail keeps its stack above
+  # Metal4, and a Metal4 stripe under each strap joins the rest to it.
+  set parts [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bae_channel"} { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] } else continue
+  }]]
+  set gap [expr {[lindex $parts 1 0] - [lindex $parts 0 1]}]
+  set channels [lmap part $parts { list [lindex $part 1] [expr {[lindex $part 1] + $gap}] }]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set thinned 0
+  set stripes 0
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      # Stacks above Metal4 in the channels, by column and band
+      array unset column
+      array unset strap_x
+      foreach shape [$swire getWires] {
+        # A stack is its cuts and, on Metal5, a landing pad of its own
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          if {$via eq "NULL"} continue
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom ni {Metal3 Metal4 Metal5}} continue
+        } else {
+          set bottom [[$shape getTechLayer] getName]
+          if {$bottom ne "Metal5"} continue
+          set bottom Metal5_pad
+        }
+        # The cuts of one stack differ in size: key a stack by its rail (rails lie
+        # on multiples of the 3.78 um row height) and by the strap it reaches
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {round(([$shape yMin] + [$shape yMax]) / 2.0 / [dbu 3.78])}]
+        foreach known [array names strap_x] {
+          if {abs($known - $x) < [dbu 2.0]} { set x $known }
+        }
+        set strap_x($x) 1
+        foreach channel $channels {
+          if {$x <= [lindex $channel 0] || $x >= [lindex $channel 1]} continue
+          set side [expr {$y * [dbu 3.78] > [[$block getDieArea] yMax] / 2 ? "north" : "south"}]
+          lappend column($x,$side) [list $y $shape $bottom]
+        }
+      }
+      foreach key [array names column] {
+        set rails [lsort -integer -unique [lmap entry $column($key) { lindex $entry 0 }]]
+        set kept [lmap index [lsearch -all $rails *] { if {$index % $pdn(channel_stack_step) == 0} { lindex $rails $index } else continue }]
+        set x0 {}
+        set x1 {}
+        foreach entry $column($key) {
+          lassign $entry y shape bottom
+          if {$bottom eq "Metal3"} {
+            # The Metal3 to Metal4 cut stays: its landing is the stripe's tap
+            lappend x0 [$shape xMin]
+            lappend x1 [$shape xMax]
+            continue
+          }
+          if {$y ni $kept} {
+            odb::dbSBox_destroy $shape
+            incr thinned
+          }
+        }
+        if {[llength $x0] == 0} continue
+        set x0 [tcl::mathfunc::min {*}$x0]
+        set x1 [tcl::mathfunc::max {*}$x1]
+        odb::dbSBox_create $swire $metal4 $x0 [expr {[lindex $rails 0] * [dbu 3.78]}] $x1 [expr {[lindex $rails end] * [dbu 3.78]}] STRIPE
+        incr stripes
+      }
+    }
+  }
+  puts "pdn: channels under the bands: $thinned supply vias and pads above Metal4 removed, $stripes Metal4 stripes join the rails"
 }
 
 write_db $level_dir/3_pdn.odb

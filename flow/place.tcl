@@ -45,6 +45,15 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $place(max_displacement)
+
+# Legalizing the second repair's buffers can stretch a path again (run
+# second-pass: slack 0.000 before it, -0.549 ns after). Repair once more
+# where setup fails, with the flow's margin, and legalize the few new cells.
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
+  detailed_placement -max_displacement $place(max_displacement)
+}
 optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -394,6 +394,6 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 match_clock $partition_latency tree
 
-# Return to the platform's wire models for the rest of the stage
-source $platform/setRC.tcl
+# Return to the flow's wire models for the rest of the stage
+set_wire_models
 estimate_parasitics -placement
