@@ -57,8 +57,39 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops into chains of equal length: horizontal stripes, snaking by rows
+# Order flops into chains of equal length: horizontal stripes, snaking by rows.
+# At the top, the flops west of the east region (the pin registers of the west
+# strip and the reset release registers of the channels) end the last chain as
+# one segment, east to west: snaking across the die put a wire over the
+# partitions, outside the bands, at every row of the snake (run third-pass).
 proc order_chains {flops count} {
+  set east_x {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "bae_channel"} { lappend east_x [[$inst getBBox] xMax] }
+  }
+  set remote {}
+  if {[llength $east_x]} {
+    set east_x [tcl::mathfunc::max {*}$east_x]
+    set local {}
+    foreach flop $flops {
+      if {[lindex [inst_center $flop] 0] < $east_x} { lappend remote $flop } else { lappend local $flop }
+    }
+    set flops $local
+    # Columns of 100 um from east to west, each run north or south in turn
+    set columns [dict create]
+    foreach flop $remote {
+      lassign [inst_center $flop] x y
+      dict lappend columns [expr {$x / 100000}] [list $flop $y]
+    }
+    set remote {}
+    set flip 0
+    foreach column [lsort -integer -decreasing [dict keys $columns]] {
+      set line [lsort -integer -index 1 [dict get $columns $column]]
+      if {$flip} { set line [lreverse $line] }
+      set flip [expr {!$flip}]
+      foreach entry $line { lappend remote [lindex $entry 0] }
+    }
+  }
   set sorted [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[inst_center $flop] }]]
   set per_chain [expr {int(ceil(double([llength $sorted]) / $count))}]
   set chains {}
@@ -77,6 +108,10 @@ proc order_chains {flops count} {
       foreach entry $line { lappend order [lindex $entry 0] }
     }
     lappend chains $order
+  }
+  if {[llength $remote]} {
+    lset chains end [concat [lindex $chains end] $remote]
+    puts "scan: [llength $remote] flops west of the east region end the last chain"
   }
   return $chains
 }

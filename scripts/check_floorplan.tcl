@@ -296,6 +296,39 @@ if {$level eq "bae_channel"} {
   }
   judge macros/channels [expr {$widest > 0 && $widest <= [dbu 60.0]}] "widest channel [um $widest] um, limit 60 um"
 
+  # Channels: rows only under the bands, where the buses' repeaters sit, none
+  # between them, and a thinned supply via stack with a Metal4 stripe there
+  set partition_bands {}
+  source $::env(FLOW_DIR)/bae_channel/bae_channel.bands.tcl
+  set spans [lsort -real -index 0 $partition_bands]
+  set part_y [lindex [box [lindex $partitions 0]] 1]
+  set between 0
+  set under 0
+  set stripes 0
+  foreach inst $partitions {
+    set x0 [lindex [box $inst] 2]
+    set x1 [expr {$x0 + [dbu 60.0]}]
+    foreach row [$block getRows] {
+      lassign [box $row] rx0 ry0 rx1 ry1
+      if {$rx1 <= $x0 || $rx0 >= $x1} continue
+      set gap 0
+      foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+        if {$ry1 > $part_y + [dbu [lindex $lower 1]] && $ry0 < $part_y + [dbu [lindex $upper 0]]} { set gap 1 }
+      }
+      if {$gap} { incr between } else { incr under }
+    }
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal4"} continue
+          if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape getDY] > [dbu 50.0]} { incr stripes }
+        }
+      }
+    }
+  }
+  judge channels/rows [expr {$between == 0 && $under > 0}] "$under channel rows under the bands, $between between them"
+  judge channels/stripes [expr {$stripes >= 4 * [llength $partitions]}] "$stripes Metal4 supply stripes in the channels, at least two nets in two bands a channel"
+
   # Plan SRAMs upright east of the partitions, the west one R90 and the east one
   # R270, so that both pin edges face the column between them
   set plan [lsort -command {apply {{a b} { expr {[lindex [box $a] 0] - [lindex [box $b] 0]} }}} [instances_of $block $macros(plan)]]
