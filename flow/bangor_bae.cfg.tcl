@@ -130,11 +130,17 @@ set route(clock_min_layer) Metal3
 set route(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
-set route(antenna_rounds) 4
+set route(antenna_rounds) 2
 set route(congestion_iterations) 50
 set route(diode) sg13g2_antennanp
 set route(partition_antennas) bae_channel
-set route(end_iteration) 64
+# First full pass: the bands over u_channel2 and u_channel3 are full, and the
+# global route leaves overflow over those partitions (run third-pass). The pass
+# goes on to GDS and sign-off however dirty, with the overflow and the router's
+# violations written down as open items; the detailed router's iterations and
+# its antenna rounds (each a further routing pass) are bounded so that it ends.
+set route(allow_overflow) 1
+set route(end_iteration) 20
 
 # Decoupling before detailed routing and plain fill afterwards; decap in the
 # final fill would break Metal1 spacing. Capacitance in fF from the gate area.

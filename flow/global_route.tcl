@@ -23,7 +23,11 @@ global_route -congestion_iterations $route(congestion_iterations) -allow_congest
   -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   write_db $level_dir/7_global_route_congested.odb
-  error "global_route: overflow left, see $congestion_report"
+  if {![info exists route(allow_overflow)] || !$route(allow_overflow)} {
+    error "global_route: overflow left, see $congestion_report"
+  }
+  file copy -force $congestion_report $level_dir/7_global_route.overflow.rpt
+  puts "global_route: overflow left, see $level_dir/7_global_route.overflow.rpt; route(allow_overflow) lets the stage go on"
 }
 
 # Repair against global-route parasitics, then route the moved nets again

@@ -1,5 +1,8 @@
 include = "signoff/bangor_bae.limits.toml"
 design = "designs/bangor_bae.json"
+# The top is 6.7 mm2 with four partitions inside: its rule decks and flat
+# timing take several times the partition's time
+patience = 3
 
 [files]
 synth = "build/flow/bangor_bae/synth.v"

@@ -1,0 +1,92 @@
+Third pass
+==========
+
+This run takes the top, ``bangor_bae``, from the frozen RTL (05b0354) through
+the flow again, with the floorplan, grid, scan order and wire model changed
+after a diagnosis of its global route. The partition is not run again: the top
+uses the views, netlist, parasitics and GDS of the partition of the second
+pass, which signed off whole. The top's stages ran one by one with the flow's
+scripts in ``/var/cache/bangor-bae/run4/flow`` on 8 threads, with the
+partition's files copied in from the second pass.
+
+Diagnosis of the top's global route
+-----------------------------------
+
+A three-iteration global route of the second pass's top after its clock tree
+left 35,747 gcells of overflow, 22,971 of them on gcells of zero capacity over
+the partitions' bodies, where the partition's abstract leaves the top no
+horizontal track. ``scripts/congestion_map.py`` draws the router's report
+(``third-pass/bangor_bae_congestion_second_pass.png``: horizontal overflow in
+red, vertical in blue, partitions outlined). The nets there were of two kinds:
+
+* Repeaters between the bands. Repair had buffered the long nets about every
+  300 um, on the platform's average wire model (2.07 ohm/um), and the
+  legalizer had moved the buffers over the partitions into the channel strips
+  at their own heights, up to 781 um. Their nets then had to go back to a
+  band, up the strip, whose vertical tracks were taken, or across a partition.
+  4,474 cells (72,146 um2) stood in the strips between the bands.
+* Scan wires. The top's chains snaked by 20 um rows across the whole die, so
+  each row of a snake that held a west-strip pin register put a wire over the
+  partitions at that row's height.
+
+Changes
+-------
+
+* The channel strips keep rows only under the bands (``flow/floorplan.tcl``),
+  as the bus plan gives, so that the repeaters sit under the Metal5 they serve.
+* Under the bands, only every fourth rail of a channel strip keeps its supply
+  via stack through Metal5 to TopMetal1 (``pdn(channel_stack_step)``); a
+  Metal4 stripe under each TopMetal1 strap joins the other rails. The stacks
+  take about 5% of the band's Metal5 tracks there, not 22%.
+  ``check_floorplan.tcl`` judges both (``channels/rows``, ``channels/stripes``)
+  and fails on the second pass's top, whose channels were cleared at the band
+  heights.
+* The top's estimates before global route take Metal4's wire resistance and
+  capacitance (``place(signal_wire_layer)``): its long nets run on Metal4,
+  Metal5 and TopMetal1 by the bus plan, and Metal4 is the most resistive of
+  them. From global route on, the flow takes the routes' own layers.
+* The flops west of the east region (162: the west strip's pin registers and
+  two reset release registers) end the last of the top's own chains as one
+  segment, column by column from east to west.
+* Placement repairs setup once more after the second legalization, with the
+  flow's margin, where setup still fails.
+
+Global route of the top's global placement, three iterations, and of its
+legalized placement, ten:
+
+===========================================================  ===============  ============
+Global route                                                 Metal5 overflow  All layers
+===========================================================  ===============  ============
+Second pass, after the tree, 3 iterations                    23,687           35,747
+Channel rows, thinned stacks, Metal4 model, 3 (global pl.)   8,787            9,491
+Same, scan segment, 3 (global placement)                     4,494            4,929
+Same, legalized placement, 10                                3,310            3,637
+===========================================================  ===============  ============
+
+What is left lies over ``u_channel2`` and ``u_channel3``: the bands there are
+full, and nets spill into the partitions' bodies next to them
+(``third-pass/bangor_bae_congestion_place.png``). Over ``u_channel3`` 491 nets
+cross a line through the partition's middle, against 450 in the bus plan. In
+the bands, the gcell rows that hold one of the partition's SRAM supply straps
+(2 um every 15.12 um, written in the abstract as supply pins) have 3 to 8 of
+their 17 Metal5 tracks left, so a band gives the top about 345 tracks, not
+the bus plan's 411. Closing the top's route needs Metal5 in the bands that the
+partition's straps now take: fewer or narrower SRAM straps in the bands, with
+the partition's IR drop checked again.
+
+Placement
+---------
+
+=====================================================  ========  ========  =========
+Top, slow corner, ideal clock                          WNS (ns)  TNS (ns)  Hold (ns)
+=====================================================  ========  ========  =========
+Second pass (05b0354)                                  -0.549    -1.930    -0.399
+Third pass, Metal4 wire model (flow's figure)          +0.029    0.000     -0.455
+Third pass, same placement, platform wire model        -0.189    -0.968    not read
+=====================================================  ========  ========  =========
+
+The target is -0.42 ns. The last row times the same placement with the
+platform's average wire model, which the flow no longer uses at the top
+(``scripts/placed_timing_wire_models.tcl``). Its worst path is the AXI
+answer register ``response_data[4]``. Placement took 7 minutes, against about
+40 in the second pass, since repair had far fewer buffers to place.
