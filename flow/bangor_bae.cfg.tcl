@@ -140,7 +140,12 @@ set route(partition_antennas) bae_channel
 # violations written down as open items; the detailed router's iterations and
 # its antenna rounds (each a further routing pass) are bounded so that it ends.
 set route(allow_overflow) 1
+# On the congested route, repair_design against global-route parasitics
+# reroutes after each change and had not ended after 50 minutes (run
+# third-pass), so the top's repairs wait for a clean route in this pass
+set route(repair) 0
 set route(end_iteration) 20
+set eco(skip_reason) "the first full pass routes the top with overflow, so its router violations come first; a timing ECO waits for a clean route"
 
 # Decoupling before detailed routing and plain fill afterwards; decap in the
 # final fill would break Metal1 spacing. Capacitance in fF from the gate area.

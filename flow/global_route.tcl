@@ -30,9 +30,13 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   puts "global_route: overflow left, see $level_dir/7_global_route.overflow.rpt; route(allow_overflow) lets the stage go on"
 }
 
-# Repair against global-route parasitics, then route the moved nets again
-estimate_parasitics -global_routing
-repair_design
+# Repair against global-route parasitics, then route the moved nets again.
+# A level may leave the repairs to later stages (route(repair) 0).
+set repair_here [expr {![info exists route(repair)] || $route(repair)}]
+if {$repair_here} {
+  estimate_parasitics -global_routing
+  repair_design
+}
 global_route -start_incremental
 if {[info exists cts(match_after_route)]} {
   set top_clock_rematch 1
@@ -42,13 +46,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 
 estimate_parasitics -global_routing
-if {![info exists repair(setup)] || $repair(setup)} {
-  repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
+if {$repair_here} {
+  if {![info exists repair(setup)] || $repair(setup)} {
+    repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 }
-repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 
 # Repair antennas with diodes, then check what is left
 repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)

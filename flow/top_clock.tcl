@@ -64,6 +64,12 @@ proc clock_arrival_ns {pin} {
 
 # Mean slow-corner arrival of the sinks below a group root, in ns
 proc group_mean_ns {root} {
+  # Read the constraints again first: after delay cells were taken out with
+  # global-route parasitics, OpenSTA's generated-clock source paths were stale
+  # and the search crashed (signal 11 in Genclks::copyGenClkSrcPaths, run
+  # third-pass)
+  constrain_with_tree
+  set_propagated_clock [all_clocks]
   set times {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
