@@ -42,7 +42,9 @@ if {[info exists cts(match_after_route)]} {
   set top_clock_rematch 1
   source flow/top_clock.tcl
 }
-detailed_placement
+# The clock's delay cells can land in a full strip: legalize with the
+# placement stage's reach (two west-strip registers failed at the default)
+detailed_placement -max_displacement $place(max_displacement)
 global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 
 estimate_parasitics -global_routing
@@ -52,7 +54,7 @@ if {$repair_here} {
   }
   repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $place(max_displacement)
   global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
 }
 

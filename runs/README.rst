@@ -13,6 +13,7 @@ first-pass   bae_channel  sign-off   +0.418    0.000     +0.040     0           
 first-pass   bangor_bae   placement  -1.619    -825.3    -0.423     not run     not run  39,230       6,604,735
 second-pass  bae_channel  sign-off   +0.415    0.000     +0.037     0           0        21,074       1,102,604
 second-pass  bangor_bae   placement  -0.549    -1.930    -0.399     see record  not run  40,262       6,634,161
+third-pass   bangor_bae   placement  +0.029    0.000     -0.455     5,914       not run  40,262       6,634,161
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The partitions' sign-off rows are ``signoff``'s own figures after
@@ -31,5 +32,8 @@ Records
 * ``second-pass.rst``: the RTL freeze, the partition routed again and signed
   off, the top placed on the frozen RTL with its clock tree, and the cause of
   the top's routing stall.
+* ``third-pass.rst``: the top's global route diagnosed and its floorplan,
+  grid, scan order and wire model changed; the top placed within its timing
+  target and taken through its clock tree, global route with overflow, and on.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

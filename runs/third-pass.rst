@@ -90,3 +90,72 @@ platform's average wire model, which the flow no longer uses at the top
 (``scripts/placed_timing_wire_models.tcl``). Its worst path is the AXI
 answer register ``response_data[4]``. Placement took 7 minutes, against about
 40 in the second pass, since repair had far fewer buffers to place.
+
+Clock tree
+----------
+
+The top's trunk and group matching ran as in the second pass (20 minutes):
+
+==============================================  ============================
+Top after the clock tree, slow corner           Figure
+==============================================  ============================
+Insertion, all 5,925 top sinks                  5.085 ns
+Skew, platform wire model                       2.656 ns
+AXI clock insertion and skew                    3.622 ns, 0.051 ns
+Partition clock pins, platform wire model       2.428 to 3.323 ns
+WNS, TNS                                        -0.466 ns, -2.669 ns
+Worst hold                                      -2.042 ns (RSZ-0064)
+==============================================  ============================
+
+As in the second pass, the stage's report takes the platform's wire model for
+the clock, while the trunk is matched on Metal5, and the global route matches
+it again with the routes' parasitics.
+
+Global route
+------------
+
+Fifty overflow iterations of the top after its tree took 35 minutes and left
+5,914 gcells of overflow, 5,520 on Metal5
+(``third-pass/bangor_bae_congestion_route.png``). Over ``u_channel3`` the
+overflow fills both bands over the partition's SRAMs, where its supply straps
+stand, and spills into the body between them. The flow's stop on overflow is
+lifted for the top in this pass (``route(allow_overflow)``), so that the pass
+reaches GDS and sign-off with the overflow listed.
+
+The stage's first run then spent 50 minutes in ``repair_design`` against the
+global route's parasitics without ending: on a congested route every change
+is routed again incrementally. It was stopped, and the top's global-route
+repairs now wait for a clean route (``route(repair) 0``); the timing ECO on
+the routed database waits likewise (``eco(skip_reason)``), since the router's
+violations come first. The rest of the stage was run from the stage's own
+checkpoint written after the router (``7_global_route_congested.odb``, which
+holds the routes), with the committed stage script from its repair step on;
+a release rebuild runs it whole. Two faults showed on the way:
+
+* Matching the clock again with the routes' parasitics crashed OpenSTA
+  (signal 11 in ``Genclks::copyGenClkSrcPaths``) once a group root's delay
+  cell was taken out. Reading the constraints again before each group measure
+  cured it.
+* Legalizing after the match failed on two west-strip pin registers
+  (DPL-0036): a delay cell at the west strip's clock root had no room at the
+  default reach. The stage now legalizes with the placement stage's reach.
+
+With the routes' parasitics the trunk delivers the clock to the four
+partition pins at 1.017 to 1.055 ns (slow corner), against 2.428 to 3.323 ns
+in the tree stage's report, and the groups were matched to the partitions'
+flops at 2.371 ns: the east region from 2.434 to 2.341 ns, the west strip
+from 2.185 to 2.374 ns, the channels to 2.346 and 2.407 ns, and the AXI gate's
+registers from 2.152 to 2.364 ns.
+
+What closure needs
+------------------
+
+* Metal5 in the bands. The partition's SRAM straps in the bands are a VDD and
+  VSS pair every 30.24 um, 2 um wide, and leave a band about 345 Metal5
+  tracks for the top. The partition's IR drop is 0.069% (run second-pass)
+  against its share of the 3% budget, so a pair every 60.48 um, or narrower
+  straps, would give the bands back about 60 tracks each. That changes the
+  partition's grid, so the partition is routed and signed off again first.
+* The bus plan counted 85% of a band's free tracks for ``u_channel3``'s north
+  band; with the repeaters' via stacks in the channels and the router's
+  detours, a band needs its demand nearer 70%.

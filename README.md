@@ -9,14 +9,15 @@ with time of day, and a proportional-integral loop steers each beam's symbol
 clock onto its delay target. The top level `bangor_bae` holds four copies of
 the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
-![Placed top level with its four partitions, run second-pass](runs/second-pass/bangor_bae_place.png)
+![Placed top level with its four partitions, run third-pass](runs/third-pass/bangor_bae_place.png)
 
 The RTL is frozen at commit 05b0354. The partition is routed to GDS and passes
-every check of `signoff run` whole (run second-pass). The top is placed on the
-frozen RTL and has its clock tree; it misses its placed-timing target by
-0.13 ns and is not yet routed. Its first global route showed why routing had
-stalled in the first pass (the partition's abstract closed the crossing
-bands), and the flow now writes the abstract so that the bands stay open.
+every check of `signoff run` whole (run second-pass). The top now meets its
+placed-timing target (run third-pass) and has gone through its clock tree and
+global route; its global route still overflows where the crossing bands over
+`u_channel2` and `u_channel3` are full, and the pass goes on to GDS and
+sign-off with that listed. Closing the top's route needs Metal5 in the bands
+that the partition's SRAM supply straps now take.
 
 ## Targets and results
 
@@ -27,15 +28,16 @@ bands), and the flow now writes the abstract so that the bands stay open.
 | Logic cells at the top | about 14,000 (size check 42,000) | 40,262 | second-pass, 05b0354 |
 | Logic cells in all | about 78,000 | 124,558 | second-pass |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.123 ns | second-pass |
-| Placed WNS, top, slow corner | at least -0.42 ns | -0.549 ns (TNS -1.930 ns) | second-pass, 05b0354 |
+| Placed WNS, top, slow corner | at least -0.42 ns | +0.029 ns, TNS 0 (-0.189 ns with the platform's wire model) | third-pass, 05b0354 |
 | Routed WNS and hold, partition | 0 ns | +0.415 ns, +0.037 ns (sign-off) | second-pass |
 | Partition utilization | 53% at start | 53.0%, 64.6% routed | second-pass |
-| Top utilization over the east region | 50% at start | 50.0% | second-pass |
+| Top utilization over the east region | 50% at start | 50.0% | third-pass |
 | Die area, partition | | 1,120,962 um2 (969.12 x 1,156.68 um) | second-pass |
 | Die area, top | about 3.5:1 | 6,688,698 um2 (5,745.12 x 1,164.24 um), 4.9:1 | second-pass |
 | Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.777 ns, 0.276 ns (sign-off) | second-pass |
 | Partition IR drop and power | 2% | 0.069%, 23.2 mW | second-pass |
-| Top clock insertion, all sinks | at most 5.1 ns | 4.950 ns after the tree | second-pass |
+| Top clock insertion, all sinks | at most 5.1 ns | 5.085 ns after the tree, platform wire model | third-pass |
+| Top global route overflow | 0 | 5,914 gcells after 50 iterations | third-pass |
 | Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | second-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
