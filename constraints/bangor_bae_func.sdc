@@ -66,7 +66,11 @@ set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 # Chains 0 to 3 leave each partition through its scan-output gate, which
 # test_mode holds low in this mode. The partition's timing view cannot carry that
 # case, so the paths from its lockup latches are cut here; shift mode times them.
-set_false_path -through [get_pins -filter "direction == output" */scan_out*]
+# Before the chains are stitched, in the synthesized netlist, these pins drive
+# nothing and the cut is not needed: the stitching adds the lockup latches.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  set_false_path -through [get_pins -filter "direction == output" */scan_out*]
+}
 
 # Test ports
 set test_inputs [get_ports {test_mode scan_en scan_in*}]

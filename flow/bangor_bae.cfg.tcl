@@ -128,9 +128,13 @@ set route(clock_min_layer) Metal3
 # A ten-iteration global route of the placed top left 37,800 gcells of
 # overflow with 0.15 on both and 6,400 with none.
 set route(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
-set route(antenna_iterations) 5
+# No antenna repair at the top in this pass: its diodes beside the full west
+# strip's pin registers could not be legalized at repair_antennas' own reach
+# (DPL-0036 on ps0_valid and ps0_data[36], run third-pass); the antenna
+# violations stay open
+set route(antenna_iterations) 0
 set route(antenna_margin) 20
-set route(antenna_rounds) 2
+set route(antenna_rounds) 0
 set route(congestion_iterations) 50
 set route(diode) sg13g2_antennanp
 set route(partition_antennas) bae_channel

@@ -59,7 +59,9 @@ if {$repair_here} {
 }
 
 # Repair antennas with diodes, then check what is left
-repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+if {$route(antenna_iterations) > 0} {
+  repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+}
 check_placement -verbose
 check_antennas -report_file $level_dir/7_global_route.antenna.rpt
 
