@@ -85,6 +85,11 @@ Third pass, Metal4 wire model (flow's figure)          +0.029    0.000     -0.45
 Third pass, same placement, platform wire model        -0.189    -0.968    not read
 =====================================================  ========  ========  =========
 
+The floorplan check (``check_floorplan.tcl`` on the placed top) passes 30 of
+its 31 items; the east region's placed utilization is 66.0% of its rows
+against the check's ceiling of 65% (50.1% at the start), with 52,674 um2 of
+cells in the west strip and the channels.
+
 The target is -0.42 ns. The last row times the same placement with the
 platform's average wire model, which the flow no longer uses at the top
 (``scripts/placed_timing_wire_models.tcl``). Its worst path is the AXI
@@ -139,6 +144,13 @@ a release rebuild runs it whole. Two faults showed on the way:
 * Legalizing after the match failed on two west-strip pin registers
   (DPL-0036): a delay cell at the west strip's clock root had no room at the
   default reach. The stage now legalizes with the placement stage's reach.
+* Antenna repair then failed the same way: ``repair_antennas`` legalizes its
+  diodes at its own reach, and the two registers again had no room beside
+  them. The top routes without antenna repair in this pass
+  (``route(antenna_iterations) 0``, ``route(antenna_rounds) 0``), and its
+  antenna violations stay open (416 found by the global router). The west
+  strip, 40 um wide with a 10 um halo to ``u_channel0``, is too full at its
+  north end for the 39 pin registers of ``ps0``.
 
 With the routes' parasitics the trunk delivers the clock to the four
 partition pins at 1.017 to 1.055 ns (slow corner), against 2.428 to 3.323 ns
@@ -156,6 +168,9 @@ What closure needs
   against its share of the 3% budget, so a pair every 60.48 um, or narrower
   straps, would give the bands back about 60 tracks each. That changes the
   partition's grid, so the partition is routed and signed off again first.
+* Room in the west strip's north end for the pin registers, their clock
+  delay cell and antenna diodes: spread the ``ps0`` pins further south, or
+  widen the strip within the channel limit.
 * The bus plan counted 85% of a band's free tracks for ``u_channel3``'s north
   band; with the repeaters' via stacks in the channels and the router's
   detours, a band needs its demand nearer 70%.

@@ -14,10 +14,12 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 The RTL is frozen at commit 05b0354. The partition is routed to GDS and passes
 every check of `signoff run` whole (run second-pass). The top now meets its
 placed-timing target (run third-pass) and has gone through its clock tree and
-global route; its global route still overflows where the crossing bands over
-`u_channel2` and `u_channel3` are full, and the pass goes on to GDS and
-sign-off with that listed. Closing the top's route needs Metal5 in the bands
-that the partition's SRAM supply straps now take.
+global route in a first pass that is allowed to stay dirty: its global route
+still overflows where the crossing bands over `u_channel2` and `u_channel3`
+are full, and it has no global-route repairs, antenna repair or timing ECO
+yet. Its detailed route, GDS and whole `signoff run` are not done. Closing the
+top's route needs Metal5 in the bands that the partition's SRAM supply straps
+now take.
 
 ## Targets and results
 
@@ -46,6 +48,7 @@ that the partition's SRAM supply straps now take.
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
 | Mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 90%, 100% | bench, 8ac8bb1 |
+| Top placed utilization, east region | at most 65% (floorplan check) | 66.0% | third-pass |
 | Block skew, IR drop sum, flat timing, top DRC and LVS | see the specification | not run: the top is not routed | |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
@@ -95,7 +98,8 @@ Each own check has a `-fails` target that shows it failing on a bad input.
 Every stage writes a checkpoint database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `NUM_THREADS` sets the thread
 count (4 by default). `make signoff` has not yet run end to end: the partition
-was built stage by stage and the top has not been routed.
+was built stage by stage, and the top's third pass ran its stages one by one
+and has not been routed in detail.
 
 ## Documents
 
