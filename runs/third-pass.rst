@@ -159,6 +159,24 @@ flops at 2.371 ns: the east region from 2.434 to 2.341 ns, the west strip
 from 2.185 to 2.374 ns, the channels to 2.346 and 2.407 ns, and the AXI gate's
 registers from 2.152 to 2.364 ns.
 
+At the end of the stage, with global-route parasitics at the slow corner:
+
+==============================================  ============================
+Top after global route                          Figure
+==============================================  ============================
+WNS, TNS                                        +0.788 ns, 0 ns
+Worst hold                                      -1.182 ns
+Insertion and skew, 5,925 top sinks             2.601 ns, 1.584 ns
+AXI clock insertion and skew                    2.380 ns, 0.001 ns
+Partition clock pins                            1.017 to 1.055 ns
+Plan SRAMs' lead over the flops' mean           0.293 ns
+==============================================  ============================
+
+The skew over the top's own sinks is still 1.58 ns: the groups were matched
+on their means, and the spread inside the east region's tree remains. The
+detailed route started at 18:12 and was running at the stop, so the routed
+figures, the GDS and the top's whole ``signoff run`` are not in this record.
+
 What closure needs
 ------------------
 
@@ -171,6 +189,8 @@ What closure needs
 * Room in the west strip's north end for the pin registers, their clock
   delay cell and antenna diodes: spread the ``ps0`` pins further south, or
   widen the strip within the channel limit.
+* The top's clock: its own sinks' skew (1.58 ns at global route) against the
+  0.7 ns limit, and hold (-1.18 ns) repaired once the route is clean.
 * The bus plan counted 85% of a band's free tracks for ``u_channel3``'s north
   band; with the repeaters' via stacks in the channels and the router's
   detours, a band needs its demand nearer 70%.
