@@ -174,7 +174,7 @@ Plan SRAMs' lead over the flops' mean           0.293 ns
 
 The skew over the top's own sinks is still 1.58 ns: the groups were matched
 on their means, and the spread inside the east region's tree remains. The
-detailed route started at 18:12 and was running at the stop, so the routed
+detailed route was running when this record was written, so the routed
 figures, the GDS and the top's whole ``signoff run`` are not in this record.
 
 What closure needs
