@@ -28,6 +28,12 @@ scheme = "synchroniser"
 from = ["tod_ref"]
 reason = "the time reference is asynchronous to clk"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "the core and AXI resets assert asynchronously and release through two-stage synchronizers in the clk domain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -38,6 +44,11 @@ reason = "scan chains are stitched after global placement"
 what = "latch"
 names = ["scan_lockup_scan_out_*"]
 reason = "lockup latches at the top's own scan outputs, added with the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY or SLVERR only, so the low bit of each response is always 0"
 
 # Saturation of the event counters takes about 66,000 cycles, so it runs
 # apart from the bench and counts for coverage and mutants
