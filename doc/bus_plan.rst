@@ -134,12 +134,15 @@ Track count
 
 The free Metal5 tracks of a band follow from its height, the Metal5 pitch of
 the IHP SG13G2 technology LEF, and the tracks taken by the SRAM supply straps.
-The straps are assumed to be a VDD and VSS pair every 30.24 um (eight
-standard-cell rows, so the via stacks to the rails lie under the straps),
-each 2.0 um wide. A strap 2.0 um wide, with 0.24 um spacing on each side to
-a 0.20 um signal wire, blocks the tracks within 1.34 um of its centre, which
-is at most 7 tracks. The real count will follow from the floorplan scripts
-under flow/ once they exist.
+The partition's straps over its FIFO SRAMs are a VDD and VSS pair every
+90.72 um (24 standard-cell rows, so the via stacks to the rails lie under the
+straps), each 2.0 um wide, which leaves three VSS and two VDD straps over each
+SRAM (``pdn(sram_m5_pitch)``). A strap 2.0 um wide, with 0.24 um spacing on
+each side to a 0.20 um signal wire, blocks the tracks within 1.34 um of its
+centre, which is at most 7 tracks. The first passes had a pair every 30.24 um,
+fourteen straps a band, which left the top's global route 5,914 gcells of
+overflow over full bands (run third-pass); with five straps a band it left 70
+(run strap-trial).
 
 =================================================  ==============
 Item                                               Value
@@ -147,10 +150,10 @@ Item                                               Value
 Band height, one row of the 2P 512x32 SRAM         219.77 um
 Metal5 pitch                                       0.42 um
 Metal5 tracks per band, 219.77 / 0.42              523
-Strap pairs per band, 219.77 / 30.24 rounded up    8
-Tracks taken by straps, 16 straps x 7              112
-Free tracks per band, 523 − 112                    411
-Free tracks over a partition, both bands           822
+Straps per band, from the partition's abstract     5
+Tracks taken by straps, 5 straps x 7               35
+Free tracks per band, 523 − 35                     488
+Free tracks over a partition, both bands           976
 =================================================  ==============
 
 The buses of channels 0 to 2 cross ``u_channel3``, those of channels 0 and 1
@@ -161,14 +164,14 @@ The shared buses cross ``u_channel1`` to ``u_channel3`` and end at
 included.
 
 ==============  ================  ======  ======  =======  ==========
-Partition       Carries           North   South   Total    Of 822
+Partition       Carries           North   South   Total    Of 976
 ==============  ================  ======  ======  =======  ==========
-``u_channel3``  channels 0 to 2   218     232     450      55%
-``u_channel2``  channels 0 and 1  216     168     384      47%
+``u_channel3``  channels 0 to 2   218     232     450      46%
+``u_channel2``  channels 0 and 1  216     168     384      39%
                 samples of 3
-``u_channel1``  channel 0         214     104     318      39%
+``u_channel1``  channel 0         214     104     318      33%
                 samples of 2, 3
-``u_channel0``  samples of        117     0       117      14%
+``u_channel0``  samples of        117     0       117      12%
                 1 to 3
 ==============  ================  ======  ======  =======  ==========
 
@@ -181,10 +184,11 @@ and a pin can't share a track at the partition's edge. The north band has
 133 east pins (link, dwell, ToD, request), and its 39 west sample pins share
 those tracks. The south band has 97 east pins (stamp, correction, answer).
 The tightest band is therefore the north band over ``u_channel3``, with
-218 + 133 = 351 of 411 tracks (85%), and the south band over ``u_channel3``
-follows with 232 + 97 = 329 (80%). If the floorplan scripts find fewer free
-tracks, the straps' pitch is the margin (a pair every 60.48 um frees 56 tracks
-per band), as long as the partition's share of the IR drop still holds.
+218 + 133 = 351 of 488 tracks (72%), and the south band over ``u_channel3``
+follows with 232 + 97 = 329 (67%). With the repeaters' via stacks and the
+router's detours a band needs its demand near 70% of its free tracks; the
+straps' pitch was widened for that, and the partition's IR drop stayed at
+0.069% of its 2% (run strap-trial).
 
 Clock and hold at the partition ports
 -------------------------------------

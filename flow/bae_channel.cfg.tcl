@@ -67,8 +67,9 @@ set pdn(tm1_width) 2.2
 set pdn(tm1_pitch) 50.4
 set pdn(tm1_offset) 12.6
 set pdn(sram_m5_width) 2.0
-# A VDD and VSS pair every eight rows
-set pdn(sram_m5_pitch) 30.24
+# A VDD and VSS pair every 24 rows: three pairs over each SRAM, which sits
+# under a crossing band of the top
+set pdn(sram_m5_pitch) 90.72
 set pdn(sram_m5_offset) 7.56
 
 # Scan
