@@ -14,10 +14,15 @@ first-pass   bangor_bae   placement  -1.619    -825.3    -0.423     not run     
 second-pass  bae_channel  sign-off   +0.415    0.000     +0.037     0           0        21,074       1,102,604
 second-pass  bangor_bae   placement  -0.549    -1.930    -0.399     see record  not run  40,262       6,634,161
 third-pass   bangor_bae   placement  +0.029    0.000     -0.455     5,914       not run  40,262       6,634,161
+third-pass   bangor_bae   sign-off   -4.456    -250.3    -2.250     5,914       2,114    40,262       6,634,161
+strap-trial  bae_channel  routed     +0.445    0.000     +0.039     0           0        21,074       1,102,604
+strap-trial  bangor_bae   clock tr.  -0.242    -0.847    -1.942     70          not run  40,262       6,634,161
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
-The partitions' sign-off rows are ``signoff``'s own figures after
-extraction, with the clock tree built.
+The sign-off rows are ``signoff``'s own figures after extraction, with the
+clock tree built; the top's DRC column there counts the detailed router's
+violations. The strap trial's partition row is the flow's report after
+extraction, and its top row the clock tree stage's.
 
 Records
 -------
@@ -34,6 +39,10 @@ Records
   the top's routing stall.
 * ``third-pass.rst``: the top's global route diagnosed and its floorplan,
   grid, scan order and wire model changed; the top placed within its timing
-  target and taken through its clock tree, global route with overflow, and on.
+  target and taken through its clock tree, global route with overflow,
+  detailed route, GDS, a whole ``signoff run`` and the own flat checks.
+* ``strap-trial.rst``: the partition's SRAM straps in the crossing bands
+  thinned, the partition built and checked again, and the top's global route
+  with them.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

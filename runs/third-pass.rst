@@ -173,9 +173,139 @@ Plan SRAMs' lead over the flops' mean           0.293 ns
 ==============================================  ============================
 
 The skew over the top's own sinks is still 1.58 ns: the groups were matched
-on their means, and the spread inside the east region's tree remains. The
-detailed route was running when this record was written, so the routed
-figures, the GDS and the top's whole ``signoff run`` are not in this record.
+on their means, and the spread inside the east region's tree remains.
+
+Detailed route, finish and GDS
+------------------------------
+
+The detailed route ran 21 iterations (``route(end_iteration) 20``) on 8
+threads in 4 hours 15 minutes; the first run of it stopped with the session
+that started it and was run again whole. The router's violations fell from
+40,917 after the first iteration to 2,114 at the end:
+
+================================================  =========
+Router violations at the end                      Count
+================================================  =========
+TopMetal1 shorts with a partition's supply pins   1,029
+TopMetal1 spacing to those pins                   128
+TopMetal1 shorts and spacing between nets         15
+Metal5 shorts and spacing against a partition     883
+Metal5 shorts between nets                        58
+Metal4 spacing                                    1
+================================================  =========
+
+Most lie over ``u_channel2`` and ``u_channel3`` outside the bands, where the
+global route's overflow had sent nets: on Metal5 over a partition's own
+routing, and on TopMetal1 across its supply pins. The check for antennas
+after the route found 353 nets and 370 pins over the rule (no antenna
+repair in this pass). The timing ECO passed the database on unchanged
+(``eco(skip_reason)``); the finish stage placed 60,043 fill cells and found
+both supply nets connected, and the GDS was streamed from its DEF with the
+partition's GDS of the second pass (``third-pass/bangor_bae_routed.png``).
+
+The flow's report after extraction, slow corner: WNS -3.466 ns, TNS
+-438.593 ns, worst hold -2.505 ns; insertion 7.901 ns and skew 5.860 ns over
+the top's 5,925 sinks, against 2.601 ns and 1.584 ns at global route. The
+clock trunk is the cause. Its nets, driven by ``sg13g2_buf_16`` along the
+north band, were routed as ordinary nets through the congested bands and
+came out up to 6.7 times their span (``scripts/route_lengths.py`` on the
+routed database; the sum of each net's segments on every layer):
+
+========================  ===========  =================================
+Trunk net                 Span (um)    Routed (um)
+========================  ===========  =================================
+``clktrunk_head_net``     1,593        1,605 (Metal5)
+``clktrunk_3_net``        1,027        6,852 (Metal2 to TopMetal1)
+``clktrunk_2_net``        1,027        4,989
+``clktrunk_1_net``        1,064        1,089
+``clktrunk_0_net``        1,375        3,165
+========================  ===========  =================================
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/bangor_bae.toml --record`` ran whole on the routed top
+in both modes, with the partition's whole run of the second pass (SIGNOFF
+PASS, on the same GDS, netlist and constraints) in ``build/signoff``.
+Results of the checks that had ended when this record was written. Passed:
+lock, design, size, placement, grid, parasitics, corners, bench, macros,
+coverage, exceptions, constrained, sdc, power, ir, gatesim and mutants.
+The others:
+
+=============  =========================================================
+Check          Result
+=============  =========================================================
+antenna        fail: 353 nets over the rule (worst ratio 730 on Metal3)
+structure      fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant
+electrical     fail: slew on 352 pins (worst 18.86 ns, limit 2.507 ns),
+               capacitance on 50 (worst 993 fF, limit 600 fF), slow corner
+slack          open (listed): setup -4.456 ns, hold -2.250 ns, recovery
+               -1.012 ns, removal -0.677 ns, output setup -2.587 ns (slow)
+equiv, rtl     fail ``macros``: the partitions' 16 scan inputs differ from
+               the synthesized netlist and the RTL
+crossings      fail: ``rst_n`` and ``axi_rst_n`` into their reset
+               synchronizers have no entry
+clocks         fail: port skew 5.021 ns (limit 0.5 ns), clock slew 359 ps
+               at the typical corner (limit 150 ps) on 5 pins
+routing        fail: 2,111 rule violations and 164 shorts
+lvs            fail: 20 shorts, 64 faults at the partitions' edges
+drc            not ended when this record was written
+=============  =========================================================
+
+Since the run, the configuration lists the two constant response bits (an
+AXI4-Lite slave answers OKAY or SLVERR only) and the two reset crossings
+(scheme ``reset``, functional mode); ``signoff run --only
+structure,crossings`` on the same database then passed both. The scan
+inputs stay a miss: the RTL ties the partitions' ``scan_in`` low and the
+flow joins the chains at layout, and ``[[inserted]]`` names ports only, so
+the RTL has to join the partitions' chains as the plan gives them. The
+other misses follow from the route's overflow and the trunk.
+
+Own checks on the routed top
+----------------------------
+
+Run with the ``make`` targets of ``own-checks`` except ``check-ir-sum``, and
+``make scan-shift`` with the final netlists, on the run's final netlists and
+parasitics (``build/signoff/bangor_bae`` and the partition's second-pass run):
+
+==================================  =============================================
+Check                               Result
+==================================  =============================================
+Flat timing, slow, func             setup WNS -4.599 ns (TNS -711.9 ns), hold
+                                    -2.265 ns
+Flat timing, slow, shift            setup +7.928 ns, hold -2.265 ns
+Flat timing, fast, both modes       setup met, hold -2.206 ns
+Clock tree, 17,328 sinks            insertion 8.952 / 6.570 / 5.035 ns and skew
+                                    5.719 / 4.549 / 3.687 ns (slow / typ /
+                                    fast), limits 5.1 and 0.7 ns
+Clock spread inside a partition     0.272 ns (slow), each copy
+Clock-pin slew                      not applicable: neither SDC sets a
+                                    clock-path transition limit
+TM2.bR on the top's GDS             pass, 0 TopMetal2 shapes wider than 5 um
+Floorplan check, routed top         30 of 31; east region 71.8% of its rows
+                                    against 65%
+Floorplan check, partition          29 of 29
+Scan shift, flat final netlists     pass: 8 chains (2,824, 2,824, 2,824, 2,812,
+                                    1,461, 1,461, 1,461, 1,623), 1,127 s
+==================================  =============================================
+
+Worst paths across the partition boundary, slow corner, func mode:
+
+* setup, ``u_channel0``: ``u_channel0/stamp_time[27]`` to
+  ``u_loop_compare.g_lane[0].receive_time[27]``, -4.599 ns;
+* setup, ``u_channel2``: ``u_channel2/stamp_phase[2]`` to
+  ``u_loop_compare.g_lane[2].receive_phase[2]``, -1.830 ns;
+* hold, ``u_channel1``: ``sym_data[44]`` to ``u_channel1/u_link.entry[47]``,
+  -2.265 ns;
+* hold, ``u_channel3``: ``u_channel3/smp_data[17]`` to ``ps3_data[17]``,
+  -2.241 ns.
+
+The partitions' registers are clocked at 3.48 to 3.75 ns in ``u_channel3``
+and at 7.88 to 8.15 ns in ``u_channel0`` at the slow corner, which is the
+trunk's detour: stamps
+leaving ``u_channel0`` are launched 4 ns late into the top's compare lanes,
+and data into the partitions is caught late against the top's registers.
+The sum of the two levels' IR drops waits for the end of the top's run.
 
 What closure needs
 ------------------
@@ -191,6 +321,14 @@ What closure needs
   widen the strip within the channel limit.
 * The top's clock: its own sinks' skew (1.58 ns at global route) against the
   0.7 ns limit, and hold (-1.18 ns) repaired once the route is clean.
+* The clock trunk routed first and kept: its nets on TopMetal1 (or Metal5 in
+  the north band) with a non-default rule, as fixed wires before the
+  signal route, so that the detailed router cannot detour them.
+* The partitions' scan chains joined in the RTL, so that ``equiv`` and
+  ``rtl`` compare the partitions' scan inputs as connected.
+* Antenna repair and the global-route and routed repairs, once the route is
+  clean: slew, capacitance, hold and the east region's utilization (71.8%
+  after routing) follow from them.
 * The bus plan counted 85% of a band's free tracks for ``u_channel3``'s north
   band; with the repeaters' via stacks in the channels and the router's
   detours, a band needs its demand nearer 70%.

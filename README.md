@@ -12,14 +12,18 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 ![Placed top level with its four partitions, run third-pass](runs/third-pass/bangor_bae_place.png)
 
 The RTL is frozen at commit 05b0354. The partition is routed to GDS and passes
-every check of `signoff run` whole (run second-pass). The top now meets its
-placed-timing target (run third-pass) and has gone through its clock tree and
-global route in a first pass that is allowed to stay dirty: its global route
-still overflows where the crossing bands over `u_channel2` and `u_channel3`
-are full, and it has no global-route repairs, antenna repair or timing ECO
-yet. Its detailed route, GDS and whole `signoff run` are not done. Closing the
-top's route needs Metal5 in the bands that the partition's SRAM supply straps
-now take.
+every check of `signoff run` whole (run second-pass). The top has been taken
+through the whole flow once, dirty, to a routed database and GDS, and
+`signoff run` has run on it in both modes (run third-pass): its global route
+overflowed where the crossing bands over `u_channel2` and `u_channel3` were
+full, the detailed route left 2,114 violations, the router detoured the clock
+trunk, and routing, LVS, timing, clocks, antennas, slew and two scan-pin
+comparisons fail, as listed in `signoff/pending`. The partition's SRAM supply
+straps in the bands are now a pair every 90.72 um instead of 30.24 um, which
+took the top's global-route overflow from 5,914 gcells to 70 (run
+strap-trial); the partition is to be signed off whole again with them.
+
+![Routed top level, run third-pass](runs/third-pass/bangor_bae_routed.png)
 
 ## Targets and results
 
@@ -39,7 +43,14 @@ now take.
 | Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.777 ns, 0.276 ns (sign-off) | second-pass |
 | Partition IR drop and power | 2% | 0.069%, 23.2 mW | second-pass |
 | Top clock insertion, all sinks | at most 5.1 ns | 5.085 ns after the tree, platform wire model | third-pass |
-| Top global route overflow | 0 | 5,914 gcells after 50 iterations | third-pass |
+| Top global route overflow | 0 | 5,914 gcells after 50 iterations; 70 with the straps thinned | third-pass; strap-trial |
+| Top detailed route | 0 violations | 2,114 after 21 iterations | third-pass |
+| Top routed timing, slow corner (sign-off) | 0 ns | setup -4.456 ns, hold -2.250 ns | third-pass |
+| Flat timing across the hierarchy, slow corner, func | 0 ns | setup -4.599 ns, hold -2.265 ns | third-pass |
+| Clock insertion and skew, every sink, flat | 5.1 ns, 0.7 ns | 8.952 ns, 5.719 ns (slow) | third-pass |
+| TM2.bR on the top's GDS | 0 | 0 | third-pass |
+| Scan shift through every chain, flat final netlists | pass | pass, 8 chains | third-pass |
+| Top `signoff run`, whole, both modes | SIGNOFF PASS | fails, see `runs/third-pass.rst` | third-pass |
 | Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | second-pass |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
@@ -48,8 +59,8 @@ now take.
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
 | Mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 90%, 100% | bench, 8ac8bb1 |
-| Top placed utilization, east region | at most 65% (floorplan check) | 66.0% | third-pass |
-| Block skew, IR drop sum, flat timing, top DRC and LVS | see the specification | not run: the top is not routed | |
+| Top placed utilization, east region | at most 65% (floorplan check) | 66.0%, 71.8% routed | third-pass |
+| IR drop sum of both levels | at most 3% | not read: the top's run had not ended | |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
 ideal clocks before the clock tree. What was run and what was not is in
@@ -97,9 +108,11 @@ took 33 minutes on 8 threads beside other runs.
 Each own check has a `-fails` target that shows it failing on a bad input.
 Every stage writes a checkpoint database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `NUM_THREADS` sets the thread
-count (4 by default). `make signoff` has not yet run end to end: the partition
-was built stage by stage, and the top's third pass ran its stages one by one
-and has not been routed in detail.
+count (4 by default). `make signoff` has not yet run end to end: a run from a clean
+checkout of commit 386e0ec on 4 threads built the partition to GDS and its
+views and the top into its global-route stage in about 4 hours 20 minutes,
+and had not ended when this was written. The top's third pass ran its stages
+one by one with the flow's scripts.
 
 ## Documents
 
