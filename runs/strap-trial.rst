@@ -25,8 +25,9 @@ Metal5 supply pins in each band instead of fourteen.
 outside the project's folder, so that ``lock`` had no lock to compare and was
 not applicable. Every other check passed except ``drc`` and ``lvs``, which stopped at once: the make target of the run
 stopped at the final database, without the GDS. The GDS was then streamed
-with the flow's script and ``signoff run --only drc,lvs`` run on it (result
-below). The static IR drop is unchanged at 0.069% (VDD, worst at a standard
+with the flow's script and ``signoff run --only drc,lvs`` run on it: both
+passed (DRC 3 of 3 items, LVS 10 of 10). So every check passed, though in
+two runs rather than one whole run. The static IR drop is unchanged at 0.069% (VDD, worst at a standard
 cell, not at the SRAMs) and 0.058% (VSS), against the partition's 2%; the
 grid check passed its 7 items.
 
@@ -55,5 +56,5 @@ Outcome
 
 Thinning the straps in the bands removes the top's band congestion at no cost
 to the partition's IR drop or timing. The flow takes the 90.72 um pitch from
-this run on, and the partition is to be signed off whole again with it
-before the top's next pass.
+this run on; one whole ``signoff run`` of the partition with it is still to
+be made before the top's next pass.

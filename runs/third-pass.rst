@@ -227,9 +227,10 @@ Sign-off of the top
 ``signoff run signoff/bangor_bae.toml --record`` ran whole on the routed top
 in both modes, with the partition's whole run of the second pass (SIGNOFF
 PASS, on the same GDS, netlist and constraints) in ``build/signoff``.
-Results of the checks that had ended when this record was written. Passed:
+Verdict SIGNOFF FAIL (run time 52 minutes on 8 cores). Passed:
 lock, design, size, placement, grid, parasitics, corners, bench, macros,
-coverage, exceptions, constrained, sdc, power, ir, gatesim and mutants.
+coverage, exceptions, constrained, sdc, power, ir, gatesim, mutants, levels
+and goals. The run wrote its figures to ``runs/signoff.csv``.
 The others:
 
 =============  =========================================================
@@ -249,7 +250,8 @@ clocks         fail: port skew 5.021 ns (limit 0.5 ns), clock slew 359 ps
                at the typical corner (limit 150 ps) on 5 pins
 routing        fail: 2,111 rule violations and 164 shorts
 lvs            fail: 20 shorts, 64 faults at the partitions' edges
-drc            not ended when this record was written
+drc            fail: 310 rule violations from the same route (Metal5
+               space 193, TopMetal1 space 114, Metal4 space 3)
 =============  =========================================================
 
 Since the run, the configuration lists the two constant response bits (an
@@ -305,7 +307,9 @@ and at 7.88 to 8.15 ns in ``u_channel0`` at the slow corner, which is the
 trunk's detour: stamps
 leaving ``u_channel0`` are launched 4 ns late into the top's compare lanes,
 and data into the partitions is caught late against the top's registers.
-The sum of the two levels' IR drops waits for the end of the top's run.
+The two levels' static IR drops, as the runs report them, sum to 0.386%
+(partition 0.069%, top 0.317%, worst at the top beside ``u_channel3``'s
+north-east corner) against 3% (``make check-ir-sum``: pass).
 
 What closure needs
 ------------------

@@ -17,11 +17,12 @@ through the whole flow once, dirty, to a routed database and GDS, and
 `signoff run` has run on it in both modes (run third-pass): its global route
 overflowed where the crossing bands over `u_channel2` and `u_channel3` were
 full, the detailed route left 2,114 violations, the router detoured the clock
-trunk, and routing, LVS, timing, clocks, antennas, slew and two scan-pin
-comparisons fail, as listed in `signoff/pending`. The partition's SRAM supply
+trunk, and routing, DRC, LVS, timing, clocks, antennas, slew and two
+scan-pin comparisons fail, as listed in `signoff/pending`. The partition's SRAM supply
 straps in the bands are now a pair every 90.72 um instead of 30.24 um, which
 took the top's global-route overflow from 5,914 gcells to 70 (run
-strap-trial); the partition is to be signed off whole again with them.
+strap-trial); the partition passed every check with them, in two runs, and
+is to be signed off in one whole run again.
 
 ![Routed top level, run third-pass](runs/third-pass/bangor_bae_routed.png)
 
@@ -60,7 +61,7 @@ strap-trial); the partition is to be signed off whole again with them.
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
 | Mutants caught, all and control | 85%, 70% | partition 93.3%, 95%; top 90%, 100% | bench, 8ac8bb1 |
 | Top placed utilization, east region | at most 65% (floorplan check) | 66.0%, 71.8% routed | third-pass |
-| IR drop sum of both levels | at most 3% | not read: the top's run had not ended | |
+| IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
 ideal clocks before the clock tree. What was run and what was not is in
