@@ -125,14 +125,13 @@ partition pin at most 3.0 ns after the block's pin, with the four pins within
 0.2 ns of each other. The registers on the partition's port paths stay within
 500 ps of the mean arrival, which is what the port budgets count from.
 
-The partition's tree has 1.777 ns of insertion and 0.276 ns of skew at the
-slow corner in its sign-off (run second-pass), and 1.799 ns and 0.268 ns in
-the flow's report with the thinned straps (run strap-trial). The insertion
-is about 0.2 ns over the 1.6 ns share, and that comes out of the 0.5 ns left
-over. In the same report the SRAM clock pins trail the flops' mean by
-0.020 ns, against the rule that they never trail. The
-port skew at sign-off is 0.168 ns (run second-pass). The partition's Liberty
-views carry its insertion, so the top balances its own registers against it.
+The partition's tree has 1.916 ns of mean insertion and 0.317 ns of skew at
+the slow corner in its sign-off (run seventh-pass), and 1.977 ns and
+0.311 ns in the flow's report. The insertion is about 0.3 ns over the 1.6 ns
+share, and that comes out of the 0.5 ns left over (review row 36). The port
+skew at sign-off is 0.180 ns and the worst clock slew 67 ps (run
+seventh-pass). The partition's Liberty views carry its insertion, so the top
+balances its own registers against it.
 
 IR-drop share
 -------------
@@ -140,9 +139,9 @@ IR-drop share
 Static drop is limited to 3% per rail over both levels. The partition's
 share is 2.0%, counted from its TopMetal1 supply pins to its cell rails, and
 the top's is 1.0%, counted from its TopMetal2 straps to the partition's
-TopMetal1 pins. The partition's sign-off gives 0.069% on VDD and 0.058% on
-VSS (run second-pass), and 0.069% with the thinned straps (run
-strap-trial). With the top's 0.317% (run third-pass) the sum is 0.386%.
+TopMetal1 pins. The partition's sign-off gives 0.069% (run seventh-pass).
+With the top's 0.317% (run third-pass) the sum is 0.386%. The top's share
+has not been measured in the 3.5:1 outline.
 
 Layers and bands left to the top
 --------------------------------
@@ -155,7 +154,8 @@ following:
 ============  =================================  ==================================
 Layer         Partition                          Top, over the partition
 ============  =================================  ==================================
-Metal1 to 4   Signals, rails, SRAM obstructions  Nothing
+Metal1 to 4   Signals, rails, SRAM obstructions  Obstructions only, to keep the
+                                                 global router off them
 Metal5        Signals outside the bands, SRAM    Signals in the two crossing bands
               straps inside them                 only, 488 free tracks in each
 TopMetal1     Supply pins                        Vias down to the supply pins, no
@@ -165,7 +165,7 @@ TopMetal2     Nothing                            Supply straps, joined to the
 ============  =================================  ==================================
 
 The bands lie over the two SRAM rows and span the partition's full width. In
-the abstract of run sixth-pass (770.40 x 1,341.90 um) the south band runs
+the abstract of run seventh-pass (770.40 x 1,341.90 um) the south band runs
 from 3.78 to 223.55 um and the north band from 1,118.35 to 1,338.12 um. The
 flow writes these heights beside the abstract (``bae_channel.bands.tcl``),
 and the top reads them from there. Inside a band the partition's only Metal5 shapes are its SRAM straps,
@@ -192,7 +192,5 @@ read. ``CHANNEL_LEF`` selects the LEF, by default the one that the flow
 writes. ``make check-budgets-fails`` shows it failing on a copy of this page
 with one shift budget changed and on a LEF with one extra pin.
 
-The check passed with the SDCs of this page's commit and the abstract of run
-strap-trial. That abstract has the old outline, but its pins and their edges
-are those of the reshaped partition, so the check has to be run again on the
-final abstract.
+The check passed with the SDCs of this page's commit, both on the flow's
+abstract and on the hand-off LEF of the routed partition (run seventh-pass).
