@@ -168,13 +168,18 @@ ends before using them stay in the FIFO for the beam's next dwell.
 
 While the active and the waiting beam both run at rates of 2/3 or below, a
 symbol written into a beam FIFO in cycle *n* is certainly available to a
-consumption in cycle *n* + 8 or later, and never to one before cycle *n* + 1.
+consumption in cycle *n* + 11 or later, and never to one before cycle *n* + 1.
 Between the two, availability depends on the read-ahead schedule and is not
 specified. The read-ahead keeps four symbols for the active beam and four for
 the waiting dwell, and two beams in one SRAM share its read port, so at higher
 rates a dwell start, which takes three symbols at once, can find symbols
-missing that are older. Keep each beam's nominal rate plus its
-window at 2/3 or below (80 Msymbol/s).
+missing that are older. At rates of 2/3 or below, the bound is set by a
+waiting beam that receives four symbols in consecutive cycles shortly before
+its start, while the active beam in the same SRAM takes two of every three
+reads. The old lane still reads in the start cycle, so the fourth symbol is
+read in the cycle after the start, and a strobe 10 cycles after its write can
+miss it. Keep each beam's nominal rate plus its window at 2/3 or below
+(80 Msymbol/s).
 
 Symbol-clock NCOs
 ~~~~~~~~~~~~~~~~~

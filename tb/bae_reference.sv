@@ -19,7 +19,7 @@ module bae_reference
   localparam int ISSUE_AHEAD = DWELL_LEAD - 2;
   localparam int APPLY_DELAY = LOOP_LATENCY + 1;
   localparam int LINK_DELAY = 2;
-  localparam int SURE_DELAY = 16;
+  localparam int SURE_DELAY = 11;
   localparam int READ_SLACK = 4;
   localparam int MAX_CHECKS = 4;
   localparam int RESET_EDGES = 3;

@@ -127,6 +127,9 @@ The load average is that of the whole machine (15 cores) during the run, which
 shared it with other flow runs, so the figures vary by several minutes between
 runs.
 
+The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min), within
+the 20 minutes allowed on 8 threads.
+
 ## Building
 
 | Target | Result |
