@@ -3,8 +3,21 @@ source flow/common.tcl
 source flow/back_end.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $level_dir/8_detail_route.odb
-read_spef $level_dir/8_detail_route.spef
+
+# The top repairs hold again in a second pass with the fast corner alone. With
+# both corners loaded, the fast corner's aclk takes the slow corner's latency up
+# to its divider, so hold into aclk registers reads up to 2 ns worse than
+# sign-off times it, one corner a session, and the repair gives up on it.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "repair"}]
+if {$pass eq "fast_hold"} {
+  set stage 9_eco_hold
+  load_checkpoint $level_dir/9_eco.odb fast
+  read_spef $level_dir/9_eco.spef
+} else {
+  set stage 9_eco
+  load_checkpoint $level_dir/8_detail_route.odb
+  read_spef $level_dir/8_detail_route.spef
+}
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,14 +38,20 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set net_before [$net getName] [net_pins $net]
 }
-report_stage 9_eco_before
+if {$pass eq "fast_hold"} {
+  puts [format "%s_before: fast corner worst hold %.3f ns" $stage [worst_slack -min]]
+} else {
+  report_stage 9_eco_before
+}
 
 # Repair the misses that remain with routed parasitics. The flow's extraction
 # reads some paths faster than sign-off's, so setup may be repaired against a
 # larger uncertainty, and the constraints are read again after it.
 global_route -start_incremental
-repair_design
-if {![info exists repair(setup)] || $repair(setup)} {
+if {$pass eq "repair"} {
+  repair_design
+}
+if {$pass eq "repair" && (![info exists repair(setup)] || $repair(setup))} {
   if {[info exists repair(eco_setup_uncertainty_ns)]} {
     set_clock_uncertainty -setup $repair(eco_setup_uncertainty_ns) [all_clocks]
   }
@@ -125,11 +144,16 @@ file delete $level_dir/9_eco_routes.def
 puts "eco: wires of $extended more nets with extended ends destroyed"
 
 # Route the touched nets again
-global_route -end_incremental -congestion_report_file $level_dir/9_eco.congestion.rpt
-route_in_detail 9_eco
+global_route -end_incremental -congestion_report_file $level_dir/$stage.congestion.rpt
+route_in_detail $stage
 
 # Write the database before extraction, which drops the router's patches
 write_db $level_dir/9_eco.odb
 annotate_routed 9_eco
-report_clock_tree 9_eco
-report_stage 9_eco
+report_clock_tree $stage
+if {$pass eq "fast_hold"} {
+  report_checks -path_delay min -group_path_count 3 -digits 3 > $level_dir/$stage.timing.rpt
+  puts [format "%s: fast corner worst hold %.3f ns, setup %.3f ns" $stage [worst_slack -min] [worst_slack -max]]
+} else {
+  report_stage 9_eco
+}

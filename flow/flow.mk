@@ -172,8 +172,14 @@ $(FLOW_DIR)/%/8_detail_route.spef: $(FLOW_DIR)/%/8_detail_route.odb ;
 $(FLOW_DIR)/%/9_eco.stamp: $(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef flow/eco.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)
 
+# The top adds a hold pass with the fast corner alone (see flow/eco.tcl)
+eco_passes_bae_channel := repair
+eco_passes_bangor_bae := repair fast_hold
+
 $(FLOW_DIR)/%/9_eco.odb: $(FLOW_DIR)/%/9_eco.stamp
-	$(call flow_env,$*) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/9_eco.log
+	for pass in $(eco_passes_$*); do \
+	  $(call flow_env,$*) ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/9_eco_$$pass.log || exit 1; \
+	done
 
 # Fill, final database, netlist, DEF and parasitics
 $(FLOW_DIR)/%/10_finish.stamp: $(FLOW_DIR)/%/9_eco.odb flow/finish.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
