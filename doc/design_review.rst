@@ -409,13 +409,18 @@ reshaped design yet.
    * - 43
      - With the slow and fast corners loaded together, the flow gives
        ``aclk`` the slow corner's source latency at the fast corner as well
-       (3.56 ns against about 1.3 ns), so its hold repair buffers paths into
-       ``aclk`` registers that meet hold.
-     - low
-     - None in the flow. Sign-off times one corner a session. The extra
-       buffers are bounded by the repair's setup margin.
-     - run seventh-pass, run E: worst flow hold -1.789 ns on
-       ``request_address[4]``, open
+       (3.62 ns against 1.75 ns), so the flow reads hold into ``aclk``
+       registers up to 2.27 ns short. The global-route stage's hold repair
+       then gives up without a buffer, and real fast-corner misses stay:
+       timed with the fast corner alone, ``aclk`` arrives 0.56 ns after the
+       core leaves and hold misses by 0.310 ns (func) and 0.414 ns (shift).
+     - high
+     - The top's ECO adds a hold pass with the fast corner loaded alone
+       (``ECO_PASS=fast_hold``). The cause, a tree matched at the slow corner
+       with delay cells that scale differently from buffers, stays.
+     - run eighth-pass: fast-corner timing of run I's global-route
+       database; the pass on a copy of the partition; the pass on the top,
+       open
    * - 44
      - Leaf delay cells added after cells were taken out through the
        database stopped the resizer with EST-0104, and cells written through
@@ -424,5 +429,28 @@ reshaped design yet.
      - Each leaf pass inserts with the resizer first and takes cells out
        after its insertions, and the parasitics are read again before the
        next pass.
-     - run E's database: the match and a timing repair after it run clean;
-       a global-route stage with it, open (run seventh-pass)
+     - run E's database: the match and a timing repair after it run clean
+       (run seventh-pass); run I's global-route stage ran to the end from
+       ``make`` (run eighth-pass)
+   * - 45
+     - The specification promised that a symbol written into a beam FIFO is
+       certainly available 8 cycles later at rates of 2/3 or below. The RTL
+       misses it up to 10 cycles after the write (a four-symbol burst into
+       the waiting beam while the active beam in the same SRAM takes two reads
+       in three), and the bench's reference checked only from 16 cycles.
+     - medium
+     - The specification gives 11 cycles, with the worst case, and the
+       reference checks from 11.
+     - run eighth-pass: exhaustive search on a model of the two lanes,
+       random search on the partition RTL (four seeds), the top bench's
+       eleven tests over ten seeds, and a directed burst at the bound
+   * - 46
+     - The global-route stage's antenna repair left a wire on 57,438 nets
+       once it inserted jumpers, and the detailed router took them as routes
+       at gcell centres and stopped with DRT-1231 on 69 pins that they
+       crossed (run I).
+     - high
+     - The detailed-route stage removes every wire but the clock trunk's
+       before routing.
+     - run eighth-pass: run I stopped, run J routed past the same point with
+       no DRT-1231

@@ -8,6 +8,19 @@ if {![grt::have_routes]} {
   error "detail_route: $level_dir/7_global_route.odb holds no global routes"
 }
 
+# Remove the global router's wires. Once its antenna repair inserts jumpers, it
+# leaves a wire on almost every net, and the detailed router takes them as
+# routes and stops on pins that they cross (DRT-1231). The clock trunk keeps the
+# wires of its own stage.
+set trunk_nets [trunk_net_names]
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $trunk_nets} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "detail_route: global-route wires of $cleared nets removed, [llength $trunk_nets] trunk nets kept"
+
 # Place decap at the drop's hot spots before routing, where the router keeps
 # Metal1 clear of them; the final fill has none
 set_pdnsim_net_voltage -net VDD -voltage 1.08
