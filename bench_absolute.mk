@@ -241,3 +241,105 @@ bench-dpll-disabled-fails: $(BENCH_ABSOLUTE_DIR)/lock_off/obj/bench
 	  grep -q "$$pattern" $(BENCH_ABSOLUTE_DIR)/lock_off.log || { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
 	done
 	@echo "$@: the reads of STATUS with the DPLL off and after its disable failed on DPLL_LOCKED, as they must"
+
+# Beam enable cleared at a dwell start
+
+.PHONY: bench-lane-flush bench-lane-flush-fails
+
+lane_rtl_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bae_channel.json"))["files"]))')
+lane_sram_models := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+# Build the partition bench lane_flush_tb on the RTL in directory $(1), into $(2)
+define lane_flush_build
+	@mkdir -p $(2)
+	test -n "$(lane_rtl_files)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+	  --Mdir $(2) --top-module lane_flush_tb -o bench \
+	  $(lane_sram_models) tb/clock_gate_cell.sv $(patsubst rtl/%,$(1)/%,$(lane_rtl_files)) tb/lane_flush_tb.sv \
+	  > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# Run bench $(1) into log $(2)
+define lane_flush_run
+	@echo "bench: $(1), log $(2)"
+	$(1) +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1 || true
+	grep -m 24 '^lane_flush: \|^ERROR' $(2) || true
+	grep '^BENCH' $(2) || true
+endef
+
+# Bad RTL: a flush reloads a lane that a dwell start or command drops in the
+# same cycle, as the mutant check's survivor in the lane load does
+$(BENCH_ABSOLUTE_DIR)/lane_kept/rtl/dwell_control.sv: rtl/dwell_control.sv $(lane_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed 's/^    assign lane_load\[l\] = !lane_drop\[l\] && (command_load || flush_load);$$/    assign lane_load[l] = (command_load || flush_load);/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+
+$(BENCH_ABSOLUTE_DIR)/lane_flush/obj/bench: $(lane_rtl_files) tb/lane_flush_tb.sv tb/clock_gate_cell.sv
+	$(call lane_flush_build,rtl,$(BENCH_ABSOLUTE_DIR)/lane_flush/obj)
+
+$(BENCH_ABSOLUTE_DIR)/lane_kept/obj/bench: $(BENCH_ABSOLUTE_DIR)/lane_kept/rtl/dwell_control.sv tb/lane_flush_tb.sv \
+  tb/clock_gate_cell.sv
+	$(call lane_flush_build,$(BENCH_ABSOLUTE_DIR)/lane_kept/rtl,$(BENCH_ABSOLUTE_DIR)/lane_kept/obj)
+
+# Run it on the RTL, which must pass
+bench-lane-flush: $(BENCH_ABSOLUTE_DIR)/lane_flush/obj/bench
+	$(call lane_flush_run,$<,$(BENCH_ABSOLUTE_DIR)/lane_flush.log)
+	grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/lane_flush.log && ! grep -q '^BENCH FAIL' $(BENCH_ABSOLUTE_DIR)/lane_flush.log
+
+# On the bad copy the old lane gives up its read in the start cycle, so the
+# new beam's fourth symbol arrives a cycle earlier and its samples change
+bench-lane-flush-fails: $(BENCH_ABSOLUTE_DIR)/lane_kept/obj/bench
+	$(call lane_flush_run,$<,$(BENCH_ABSOLUTE_DIR)/lane_kept.log)
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/lane_kept.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	grep -q 'clearing beam 0 in the start cycle changes the samples' $(BENCH_ABSOLUTE_DIR)/lane_kept.log || \
+	  { echo "$@: no changed samples after the enable cleared in the start cycle"; exit 1; }
+	@echo "$@: the samples changed with the enable cleared in the start cycle, as they must"
+
+# Symbols written 11 cycles before their consumption
+
+.PHONY: bench-fifo-edge bench-fifo-edge-fails
+
+BENCH_EDGE_SEEDS ?= 1 2 3 4
+bench_edge_logs := $(addprefix $(BENCH_ABSOLUTE_DIR)/fifo_edge_s,$(addsuffix .log,$(BENCH_EDGE_SEEDS)))
+
+# Bad RTL: each read-ahead lane sees a write one cycle late, so every symbol
+# is read, and can be consumed, one cycle later than in the RTL
+$(BENCH_ABSOLUTE_DIR)/late_read/rtl/read_ahead_lane.sv: rtl/read_ahead_lane.sv $(bench_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed 's/^  assign unread = read_pointer != write_pointer\[beam\];$$/  logic [CHANNEL_BEAMS-1:0][POINTER_BITS-1:0] written_before; always_ff @(posedge clk) written_before <= write_pointer; assign unread = read_pointer != written_before[beam] \&\& read_pointer != write_pointer[beam];/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+	test "$$(diff $< $@ | grep '^<')" = '<   assign unread = read_pointer != write_pointer[beam];'
+
+$(BENCH_ABSOLUTE_DIR)/late_read/obj/bench: $(BENCH_ABSOLUTE_DIR)/late_read/rtl/read_ahead_lane.sv $(bench_tb_files) \
+  tb/clock_gate_cell.sv
+	$(call bench_absolute_build,$(BENCH_ABSOLUTE_DIR)/late_read/rtl,$(BENCH_ABSOLUTE_DIR)/late_read/obj)
+
+# Run fifo_edge on the RTL over the seeds, which must all pass
+bench-fifo-edge: $(BENCH_ABSOLUTE_DIR)/rtl/obj/bench
+	@for seed in $(BENCH_EDGE_SEEDS); do \
+	  log=$(BENCH_ABSOLUTE_DIR)/fifo_edge_s$$seed.log; \
+	  echo "bench: $< +test=fifo_edge seed $$seed, log $$log"; \
+	  $< +verilator+seed+$$seed +test=fifo_edge +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  grep -m 8 '^ERROR\|^fifo_edge: channel [0-9], [0-9]* bursts' $$log || true; \
+	  echo "bench-fifo-edge: seed $$seed $$(grep '^BENCH' $$log)"; \
+	done
+	@! grep -L '^BENCH PASS' $(bench_edge_logs) | grep .
+	@! grep -l '^BENCH FAIL' $(bench_edge_logs) | grep .
+
+# On the bad copy a symbol written 11 cycles before its consumption is missed
+# after some bursts, so the samples that follow must differ from the model's
+bench-fifo-edge-fails: $(BENCH_ABSOLUTE_DIR)/late_read/obj/bench
+	@echo "bench: $< +test=fifo_edge, log $(BENCH_ABSOLUTE_DIR)/late_read.log"
+	$< +verilator+seed+1 +test=fifo_edge +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_ABSOLUTE_DIR)/late_read.log 2>&1 || true
+	grep -m 8 '^ERROR' $(BENCH_ABSOLUTE_DIR)/late_read.log || true
+	grep '^BENCH' $(BENCH_ABSOLUTE_DIR)/late_read.log || true
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/late_read.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	for pattern in 'channel [0-9] pin cycle .*: sample .* expected' \
+	  'fifo_edge: burst [0-9]*: [0-9]* model errors while symbols written 11 cycles before their consumption were used'; do \
+	  grep -q "$$pattern" $(BENCH_ABSOLUTE_DIR)/late_read.log || { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
+	done
+	@echo "$@: the samples after bursts written 11 cycles ahead differed from the model's, as they must"

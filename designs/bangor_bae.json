@@ -75,7 +75,8 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=dpll",
-      "+test=axi"
+      "+test=axi",
+      "+test=fifo_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -267,6 +267,7 @@ module bangor_bae_tb;
   localparam int FEED_OFF = 0;
   localparam int FEED_PACED = 1;
   localparam int FEED_LIST = 2;
+  localparam int FEED_EDGE = 3;
 
   int feed_mode [4];
   logic [7:0] feed_beams [4];
@@ -278,6 +279,12 @@ module bangor_bae_tb;
   longint symbols_sent [NUM_BEAMS];
   longint ready_low_cycles [4];
   bit count_ready_low = 0;
+
+  // fifo_edge streams: one active and one waiting beam per channel
+  logic [2:0] edge_active [4];
+  logic [2:0] edge_waiting [4];
+  longint edge_offers [4][$];
+  bit edge_quiet [4];
 
   initial begin
     for (int ch = 0; ch < 4; ch++) begin
@@ -315,6 +322,23 @@ module bangor_bae_tb;
       beam = list_beam[ch].pop_front();
       data = list_data[ch].pop_front();
       return 1;
+    end
+    if (feed_mode[ch] == FEED_EDGE) begin
+      if (edge_offers[ch].size() > 0 && edge_offers[ch][0] <= cycle) begin
+        if (edge_offers[ch][0] != cycle || !fr_ready[ch])
+          fail($sformatf("fifo_edge: channel %0d offers a burst symbol in cycle %0d, planned for %0d with ready %b", ch,
+                         cycle, edge_offers[ch][0], fr_ready[ch]));
+        void'(edge_offers[ch].pop_front());
+        beam = edge_waiting[ch];
+        data = random_symbol();
+        return 1;
+      end
+      if (!edge_quiet[ch] && estimated_level(8 * ch + int'(edge_active[ch])) < 100) begin
+        beam = edge_active[ch];
+        data = random_symbol();
+        return 1;
+      end
+      return 0;
     end
     if (feed_mode[ch] == FEED_PACED) begin
       int chosen;
@@ -1584,6 +1608,248 @@ module bangor_bae_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // FIFO availability bound
+  // ---------------------------------------------------------------
+
+  // Each channel's waiting beam gets a burst of four symbols before every
+  // start, timed from the model's NCO phase so that its last symbol is
+  // consumed exactly EDGE_GAP cycles after its write, and the others no
+  // sooner. The active beam shares the waiting beam's SRAM and also runs at
+  // or just below 2/3, so it takes two of every three reads.
+  localparam int EDGE_GAP = 11;
+  localparam int EDGE_BURSTS = 16;
+  localparam int EDGE_SPLIT_NS = 900;
+
+  // framer transfer to FIFO write, with the link idle
+  localparam int EDGE_LINK_DELAY = 2;
+
+  // A period of 217.2 cycles moves each start against the strobes from pass
+  // to pass.
+  localparam int EDGE_PERIOD_NS = 1810;
+
+  // rates of the active (0) and the waiting (1) beam
+  logic [1:0][23:0] edge_rate [4];
+
+  bit edge_on = 0;
+  longint edge_issue = -1;
+  longint edge_check_at = -1;
+  int edge_errors_before;
+  int edge_plans = 0;
+  int edge_bursts [4];
+  int edge_skipped [4];
+  bit edge_open [4];
+  bit edge_strobe_seen [4];
+  longint edge_release [4];
+  longint edge_start [4];
+  longint edge_write [4][4];
+  longint edge_consume [4][4];
+  int edge_first [4];
+
+  // cycles in which a dwell starting in cycle start consumes its first four
+  // symbols, from the beam's phase after cycle from; return how many were found
+  function automatic int consumptions(input logic [23:0] phase, input logic [23:0] rate, input longint from,
+                                      input longint start, output longint consume [4]);
+    logic [24:0] sum;
+    int k;
+    k = 0;
+    consume = '{-1, -1, -1, -1};
+    for (longint n = from + 1; n < start + 64 && k < 4; n++) begin
+      sum = {1'b0, phase} + {1'b0, rate};
+      phase = sum[23:0];
+      if (n == start) begin
+        consume[0] = n;
+        consume[1] = n;
+        k = 2;
+      end
+      if (n >= start && sum[24]) begin
+        consume[k] = n;
+        k++;
+      end
+    end
+    return k;
+  endfunction
+
+  // plan one burst per channel for the dwell start in cycle start
+  function automatic void plan_bursts(input longint start);
+    longint last;
+    int planned;
+    last = start;
+    planned = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      int g;
+      bit agreed;
+      longint consume [4];
+      longint other [4];
+      longint write [4];
+      g = 8 * ch + int'(edge_waiting[ch]);
+
+      // The model must hold none of the beam's symbols, so that the burst is
+      // the first four that the dwell takes, and every phase that it still
+      // keeps for the beam must give the same consumption cycles.
+      agreed = reference.candidates(g) > 0 && reference.beam_level(g) == 0 && reference.in_flight[g] == 0;
+      for (int h = 0; agreed && h < reference.candidates(g); h++) begin
+        if (consumptions(reference.beams[g][h].phase, edge_rate[ch][1], reference.model_cycle, start, other) < 4)
+          agreed = 0;
+        if (h == 0) consume = other;
+        for (int j = 0; j < 4; j++) if (other[j] != consume[j]) agreed = 0;
+      end
+      if (!agreed) begin
+        edge_skipped[ch]++;
+        continue;
+      end
+
+      // write the last symbol EDGE_GAP cycles ahead, the others as late as order allows
+      write[3] = consume[3] - EDGE_GAP;
+      for (int j = 2; j >= 0; j--)
+        write[j] = consume[j] - EDGE_GAP < write[j + 1] ? consume[j] - EDGE_GAP : write[j + 1] - 1;
+      if (write[0] - EDGE_LINK_DELAY <= cycle) begin
+        fail($sformatf("fifo_edge: channel %0d plans its burst for cycle %0d too late", ch, start));
+        continue;
+      end
+      edge_offers[ch].delete();
+      for (int j = 0; j < 4; j++) edge_offers[ch].push_back(write[j] - EDGE_LINK_DELAY);
+      edge_quiet[ch] = 1;
+      edge_release[ch] = consume[3] + 2;
+
+      // keep what the checks after the burst need
+      edge_open[ch] = 1;
+      edge_strobe_seen[ch] = 0;
+      edge_start[ch] = start;
+      edge_write[ch] = write;
+      edge_consume[ch] = consume;
+      edge_first[ch] = int'(symbols_sent[g]);
+      edge_bursts[ch]++;
+      planned++;
+      if (consume[3] > last) last = consume[3];
+    end
+    edge_plans++;
+    edge_errors_before = reference.errors;
+    edge_check_at = last + 8;
+    $display("cycle %0d: burst %0d, %0d channels, for the dwell start in cycle %0d", cycle, edge_plans, planned, start);
+  endfunction
+
+  // Check that every burst was written, started and consumed as planned,
+  // and that the model found nothing wrong while the bursts were used.
+  function automatic void check_bursts();
+    for (int ch = 0; ch < 4; ch++) begin
+      int g;
+      if (!edge_open[ch]) continue;
+      edge_open[ch] = 0;
+      g = 8 * ch + int'(edge_waiting[ch]);
+      for (int j = 0; j < 4; j++) begin
+        if (edge_first[ch] + j >= reference.symbol_cycle[g].size())
+          fail($sformatf("fifo_edge: channel %0d, symbol %0d of burst %0d never reached the FIFO", ch, j, edge_plans));
+        else if (reference.symbol_cycle[g][edge_first[ch] + j] != edge_write[ch][j])
+          fail($sformatf("fifo_edge: channel %0d, symbol %0d of burst %0d written in cycle %0d, planned %0d", ch, j,
+                         edge_plans, reference.symbol_cycle[g][edge_first[ch] + j], edge_write[ch][j]));
+      end
+      if (reference.start_log[g].size() == 0 || reference.start_log[g][reference.start_log[g].size() - 1] != edge_start[ch])
+        fail($sformatf("fifo_edge: channel %0d did not start beam %0d in cycle %0d", ch, g, edge_start[ch]));
+      if (!edge_strobe_seen[ch])
+        fail($sformatf("fifo_edge: channel %0d, beam %0d had no strobe in cycle %0d for the last symbol of burst %0d", ch,
+                       g, edge_consume[ch][3], edge_plans));
+    end
+    if (reference.errors != edge_errors_before)
+      fail($sformatf("fifo_edge: burst %0d: %0d model errors while symbols written %0d cycles before their consumption were used",
+                     edge_plans, reference.errors - edge_errors_before, EDGE_GAP));
+  endfunction
+
+  // The model steps one cycle at every falling edge, so each strobe of a
+  // beam stays in last_strobe for at least one edge.
+  always @(negedge clk) begin
+    for (int ch = 0; ch < 4; ch++) begin
+      if (edge_open[ch] && reference.last_strobe[8 * ch + int'(edge_waiting[ch])] == edge_consume[ch][3])
+        edge_strobe_seen[ch] = 1;
+    end
+    if (edge_on && reference.running && reference.issue_planned && reference.next_entry == 1
+        && reference.issue_lo != edge_issue && edge_check_at < 0) begin
+      edge_issue = reference.issue_lo;
+      if (reference.issue_hi != reference.issue_lo || reference.issue_late)
+        fail($sformatf("fifo_edge: entry 1 issues in cycles %0d to %0d", reference.issue_lo, reference.issue_hi));
+      else
+        plan_bursts(reference.issue_lo + DWELL_LEAD);
+    end
+    if (edge_check_at >= 0 && reference.model_cycle >= edge_check_at) begin
+      check_bursts();
+      edge_check_at = -1;
+    end
+    for (int ch = 0; ch < 4; ch++) begin
+      if (edge_quiet[ch] && edge_offers[ch].size() == 0 && cycle > edge_release[ch]) edge_quiet[ch] = 0;
+    end
+  end
+
+  task automatic test_fifo_edge();
+    logic [47:0] epoch;
+    logic [3:0][2:0] active_beams;
+    logic [3:0][2:0] waiting_beams;
+    int fewest;
+
+    edge_active = '{3'd0, 3'd0, 3'd4, 3'd6};
+    edge_waiting = '{3'd1, 3'd1, 3'd5, 3'd7};
+    edge_rate = '{{24'hAA_AAAA, 24'hAA_AAAA}, {24'hAA_0000, 24'hAA_0000}, {24'hAA_0000, 24'hAA_AAAA},
+                  {24'hAA_AAAA, 24'hAA_0000}};
+    for (int ch = 0; ch < 4; ch++) begin
+      edge_bursts[ch] = 0;
+      edge_skipped[ch] = 0;
+      edge_open[ch] = 0;
+      edge_strobe_seen[ch] = 0;
+      edge_quiet[ch] = 0;
+      edge_offers[ch].delete();
+    end
+    watchdog_limit = 12000;
+    bring_up(0);
+
+    // write the rates after random waits, so that the NCO phases differ from seed to seed
+    for (int ch = 0; ch < 4; ch++) begin
+      active_beams[ch] = edge_active[ch];
+      waiting_beams[ch] = edge_waiting[ch];
+      wait_cycles($urandom_range(0, 15));
+      write_channel(ch, WORD_NOMINAL_RATE + int'(edge_active[ch]), {8'd0, edge_rate[ch][0]});
+      wait_cycles($urandom_range(0, 15));
+      write_channel(ch, WORD_NOMINAL_RATE + int'(edge_waiting[ch]), {8'd0, edge_rate[ch][1]});
+      $display("fifo_edge: channel %0d, beam %0d active at %h, beam %0d waiting at %h", ch, edge_active[ch],
+               edge_rate[ch][0], edge_waiting[ch], edge_rate[ch][1]);
+    end
+    enable_channels(16'h0);
+
+    // fill the active beams, and give each waiting beam symbols for its first dwell
+    for (int ch = 0; ch < 4; ch++) begin
+      feed_mode[ch] = FEED_LIST;
+      send_list(ch, int'(edge_active[ch]), 100);
+      send_list(ch, int'(edge_waiting[ch]), 30);
+    end
+    for (int ch = 0; ch < 4; ch++) wait_list_empty(ch);
+
+    // active beams from offset 0, waiting beams from EDGE_SPLIT_NS
+    write_entry(0, 0, 4'hF, active_beams);
+    write_entry(1, EDGE_SPLIT_NS, 4'hF, waiting_beams);
+    write_reg(ADDR_PLAN_LENGTH, 2);
+    write_reg(ADDR_PLAN_PERIOD, EDGE_PERIOD_NS);
+    for (int ch = 0; ch < 4; ch++) feed_mode[ch] = FEED_EDGE;
+    edge_on = 1;
+    arm_swap();
+    run_plan_after(2000, epoch);
+    $display("cycle %0d: plan running from epoch %0d, bursts %0d cycles ahead of their consumption", cycle, epoch,
+             EDGE_GAP);
+
+    // run until every channel has had its bursts checked
+    forever begin
+      fewest = edge_bursts[0];
+      for (int ch = 1; ch < 4; ch++) if (edge_bursts[ch] < fewest) fewest = edge_bursts[ch];
+      if (fewest >= EDGE_BURSTS || cycle >= watchdog_limit - 1000) break;
+      @(negedge clk);
+    end
+    edge_on = 0;
+    while (edge_check_at >= 0 && cycle < watchdog_limit) @(negedge clk);
+    for (int ch = 0; ch < 4; ch++) begin
+      $display("fifo_edge: channel %0d, %0d bursts, %0d dwells of beam %0d without one", ch, edge_bursts[ch],
+               edge_skipped[ch], 8 * ch + int'(edge_waiting[ch]));
+      if (edge_bursts[ch] < EDGE_BURSTS)
+        fail($sformatf("fifo_edge: channel %0d had %0d bursts, fewer than %0d", ch, edge_bursts[ch], EDGE_BURSTS));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // counters
   // ---------------------------------------------------------------
 
@@ -2316,6 +2582,7 @@ module bangor_bae_tb;
       "dpll": test_dpll();
       "axi": test_axi();
       "counters": test_counters();
+      "fifo_edge": test_fifo_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -38,7 +38,11 @@ Open beyond `signoff/pending`, from run seventh-pass and its reviews:
   under a legal reset by simulation (`make bench-lost-resets`, with
   `bench-lost-resets-fails` catching a `rate_window` that keeps its value),
   not by proof. The partition's control draw keeps survivor 100
-  (`dwell_control.sv` line 168, `!lane_drop[l]` stuck at 1) without a test.
+  (`dwell_control.sv` line 168, `!lane_drop[l]` stuck at 1). Its only effect
+  is a symbol available one cycle sooner inside the window that the
+  specification leaves open, so no test written from the specification can
+  catch it. `make bench-lane-flush` holds the RTL to its own read order there
+  and `bench-lane-flush-fails` catches the mutant, outside the sign-off.
 - The review rows marked open in `doc/design_review.rst`.
 
 The RTL was frozen at commit 05b0354. Two changes followed: the top joins
@@ -145,7 +149,7 @@ the 20 minutes allowed on 8 threads.
 | `make scan-shift fourstate` | Scan shift through every chain of the flat netlist, and the four-state reset run in Icarus |
 | `make equiv-rtl` | Equivalence of the changed RTL modules to a base commit |
 | `make equiv-scan-join` | The top with the partitions' chains joined, proven equal to the frozen top outside the scan connections |
-| `make bench-absolute bench-counters-reset bench-lost-resets` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, and the mutant survivors' lost resets |
+| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, and a beam flushed at a dwell start (each with a `-fails` twin) |
 | `make check-budgets` | The partition budgets page against both partition SDCs and the LEF |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty and SPEF per corner, netlists and SDCs of both levels from the final databases, with a manifest |
 | `make handoff-liberty-check RUN=NAME` | The top timed with the partition's Liberty view and flat, per corner and mode |
