@@ -147,7 +147,7 @@ $(FLOW_DIR)/$(TOP)/6_trunk.spef: $(FLOW_DIR)/$(TOP)/6_trunk.odb ;
 
 # Global routing with antenna repair; the top also protects the partitions' inputs
 route_scripts_bae_channel := flow/back_end.tcl
-route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl flow/top_clock.tcl
+route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl flow/top_clock.tcl flow/bangor_bae_route_regions.tcl
 route_input_bae_channel := $(FLOW_DIR)/$(PARTITION)/6_cts.odb
 route_input_bangor_bae := $(FLOW_DIR)/$(TOP)/6_trunk.odb $(FLOW_DIR)/$(TOP)/6_trunk.spef
 

@@ -13,6 +13,11 @@ foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Regional capacity of the level's own, where it has any
+if {[file exists flow/${level}_route_regions.tcl]} {
+  source flow/${level}_route_regions.tcl
+}
+
 # Protect the partitions' inputs, whose abstract has no antenna values
 if {[info exists route(partition_antennas)]} {
   source flow/partition_antennas.tcl
