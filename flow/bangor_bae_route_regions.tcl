@@ -4,7 +4,7 @@
 # The grid's via arrays under every TopMetal1 strap and the TopVia1 pads of
 # each turn take far more of that Metal5 than the global router counts. At
 # the full count it filled the east SRAM's Metal5 with the east region's own
-# nets to 38% of its tracks, and the detailed router left 2,196 Metal5 shorts
+# nets to 38% of its tracks, and the detailed router left 2,131 Metal5 shorts
 # there after seven iterations (run eighth-pass, run J). Keep 30% of Metal5
 # and half of TopMetal1 over both SRAMs.
 set plan_region_adjustment {Metal5 0.7 TopMetal1 0.5}

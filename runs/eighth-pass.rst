@@ -101,9 +101,9 @@ Iteration  Violations  Metal5 shorts         Metal2 shorts
 =========  ==========  ====================  ====================
 
 The router's report after iteration 7 places 2,196 of the 2,500 violations
-as Metal5 shorts, 2,066 of them at x 3,690 to 3,880 um and y 350 to 1,100 um,
-which is the east plan SRAM (``u_plan_memory.u_bank1``). 535 of them are
-against the supply's via arrays, which the grid drops under every TopMetal1
+as Metal5 shorts, 2,131 of them within the outline of the east plan SRAM
+(``u_plan_memory.u_bank1``, x 3,687.84 to 3,879.18 um, y 325.08 to
+1,109.56 um). 479 of those are against the supply's via arrays, which the grid drops under every TopMetal1
 strap (2.2 x 2.81 um of Metal5 every 11.24 um, in columns 25.2 um apart), and
 the rest between the east region's own signal nets. Over an SRAM the top has
 only Metal5 across and TopMetal1 along, and each turn between them needs a
