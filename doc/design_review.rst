@@ -253,10 +253,13 @@ reshaped design yet.
        Timing-driven placement kept 25,560 buffers from repairs on a
        half-spread placement (224,000 um2).
      - medium
-     - Global placement keeps no buffers from its own repairs
-       (``keep_resize_below_overflow`` 0), and the placement stage repairs on
-       the legal placement.
-     - floorplan check's utilization item, open
+     - Global placement keeps only the buffers of its repairs below 30%
+       overflow (``keep_resize_below_overflow`` 0.3), since with none kept
+       the place stage left setup at -3.9 ns (run sixth-pass).
+     - floorplan check's utilization item on run I's global-route database:
+       68.0% against 65%, of which global placement's fanout and slew
+       buffers are about 130,000 um2 and the clock tree's buffers about
+       70,000 um2 (run eighth-pass), open
    * - 25
      - The partitions' scan inputs were tied low in the RTL and joined at
        layout, so the equivalence and RTL checks failed ``macros``.
@@ -454,3 +457,14 @@ reshaped design yet.
        before routing.
      - run eighth-pass: run I stopped, run J routed past the same point with
        no DRT-1231
+   * - 47
+     - The global router counted the full Metal5 over the plan SRAMs, where
+       the supply's via arrays under every TopMetal1 strap and the TopVia1
+       pads of each turn leave far fewer tracks. It filled the east SRAM's
+       Metal5 with the east region's own nets, and the detailed router left
+       2,131 Metal5 shorts there.
+     - high
+     - The top's global route keeps 30% of Metal5 and half of TopMetal1 over
+       both plan SRAMs (``flow/bangor_bae_route_regions.tcl``).
+     - run eighth-pass, run J: 2,500 violations after seven iterations; the
+       global route with the fix, open

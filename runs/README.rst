@@ -23,6 +23,8 @@ sixth-pass   bangor_bae   placement  +0.005    0.000     -0.466     not run     
 seventh      bae_channel  sign-off   +0.354    0.000     +0.039     0           0        21,074       1,015,166
 seventh F    bangor_bae   placement  -0.194    -4.417    -0.534     40          not run  not counted  6,363,827
 seventh G2   bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,363,827
+eighth I     bangor_bae   gl. route  +0.621    0.000     -2.267     0           not run  not counted  6,363,827
+eighth J     bangor_bae   det.route  see rec.  see rec.  see rec.   0           2,500    not counted  6,363,827
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -30,7 +32,9 @@ clock tree built; the top's DRC column there counts the detailed router's
 violations. The strap trial's partition row is the flow's report after
 extraction, and its top row the clock tree stage's. The two sixth-pass top
 rows are runs A and B of that record; the seventh-pass top rows are runs F
-and G2 of its record.
+and G2 of its record. Run I's hold is the flow's, with both corners loaded
+(see its record for the fast corner alone), and run J's DRC column is the
+detailed router's count when it was stopped.
 
 Records
 -------
@@ -59,5 +63,9 @@ Records
   input stations spread by channel, the bands' Metal5 opened to the top's
   global router, the leaf balance of the top's tree mended, and the top's
   first global route without overflow.
+* ``eighth-pass.rst``: the top's global-route stage from ``make``, its
+  detailed route stopped first on the global router's wires and then on
+  Metal5 shorts over the east plan SRAM, the fast-corner hold misses into
+  ``aclk`` registers, and the east region's cell area by stage.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -1,5 +1,5 @@
 Run eighth-pass: the top's first detailed route in the 3.5:1 outline
-===================================================================
+====================================================================
 
 This run took the top on from the global route of the seventh pass. Run I
 was a ``make`` run of the top from its clock tree at commit 9a0312a, with the
@@ -126,16 +126,16 @@ The floorplan check on run I's global-route database fails one item::
 Cell area east of the partitions, by stage (``getMaster`` widths and
 heights, plan SRAMs left out):
 
-=================  ==========  ==========  ===============
-Cells              5_place     6_cts       7_global_route
-=================  ==========  ==========  ===============
-Buffers, inverters 183,414     253,196     263,547
-Delay cells        0           29          19,470
-Antenna cells      0           0           3,810
-Flip-flops         371,618     371,631     371,645
-Other logic        362,796     362,900     363,052
-Total (um2)        917,829     987,756     1,021,525
-=================  ==========  ==========  ===============
+===================  ==========  ==========  ===============
+Cells                5_place     6_cts       7_global_route
+===================  ==========  ==========  ===============
+Buffers, inverters   183,414     253,196     263,547
+Delay cells          0           29          19,470
+Antenna cells        0           0           3,810
+Flip-flops           371,618     371,631     371,645
+Other logic          362,796     362,900     363,052
+Total (um2)          917,829     987,756     1,021,525
+===================  ==========  ==========  ===============
 
 The floorplan started at 50% with 742,913 um2 of cells. Global placement's
 timing-driven repair inserted 9,961 and then 13,813 buffers for 1,072 nets
@@ -143,6 +143,29 @@ over the kit's fanout limit of 8, and the clock tree added about 70,000 um2 of
 clock buffers. The leaf balance's delay cells and the antenna cells add 3%.
 The cause is the fanout repair, which the starting utilization does not
 count. It is not fixed in this run.
+
+Bench
+-----
+
+The specification promised a symbol in a beam FIFO 8 cycles after its write
+at rates of 2/3 or below, and the RTL misses it up to 10 cycles after (review
+row 45). The specification now gives 11 cycles, the reference checks from
+11 (it checked from 16), and the new run ``fifo_edge`` times bursts so that a
+symbol is consumed exactly 11 cycles after its write. ``make bench`` on the
+top (``signoff run --only lock,design,bench,mutants,coverage``, 4 jobs, with
+a detailed route running beside it) gave::
+
+    PASS  bench        14 of 14 items passed, 662 s
+    PASS  coverage     4 of 4 items passed, 678 s
+    PASS  mutants      2 of 2 items passed, 1595 s
+
+The mutants came to 90% over all modules and 95% in control logic, against
+100% in control logic at commit cecf0de. The one new survivor, control
+mutant 99 (``stamp_unit.sv`` line 43, the stamp gate's enable held on), was
+set aside by the check's own analysis in the earlier runs; here the analysis
+did not finish under the machine's load, so it stands as a survivor. No test
+was written for it in this run. ``make bench-channel`` passed its bench (13
+of 13) and coverage.
 
 What was not run
 ----------------

@@ -9,30 +9,35 @@ with time of day, and a proportional-integral loop steers each beam's symbol
 clock onto its delay target. The top level `bangor_bae` holds four copies of
 the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
-![Top level after its trunk route, with its four partitions and the plan SRAMs, run seventh-pass](runs/seventh-pass/bangor_bae_trunk.png)
+![Top level after global route, with its four partitions, the plan SRAMs and the east region's cells, run eighth-pass (run I)](runs/eighth-pass/top_global_route.png)
 
 The design is not signed off. The partition `bae_channel` is signed off: in
 its 770.40 x 1,341.90 um outline it passes every check of `signoff run`
 whole (run seventh-pass) and passed with `--release` in run sixth-pass. The
-top `bangor_bae` (4,752 x 1,349 um, 3.52:1) now global-routes without
-overflow on the flow's own scripts (run seventh-pass, run G2), but it has
-not been routed in detail in this outline, so its last whole `signoff run`
-is still the failing one of run third-pass, and every miss of it stays in
-`signoff/pending`. `make signoff` has not yet run end to end from a clean
-checkout.
+top `bangor_bae` (4,752 x 1,349 um, 3.52:1) global-routes without overflow
+from `make` and balances its clock there (run eighth-pass, run I), but its
+first detailed route in this outline stalled at 2,500 violations, 2,131 of
+them Metal5 shorts over the east plan SRAM (run J). Its last whole
+`signoff run` is still the failing one of run third-pass, and every miss of
+it stays in `signoff/pending`. `make signoff` has not yet run end to end from
+a clean checkout.
 
-Open beyond `signoff/pending`, from run seventh-pass and its reviews:
+Open beyond `signoff/pending`, from run eighth-pass and its reviews:
 
-- The top's global-route stage from `make` routes without overflow and
-  balances the clock (leaves 2.93 to 3.22 ns against the partitions' flops
-  at 2.89 to 3.07 ns, run H), but stopped in its timing repair (EST-0104).
-  The fix was tried only on a scratch database, not yet in a stage.
-- The top's detailed route, ECO and finish in the 3.5:1 outline, and with
-  them its sign-off and the flat checks (timing across both levels, clock
-  insertion and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum).
-- In the flow, the fast corner's `aclk` latency takes the slow corner's
-  value when both corners are loaded, so the flow's hold repair buffers
-  paths into `aclk` registers that meet hold (review row 43).
+- The top's global route now keeps 30% of Metal5 and half of TopMetal1 over
+  the plan SRAMs (review row 47). This has not yet been judged at global
+  route, and the top's detailed route, ECO and finish in the 3.5:1 outline,
+  its sign-off and the flat checks (timing across both levels, clock
+  insertion and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum)
+  have not run.
+- The east region holds 68.0% of its rows at global route, against the
+  floorplan check's 65%: global placement keeps about 130,000 um2 of fanout
+  and slew buffers, and the clock tree adds about 70,000 um2 (review row 24).
+- With both corners loaded the flow gives `aclk` the slow corner's latency
+  at the fast corner, so its hold repair gives up on real fast-corner misses
+  into `aclk` registers (0.31 ns func, 0.41 ns shift, run I). The top's ECO
+  now repairs hold again with the fast corner alone; that pass has run only
+  on a copy of the partition (review row 43).
 - Mutant survivors that lose a reset (three at the top, `y_5` of the
   interpolator and `rate_window` in the partition) are shown unobservable
   under a legal reset by simulation (`make bench-lost-resets`, with
@@ -69,8 +74,8 @@ DPLL holds its lock count at zero while disabled, as the specification says
 | Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.977 ns, 0.311 ns (flow, slow) | seventh-pass |
 | Partition IR drop and power | 2% | 0.070%, 23.4 mW (power 23.35 mW in seventh-pass) | sixth-pass, seventh-pass |
 | Top clock trunk, routed length against span | | within 0.3% on all five nets, on the north band's Metal5 | seventh-pass run F, bef15d9 |
-| Top global route overflow | 0 | 0 (Metal3 at 70%); 40 and 105 with Metal3 at 50% | seventh-pass run G2, cfbdefc; runs F, G |
-| Top detailed route | 0 violations | 2,114 after 21 iterations | third-pass |
+| Top global route overflow | 0 | 0 (Metal3 at 70%), from `make`; 40 and 105 with Metal3 at 50% | eighth-pass run I, 9a0312a; seventh-pass runs F, G |
+| Top detailed route | 0 violations | 2,500 after 8 iterations, 2,196 of them Metal5 shorts (stopped) | eighth-pass run J, bfef167 |
 | Top routed timing, slow corner (sign-off) | 0 ns | setup -4.456 ns, hold -2.250 ns | third-pass |
 | Flat timing across the hierarchy, slow corner, func | 0 ns | setup -4.599 ns, hold -2.265 ns | third-pass |
 | Clock insertion and skew, every sink, flat | 5.1 ns, 0.7 ns | 8.952 ns, 5.719 ns (slow) | third-pass |
@@ -84,8 +89,8 @@ DPLL holds its lock count at zero while disabled, as the specification says
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
-| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (seventh-pass sign-off); top 90%, 100% (bench at cecf0de) | seventh-pass |
-| Top placed utilization, east region | at most 65% (floorplan check) | 58.7% placed (not measured on runs F to H) | sixth-pass run B |
+| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (seventh-pass sign-off); top 90%, 95% (bench at be8cc03) | seventh-pass, eighth-pass |
+| Top utilization, east region | at most 65% (floorplan check) | 68.0% at global route | eighth-pass run I, 9a0312a |
 | IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
