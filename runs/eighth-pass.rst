@@ -167,6 +167,18 @@ did not finish under the machine's load, so it stands as a survivor. No test
 was written for it in this run. ``make bench-channel`` passed its bench (13
 of 13) and coverage.
 
+Partition hand-off views
+------------------------
+
+``make handoff-bae_channel RUN=seventh-pass`` built every view of the
+partition from its routed database of run seventh-pass at commit 9a0312a:
+GDS, the hand-off LEF, the netlist with scan and the power-aware netlist,
+Liberty and SPEF at the slow, typical and fast corners (each corner in a
+session of its own) and the SDC of both modes, with a manifest of their sums.
+``make check-budgets`` passed on the flow's abstract and on the hand-off LEF
+(30 ports in 2 modes). The Liberty check against flat timing needs the top's
+final database and was not run.
+
 What was not run
 ----------------
 
