@@ -183,7 +183,14 @@ What was not run
 ----------------
 
 The top's ECO, finish, GDS, sign-off and the flat checks did not run, since
-its detailed route did not finish. The partition was not rebuilt; its flow
-scripts changed only where its databases are unaffected, which was shown by
-rebuilding its ECO and detailed-route stages on a copy (byte-identical
-databases).
+its detailed route did not finish. The partition was not rebuilt. Its ECO and
+detailed-route stages, rebuilt on a copy with the changed scripts, gave
+byte-identical databases. Its global-route stage, rerun by ``make`` with the
+changed script, gave the same guides, reports and timing but a database 40
+bytes longer, for a cause not found; ``make`` was stopped before the
+partition's detailed route, and the earlier database was put back, so the
+partition's databases are still those of run seventh-pass.
+
+Run K, a ``make`` run of the top from its global route with the regional
+capacities (commit 87041a7, 8 threads), was started before this record was
+written, and its outcome is not in it.
