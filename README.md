@@ -48,6 +48,10 @@ Open beyond `signoff/pending`, from run eighth-pass and its reviews:
   specification leaves open, so no test written from the specification can
   catch it. `make bench-lane-flush` holds the RTL to its own read order there
   and `bench-lane-flush-fails` catches the mutant, outside the sign-off.
+- The top's control mutant 99 (`stamp_unit.sv` line 43, the stamp gate's
+  enable held on) was set aside by the mutant check's own analysis in
+  earlier runs and survived in run eighth-pass, where that analysis did not
+  finish under the machine's load. It has no test of its own.
 - The review rows marked open in `doc/design_review.rst`.
 
 The RTL was frozen at commit 05b0354. Two changes followed: the top joins
