@@ -98,6 +98,12 @@ set place(timing_driven) 1
 # legal placement left long nets at 1.9 ns of slew and setup at -3.9 ns (run
 # sixth-pass, top run A).
 set place(keep_resize_below_overflow) 0.3
+# Of those, the place stage removes each that stands alone on a net of under
+# this span, within the fanout limit: 6,641 buffers, and the east region fell
+# from 61.8% to 58.5% of its rows at the place stage, with setup from -0.194
+# to +0.064 ns (run ninth-pass, trial P3)
+set place(kept_buffer_span_um) 400.0
+set place(fanout_limit) 8
 set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(case_inputs) {test_mode}
@@ -116,6 +122,13 @@ set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopM
 # are clustered by eight and the upper levels are buffered by distance.
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(root_buffer) sg13g2_buf_16
+# The builder's own choice put sg13g2_buf_16 at every level, 1,500 of them
+# (68,000 um2), where a leaf drives eight flops within 60 um. Leaves of
+# sg13g2_buf_4 and a tree of sg13g2_buf_8 took the east region from 63.2% to
+# 61.4% of its rows after the tree, with the same insertion and skew and no
+# more clock pins over the slew limit (run ninth-pass, trial C1)
+set cts(sink_buffer) sg13g2_buf_4
+set cts(tree_buffer) sg13g2_buf_8
 set cts(cluster_size) 8
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 150

@@ -8,6 +8,63 @@ foreach {layer adjustment} $place(layer_adjustment) {
 }
 estimate_parasitics -placement
 
+# Remove the buffers that timing-driven global placement kept where the
+# legal placement needs none: a kept buffer alone on its driver's net, whose
+# joined net spans less than the level's limit and stays within the fanout
+# limit. Global placement buffers nets while its cells are still spread: at
+# the top it kept 15,352 buffers, 6,641 of them alone on nets of under 400 um
+# (run ninth-pass, trial P3). The repairs below buffer again where the legal
+# placement needs it.
+if {[info exists place(kept_buffer_span_um)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  proc kept_buffer {inst} {
+    expr {[string match {place[0-9]*} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![kept_buffer $inst]} continue
+    set input NULL
+    set output NULL
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { set input [$term getNet] }
+      if {[$term isOutputSignal]} { set output [$term getNet] }
+    }
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || [kept_buffer [$driver getInst]]} continue
+    # Another kept buffer on the driver's net makes this one part of a tree
+    set loads 0
+    set shared 0
+    foreach term [$input getITerms] {
+      if {![$term isInputSignal] || [$term getInst] eq $inst} continue
+      incr loads
+      if {[kept_buffer [$term getInst]]} { incr shared }
+    }
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} { incr loads }
+    }
+    if {$shared || $loads > $place(fanout_limit)} continue
+    # The span of the pins on both nets, the buffer's own included
+    set xs {}
+    set ys {}
+    foreach term [concat [$input getITerms] [$output getITerms]] {
+      if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+      set box [[$term getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span < $place(kept_buffer_span_um)} { lappend kept [$inst getName] }
+  }
+  puts "place: removing [llength $kept] buffers that global placement kept on nets under $place(kept_buffer_span_um) um"
+  # remove_buffers with no argument would remove every buffer, the clock's too
+  if {[llength $kept]} {
+    remove_buffers {*}$kept
+  }
+  estimate_parasitics -placement
+}
+
 # Buffer the ports. buffer_ports skips inputs under case analysis, so test_mode gets its own.
 buffer_ports -inputs -outputs
 foreach port $place(case_inputs) {

@@ -522,8 +522,11 @@ puts "top_clock: trees on [llength $tree_nets] nets"
 
 # Build the trees below the trunk. The stock non-default rule on the root nets
 # stops repair_timing with ODB-0445, so the trees keep the default rule.
+set tree_buffers {}
+if {[info exists cts(sink_buffer)]} { lappend tree_buffers -sink_clustering_buffer $cts(sink_buffer) }
+if {[info exists cts(tree_buffer)]} { lappend tree_buffers -tree_buf $cts(tree_buffer) }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
-  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) {*}$tree_buffers \
   -sink_clustering_max_diameter $cts(cluster_diameter) \
   -distance_between_buffers $cts(buffer_distance) \
   -macro_clustering_size $cts(macro_cluster_size) \
