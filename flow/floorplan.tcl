@@ -124,6 +124,12 @@ if {$level eq "bae_channel"} {
   lassign [master_size $macros(plan)] plan_width plan_height
   set core_height [snap_up [expr {$part_height + $floorplan(north_strip) + $floorplan(south_strip)}] $row_height]
   set plan_blocked [expr {2 * ($plan_height + 2 * $halo_y) * ($plan_width + 2 * $halo_x)}]
+  # The column between the plan SRAMs keeps no rows over their height where
+  # the level says so, and the east region grows by its area
+  set plan_column_rows [expr {![info exists floorplan(plan_column_rows)] || $floorplan(plan_column_rows)}]
+  if {!$plan_column_rows} {
+    set plan_blocked [expr {$plan_blocked + ($floorplan(plan_column) - 2 * $halo_x) * ($plan_width + 2 * $halo_y)}]
+  }
   set east_width [expr {($cell_area / $floorplan(utilization) + $plan_blocked) / $core_height}]
   set east_width [expr {max($east_width, 2 * ($plan_height + 2 * $halo_x) + $floorplan(plan_column) + $floorplan(min_east_logic))}]
   set east_width [snap_up $east_width $site_width]
@@ -260,6 +266,16 @@ if {$level eq "bae_channel"} {
     }
   }
   puts "floorplan: channels keep rows only at the band heights"
+
+  # The plan column: without rows, the placer cannot fill it with the east
+  # region's logic, whose nets then cross the east plan SRAM on Metal5
+  if {!$plan_column_rows} {
+    set west_box [[lindex $plan 0] getBBox]
+    set east_box [[lindex $plan 1] getBBox]
+    set removed [clear_rows [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}] \
+      [expr {[$west_box yMin] / double($dbu) - $halo_y}] [expr {[$west_box yMax] / double($dbu) + $halo_y}]]
+    puts "floorplan: plan column without rows over the plan SRAMs, $removed row pieces removed"
+  }
 }
 
 # Pins
