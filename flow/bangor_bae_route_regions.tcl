@@ -14,11 +14,20 @@
 # 100 iterations, 694 of them on Metal5 (run ninth-pass, run K): about 45 to
 # 63 nets in each 50 um of the SRAM's height crossed it, against 36 tracks.
 # The plan column now holds no rows, which removes most of those nets.
+#
+# The regions stop 10 um inside each SRAM, so that the gcells across its edge
+# keep their full capacity: with the regions on the SRAMs' outlines, the
+# stage's incremental route after its repairs stopped with GRT-0232 on one
+# gcell of vertical overflow across the east SRAM's west edge (capacity 3,
+# usage 4; run ninth-pass, run L2).
+set plan_region_inset 10.0
 set plan_region_adjustment {Metal5 0.25 TopMetal1 0.5}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $macros(plan)} continue
   set box [$inst getBBox]
-  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sign {1 1 -1 -1} {
+    expr {[ord::dbu_to_microns $value] + $sign * $plan_region_inset}
+  }]
   foreach {layer adjustment} $plan_region_adjustment {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
