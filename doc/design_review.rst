@@ -206,7 +206,8 @@ reshaped design yet.
      - high
      - The partition is as narrow as its SRAMs, halos and gaps allow and as
        tall as its rows need at 53% (770.40 x 1,341.90 um). The block is
-       4,752.96 x 1,349.46 um, 3.52:1, with the east region at 50%.
+       4,800.00 x 1,349.46 um, 3.56:1, with the east region at 50% (4,752.96
+       um wide until the plan column lost its rows, row 48).
      - floorplan check's aspect item (3.3 to 3.7), run sixth-pass
    * - 19
      - Channel 0's symbol link ran 4.6 mm from the input station at the east
@@ -255,11 +256,15 @@ reshaped design yet.
      - medium
      - Global placement keeps only the buffers of its repairs below 30%
        overflow (``keep_resize_below_overflow`` 0.3), since with none kept
-       the place stage left setup at -3.9 ns (run sixth-pass).
-     - floorplan check's utilization item on run I's global-route database:
-       68.0% against 65%, of which global placement's fanout and slew
-       buffers are about 130,000 um2 and the clock tree's buffers about
-       70,000 um2 (run eighth-pass), open
+       the place stage left setup at -3.9 ns (run sixth-pass). Of the
+       buffers it keeps, the place stage removes each that stands alone on a
+       net of under 400 um within the fanout limit, and the top's clock tree
+       takes ``sg13g2_buf_4`` leaves and an ``sg13g2_buf_8`` tree where the
+       builder chose ``sg13g2_buf_16`` throughout.
+     - floorplan check's utilization item: 68.0% at global route in run
+       eighth-pass (run I); 58.7% placed and 61.9% after the tree in run
+       ninth-pass (run L2), against 61.1% and 65.8% in run I; after global
+       route and detailed route, open
    * - 25
      - The partitions' scan inputs were tied low in the RTL and joined at
        layout, so the equivalence and RTL checks failed ``macros``.
@@ -464,7 +469,27 @@ reshaped design yet.
        Metal5 with the east region's own nets, and the detailed router left
        2,131 Metal5 shorts there.
      - high
-     - The top's global route keeps 30% of Metal5 and half of TopMetal1 over
-       both plan SRAMs (``flow/bangor_bae_route_regions.tcl``).
-     - run eighth-pass, run J: 2,500 violations after seven iterations; the
-       global route with the fix, open
+     - The top's global route keeps 75% of Metal5 (the share that the via
+       pads leave) and half of TopMetal1 over both plan SRAMs, 10 um inside
+       their outlines (``flow/bangor_bae_route_regions.tcl``), and the plan
+       column holds no logic (row 48). Keeping 30% of Metal5 left 984 gcells
+       of overflow after 100 iterations (run ninth-pass, run K).
+     - run eighth-pass, run J: 2,500 violations after seven iterations; run
+       ninth-pass, run L2: no overflow after 21 iterations; detailed route,
+       open
+   * - 48
+     - The plan's shared logic column between the plan SRAMs counts as the
+       east region's rows, and the placer filled it with 2,200 of the east
+       region's cells, of which only 253 flops belong to the plan memory.
+       489 of the 726 nets that the global router took across the east plan
+       SRAM on Metal5 joined those cells to the rest of the east region, 45
+       to 63 in each 50 um of its height.
+     - high
+     - The plan column keeps no rows over the plan SRAMs' height, and the
+       east region is widened by its area so that the start stays at 50%
+       (``floorplan(plan_column_rows)`` 0). The SRAMs' capture and address
+       registers stand east of the east SRAM. This departs from the plan,
+       whose column holds the SRAMs' pin-side logic.
+     - run ninth-pass, run L2: no global-route overflow after 21
+       iterations, floorplan check 32 of 32 on the placed database;
+       detailed route and the SRAMs' setup at sign-off, open

@@ -17,12 +17,12 @@ between them, and the east region with the shared logic and the two plan
 SRAMs. Each partition carries a FIFO SRAM along its north and its south edge.
 
 ==========================  ======================
-Item                        Built (run sixth-pass)
+Item                        Built (run ninth-pass)
 ==========================  ======================
-Block                       4,752.96 x 1,349.46 um
-Block area                  6,413,890 um2
+Block                       4,800.00 x 1,349.46 um
+Block area                  6,477,408 um2
 Partition ``bae_channel``   770.40 x 1,341.90 um
-East region width           about 1,360 um
+East region width           about 1,410 um
 ==========================  ======================
 
 Pins

@@ -499,10 +499,12 @@ Level             Die (um)              Area (um2)  Cell area       Start
                                                     (um2)           utilization
 ================  ====================  ==========  ==============  ============
 ``bae_channel``   770.40 x 1,341.90     1,033,820   349,477         53.0%
-``bangor_bae``    4,752.96 x 1,349.46   6,413,890   743,459 (top)   50.0% (east)
+``bangor_bae``    4,800.00 x 1,349.46   6,477,408   743,459 (top)   50.0% (east)
 ================  ====================  ==========  ==============  ============
 
-The block is 3.52:1. Its east region is about 1,360 um wide.
+The block is 3.56:1. Its east region is about 1,410 um wide, since the column
+between the plan SRAMs keeps no rows over their height and the region grew by
+its area (run ninth-pass).
 
 One change was made to the RTL after the freeze, in the top level alone. The
 frozen top tied the partitions' scan inputs low and left their scan outputs
@@ -520,8 +522,9 @@ inputs and ``scan_out[3:0]``. The same run proves the join itself.
 
 From west to east the block holds a 60 um strip of output pin
 registers, the four partitions in a row with channels of at most 60 um between
-them, and the east region with the plan SRAMs standing upright side by side and
-the shared logic. Each partition has one FIFO SRAM against its north edge and
+them, and the east region with the plan SRAMs standing upright side by side, pins
+facing a column between them that holds no logic, and the shared logic east of
+them. Each partition has one FIFO SRAM against its north edge and
 one against its south edge, pins facing the logic between them. The input
 stations, with their link and ready registers, stand in a column 600 to 700 um
 west of the east pins, so that channel 0's symbol link is about 3.3 mm.

@@ -25,6 +25,9 @@ seventh F    bangor_bae   placement  -0.194    -4.417    -0.534     40          
 seventh G2   bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,363,827
 eighth I     bangor_bae   gl. route  +0.621    0.000     -2.267     0           not run  not counted  6,363,827
 eighth J     bangor_bae   det.route  see rec.  see rec.  see rec.   0           2,500    not counted  6,363,827
+ninth K      bangor_bae   gl. route  see rec.  see rec.  see rec.   984         not run  not counted  6,363,827
+ninth L2     bangor_bae   placement  +0.065    0.000     -0.429     not run     not run  not counted  6,428,238
+ninth L3     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -67,5 +70,10 @@ Records
   detailed route stopped first on the global router's wires and then on
   Metal5 shorts over the east plan SRAM, the fast-corner hold misses into
   ``aclk`` registers, and the east region's cell area by stage.
+* ``ninth-pass.rst``: the top's global route with a reduced capacity over
+  the plan SRAMs (run K, overflow), the causes of the east region's growth
+  (global placement's idle buffers, the clock tree's buffer sizes) and of the
+  crossing load over the east plan SRAM (logic in the plan column), and the
+  top rebuilt from synthesis with the fixes (runs L, L2, L3).
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -9,30 +9,39 @@ with time of day, and a proportional-integral loop steers each beam's symbol
 clock onto its delay target. The top level `bangor_bae` holds four copies of
 the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
-![Top level after global route, with its four partitions, the plan SRAMs and the east region's cells, run eighth-pass (run I)](runs/eighth-pass/top_global_route.png)
+![Top level after placement, with its four partitions, the plan SRAMs, the empty plan column between them and the east region's cells, run ninth-pass (run L2)](runs/ninth-pass/top_place_L2.png)
 
 The design is not signed off. The partition `bae_channel` is signed off: in
 its 770.40 x 1,341.90 um outline it passes every check of `signoff run`
 whole (run seventh-pass) and passed with `--release` in run sixth-pass. The
-top `bangor_bae` (4,752 x 1,349 um, 3.52:1) global-routes without overflow
-from `make` and balances its clock there (run eighth-pass, run I), but its
-first detailed route in this outline stalled at 2,500 violations, 2,131 of
-them Metal5 shorts over the east plan SRAM (run J). Its last whole
-`signoff run` is still the failing one of run third-pass, and every miss of
-it stays in `signoff/pending`. `make signoff` has not yet run end to end from
-a clean checkout.
+top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1, since the plan column lost
+its rows in run ninth-pass) has not been routed clean in this outline: its
+first detailed route stalled at 2,500 violations, 2,131 of them Metal5 shorts
+over the east plan SRAM (run eighth-pass, run J). Run ninth-pass found the
+cause in the placer filling the column between the plan SRAMs with the east
+region's logic, whose nets crossed the east SRAM, and the cause of the east
+region's growth in global placement's idle buffers and the clock tree's
+oversized buffers. The top rebuilt with these fixes global-routes without
+overflow and passes the floorplan check on its placed database (runs L2 and
+L3), but its global-route stage stopped in the incremental route after its
+hold repair, on one gcell of overflow (GRT-0232), so its detailed route has
+not run. Its last whole `signoff run` is still the failing
+one of run third-pass, and every miss of it stays in `signoff/pending`.
+`make signoff` has not yet run end to end from a clean checkout.
 
-Open beyond `signoff/pending`, from run eighth-pass and its reviews:
+Open beyond `signoff/pending`, from runs eighth-pass and ninth-pass and their
+reviews:
 
-- The top's global route now keeps 30% of Metal5 and half of TopMetal1 over
-  the plan SRAMs (review row 47). This has not yet been judged at global
-  route, and the top's detailed route, ECO and finish in the 3.5:1 outline,
-  its sign-off and the flat checks (timing across both levels, clock
-  insertion and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum)
-  have not run.
-- The east region holds 68.0% of its rows at global route, against the
-  floorplan check's 65%: global placement keeps about 130,000 um2 of fanout
-  and slew buffers, and the clock tree adds about 70,000 um2 (review row 24).
+- The top's detailed route, ECO and finish in the 3.5:1 outline, its
+  sign-off and the flat checks (timing across both levels, clock insertion
+  and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum) have not
+  run since run third-pass.
+- The east region holds 61.9% of its rows after the clock tree (run
+  ninth-pass, run L2, against 65.8% in run I); its figure after global and
+  detailed route, where run I reached 68.0%, is not yet measured on a
+  database that finished the stage.
+- The plan column between the plan SRAMs holds no rows, which departs from
+  the plan's shared logic column (review row 48).
 - With both corners loaded the flow gives `aclk` the slow corner's latency
   at the fast corner, so its hold repair gives up on real fast-corner misses
   into `aclk` registers (0.31 ns func, 0.41 ns shift, run I). The top's ECO
@@ -69,16 +78,16 @@ DPLL holds its lock count at zero while disabled, as the specification says
 | Logic cells at the top | planned 40,000 (estimate 14,000, size check 120,000) | 40,262 | second-pass, 05b0354 |
 | Logic cells in all | planned 124,000 (estimate 78,000) | 124,558 | second-pass, 05b0354 |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.173 ns | seventh-pass, f8ec6cd |
-| Placed WNS, top, slow corner | at least -0.42 ns | -0.194 ns, TNS -4.4 ns | seventh-pass run F, bef15d9 |
+| Placed WNS, top, slow corner | at least -0.42 ns | +0.065 ns | ninth-pass run L2, 4d03455 |
 | Routed WNS and hold, partition | 0 ns | +0.354 ns, +0.039 ns (sign-off) | seventh-pass, f8ec6cd |
 | Partition utilization | 53% at start | 53.0% | sixth-pass |
-| Top utilization over the east region | 50% at start | 50.0% | sixth-pass |
+| Top utilization over the east region | 50% at start | 50.1% (floorplan check) | ninth-pass run L2, 4d03455 |
 | Die area, partition | at most 1,060,000 um2 | 1,033,800 um2 (770.40 x 1,341.90 um) | sixth-pass |
-| Die area, top | at most 6,580,000 um2, about 3.5:1 | 6,413,890 um2 (4,752.96 x 1,349.46 um), 3.52:1, floorplan only | sixth-pass |
+| Die area, top | at most 6,580,000 um2, about 3.5:1 | 6,477,408 um2 (4,800.00 x 1,349.46 um), 3.56:1, floorplan only | ninth-pass run L2, 4d03455 |
 | Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.977 ns, 0.311 ns (flow, slow) | seventh-pass |
 | Partition IR drop and power | 2% | 0.070%, 23.4 mW (power 23.35 mW in seventh-pass) | sixth-pass, seventh-pass |
 | Top clock trunk, routed length against span | | within 0.3% on all five nets, on the north band's Metal5 | seventh-pass run F, bef15d9 |
-| Top global route overflow | 0 | 0 (Metal3 at 70%), from `make`; 40 and 105 with Metal3 at 50% | eighth-pass run I, 9a0312a; seventh-pass runs F, G |
+| Top global route overflow | 0 | 0 after 21 iterations with the plan column free and 75% of Metal5 over the plan SRAMs; 984 with 30% | ninth-pass runs L2 (4d03455), L3 (a07ee69) and K (533345c) |
 | Top detailed route | 0 violations | 2,500 after 8 iterations, 2,196 of them Metal5 shorts (stopped) | eighth-pass run J, bfef167 |
 | Top routed timing, slow corner (sign-off) | 0 ns | setup -4.456 ns, hold -2.250 ns | third-pass |
 | Flat timing across the hierarchy, slow corner, func | 0 ns | setup -4.599 ns, hold -2.265 ns | third-pass |
@@ -94,7 +103,7 @@ DPLL holds its lock count at zero while disabled, as the specification says
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
 | Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
 | Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (seventh-pass sign-off); top 90%, 95% (bench at be8cc03) | seventh-pass, eighth-pass |
-| Top utilization, east region | at most 65% (floorplan check) | 68.0% at global route | eighth-pass run I, 9a0312a |
+| Top utilization, east region | at most 65% (floorplan check) | 58.7% placed, 61.9% after the tree (68.0% at global route in run I) | ninth-pass run L2, 4d03455; eighth-pass run I |
 | IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
 Figures at the slow corner use 5% derates and 250 ps setup uncertainty, with
