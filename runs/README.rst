@@ -28,6 +28,7 @@ eighth J     bangor_bae   det.route  see rec.  see rec.  see rec.   0           
 ninth K      bangor_bae   gl. route  see rec.  see rec.  see rec.   984         not run  not counted  6,363,827
 ninth L2     bangor_bae   placement  +0.065    0.000     -0.429     not run     not run  not counted  6,428,238
 ninth L3     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
+ninth L4     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -74,6 +75,7 @@ Records
   the plan SRAMs (run K, overflow), the causes of the east region's growth
   (global placement's idle buffers, the clock tree's buffer sizes) and of the
   crossing load over the east plan SRAM (logic in the plan column), and the
-  top rebuilt from synthesis with the fixes (runs L, L2, L3).
+  top rebuilt from synthesis with the fixes (runs L, L2, L3, L4), whose
+  global-route stage stops in its hold repair (GRT-0232).
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

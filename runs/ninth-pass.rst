@@ -186,11 +186,28 @@ incremental route that the parasitic update runs after legalizing has no
 congestion iterations, so one gcell that the full route had left at its
 capacity stops the stage, although the hold repair changed no cell. The
 stage's databases after global route were therefore not written, and the
-top's detailed route did not start. Two fixes are open for the next run:
-skip the legalization and incremental route when the hold repair changed
-nothing, or route again in full with congestion iterations when the
-incremental route stops. Both change the shared global-route script, which
-reruns the partition's stage.
+top's detailed route did not start.
+
+Run L4 tried the first fix that offered itself: a copy of the stage's script
+that legalizes and routes again after the hold repair only where the repair
+changed a cell, run by hand on run L3's trunk database (8 threads). Its
+global route and leaf balance repeated run L3's. The hold repair found 789
+endpoints, and stopped the stage from inside itself, since it legalizes and
+updates the parasitics through the incremental router as it works::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 11%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+    Error: global_route.tcl, 63 GRT-0232
+
+The gcell was the one beside run L3's (x 4,204.8 um, y 820.8 um, capacity
+28, usage 29). The change was withdrawn. The cause to fix is the east
+region's horizontal load about x 4,200 um, y 820 um, which the full route
+leaves at its capacity; the hold repair at this stage is of no use at the
+top while both corners are loaded (review row 43). A copy of the
+partition's stage with the changed script gave the same guides, timing and
+summary as its database of run seventh-pass but a database 40 bytes longer,
+as in the eighth pass.
 
 Build state
 -----------
@@ -210,8 +227,8 @@ views: its global-route stage had read the views before they changed.
 What was not run
 ----------------
 
-No detailed route, ECO, finish, GDS, ``signoff run`` or flat check ran on
-the top in this pass, and the partition was not rebuilt. The east region's
+No global-route stage of the new floorplan finished, and no detailed route,
+ECO, finish, GDS, ``signoff run`` or flat check ran on the top in this pass, and the partition was not rebuilt. The east region's
 utilization after global route and detailed route in the new floorplan is
 not measured. The plan SRAMs' read paths, now longer by the column's width,
 are timed only by the flow's placed and tree-stage reports (no setup miss

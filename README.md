@@ -22,10 +22,10 @@ cause in the placer filling the column between the plan SRAMs with the east
 region's logic, whose nets crossed the east SRAM, and the cause of the east
 region's growth in global placement's idle buffers and the clock tree's
 oversized buffers. The top rebuilt with these fixes global-routes without
-overflow and passes the floorplan check on its placed database (runs L2 and
-L3), but its global-route stage stopped in the incremental route after its
-hold repair, on one gcell of overflow (GRT-0232), so its detailed route has
-not run. Its last whole `signoff run` is still the failing
+overflow and passes the floorplan check on its placed database (runs L2 to
+L4), but its global-route stage stops in the hold repair's incremental route
+on one gcell of overflow in the east region (GRT-0232), so its detailed route
+has not run. Its last whole `signoff run` is still the failing
 one of run third-pass, and every miss of it stays in `signoff/pending`.
 `make signoff` has not yet run end to end from a clean checkout.
 
