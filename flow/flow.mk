@@ -1,6 +1,6 @@
 # Physical design flow
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 FLOW_DIR ?= build/flow
 PARTITION := bae_channel
 TOP := bangor_bae

@@ -26,20 +26,47 @@ if {[info exists route(partition_antennas)]} {
 # Route, and stop on any overflow. The router is allowed to finish congested so
 # that its congestion report is written for the stop.
 set congestion_report $level_dir/7_global_route.congestion.rpt
-file delete -force $congestion_report
-pin_access
-global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
-  -congestion_report_file $congestion_report
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  write_db $level_dir/7_global_route_congested.odb
-  error "global_route: overflow left, see $congestion_report"
+proc overflow_left {} {
+  global congestion_report
+  expr {[file exists $congestion_report] && [file size $congestion_report] > 0}
 }
+proc route_whole_design {} {
+  global congestion_report level_dir route
+  file delete -force $congestion_report
+  global_route -congestion_iterations $route(congestion_iterations) -allow_congestion -verbose \
+    -congestion_report_file $congestion_report
+  if {[overflow_left]} {
+    write_db $level_dir/7_global_route_congested.odb
+    error "global_route: overflow left, see $congestion_report"
+  }
+}
+
+# The repairs' changed nets are routed again in the router's incremental mode,
+# which rips up only those nets and, unless congestion is allowed, stops on
+# the first gcell over capacity: at the top, the full route's zero overflow
+# left gcells at capacity, and the incremental route after the repairs stopped
+# with GRT-0232 on one gcell of one track (run ninth-pass, runs L2 to L4).
+# The repairs' own parasitic updates route the same way. So the incremental
+# routes may finish congested, and where one leaves overflow the whole design
+# is routed again with the full iterations, which stops on any overflow.
+proc end_incremental_route {} {
+  global congestion_report
+  file delete -force $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  if {[overflow_left]} {
+    puts "global_route: the incremental route left overflow, routing the whole design again"
+    route_whole_design
+  }
+}
+
+pin_access
+route_whole_design
 
 # Repair against global-route parasitics, then route the moved nets again
 estimate_parasitics -global_routing
 annotate_trunk
 repair_design
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 if {[info exists cts(match_after_route)]} {
   set top_clock_rematch 1
   source flow/top_clock.tcl
@@ -47,7 +74,7 @@ if {[info exists cts(match_after_route)]} {
 # The clock's delay cells can land in a full strip: legalize with the
 # placement stage's reach (two west-strip registers failed at the default)
 detailed_placement -max_displacement $place(max_displacement)
-global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
+end_incremental_route
 
 estimate_parasitics -global_routing
 annotate_trunk
@@ -55,13 +82,18 @@ if {![info exists repair(setup)] || $repair(setup)} {
   repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement $place(max_displacement)
-global_route -end_incremental -congestion_report_file $level_dir/7_global_route.congestion.rpt
+end_incremental_route
 
 # Repair antennas with diodes, then check what is left
+# The diodes' nets are routed in the incremental mode too: an empty incremental
+# route afterwards reports any overflow that they left.
 if {$route(antenna_iterations) > 0} {
-  repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+  repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin) \
+    -allow_congestion
+  global_route -start_incremental -allow_congestion
+  end_incremental_route
 }
 check_placement -verbose
 check_antennas -report_file $level_dir/7_global_route.antenna.rpt

@@ -175,7 +175,11 @@ the 20 minutes allowed on 8 threads.
 Each own check has a `-fails` target that shows it failing on a bad input.
 Every stage writes a checkpoint database under `build/flow/LEVEL/` and reruns
 only when the content of its inputs changes. `NUM_THREADS` sets the thread
-count (4 by default). The top routes its clock trunk in a stage of its own (`6_trunk`) between the
+count (8 by default, as in every recorded run). The count is not among a
+stage's inputs, so keep it for a rebuild. Even at the same count, the partition's
+placement rerun from the same inputs has differed in one flip-flop's
+orientation (run tenth-pass), so a rebuild is equivalent, not always
+identical. The top routes its clock trunk in a stage of its own (`6_trunk`) between the
 clock tree and global route. `make signoff` has not yet run end to end from a
 clean checkout; the top of run sixth-pass ran its stages with the flow's
 scripts, on copies of the partition's views.
