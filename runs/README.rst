@@ -29,6 +29,8 @@ ninth K      bangor_bae   gl. route  see rec.  see rec.  see rec.   984         
 ninth L2     bangor_bae   placement  +0.065    0.000     -0.429     not run     not run  not counted  6,428,238
 ninth L3     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
 ninth L4     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
+tenth M1     bangor_bae   gl. route  +0.530    0.000     -2.118     0           not run  not counted  6,428,238
+tenth M1     bangor_bae   det.route  see rec.  see rec.  see rec.   0           814      not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -38,7 +40,9 @@ extraction, and its top row the clock tree stage's. The two sixth-pass top
 rows are runs A and B of that record; the seventh-pass top rows are runs F
 and G2 of its record. Run I's hold is the flow's, with both corners loaded
 (see its record for the fast corner alone), and run J's DRC column is the
-detailed router's count when it was stopped.
+detailed router's count when it was stopped. Run M1's hold is the flow's
+with both corners loaded, and its detailed-route row gives the router's count
+after nine iterations, with the run still going.
 
 Records
 -------
@@ -77,5 +81,10 @@ Records
   crossing load over the east plan SRAM (logic in the plan column), and the
   top rebuilt from synthesis with the fixes (runs L, L2, L3, L4), whose
   global-route stage stops in its hold repair (GRT-0232).
+* ``tenth-pass.rst``: the global-route stage's incremental routes allowed to
+  finish congested, with a full route again on overflow; the top's global
+  route without overflow (run M1) and its detailed route, whose violations
+  gather north of the plan SRAMs, where the repairs' repeaters filled the
+  rows beside the row-less plan column.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

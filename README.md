@@ -22,10 +22,16 @@ cause in the placer filling the column between the plan SRAMs with the east
 region's logic, whose nets crossed the east SRAM, and the cause of the east
 region's growth in global placement's idle buffers and the clock tree's
 oversized buffers. The top rebuilt with these fixes global-routes without
-overflow and passes the floorplan check on its placed database (runs L2 to
-L4), but its global-route stage stops in the hold repair's incremental route
-on one gcell of overflow in the east region (GRT-0232), so its detailed route
-has not run. Its last whole `signoff run` is still the failing
+overflow and passes the floorplan check on its placed and global-routed
+databases. Its global-route stage, which stopped on one gcell of overflow in
+the incremental route after its repairs (GRT-0232, runs L2 to L4), now routes
+the whole design again where an incremental route leaves overflow, and
+finished with no overflow and setup +0.530 ns (run tenth-pass, run M1). That
+top's detailed route had 814 violations after nine iterations and was still
+running when this was written; most of them lie north of the plan SRAMs,
+where the repairs' repeaters of nets across the row-less plan column filled
+the rows, and the fix for that (the column's rows kept for repeaters, on
+branch `plan-column-repeaters`) has not run. Its last whole `signoff run` is still the failing
 one of run third-pass, and every miss of it stays in `signoff/pending`.
 `make signoff` has not yet run end to end from a clean checkout.
 
@@ -37,9 +43,10 @@ reviews:
   and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum) have not
   run since run third-pass.
 - The east region holds 61.9% of its rows after the clock tree (run
-  ninth-pass, run L2, against 65.8% in run I); its figure after global and
-  detailed route, where run I reached 68.0%, is not yet measured on a
-  database that finished the stage.
+  ninth-pass, run L2, against 65.8% in run I) and 64.4% after global route
+  (run tenth-pass, run M1, against 68.0% in run I), under the 65% ceiling;
+  its figure after the ECO is not measured. Locally it is uneven: 32 bins of
+  50 um stand at 97% or more at global route (run tenth-pass).
 - The plan column between the plan SRAMs holds no rows, which departs from
   the plan's shared logic column (review row 48).
 - With both corners loaded the flow gives `aclk` the slow corner's latency
