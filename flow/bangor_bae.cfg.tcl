@@ -41,14 +41,18 @@ set floorplan(halo_x) 10.0
 set floorplan(halo_y) 10.0
 # The column between the plan SRAMs, which their pins face
 set floorplan(plan_column) 100.0
-# The plan column keeps no rows over the plan SRAMs' height, and the east
+# The plan column keeps no logic over the plan SRAMs' height, and the east
 # region is widened by its area, so that the SRAMs' capture and address
 # registers stand east of the east SRAM. With rows, the placer filled the
 # column with 2,200 of the east region's cells, and 489 of the 726 nets that
 # the global router took across the east plan SRAM on Metal5 joined those
 # cells to the rest of the east region; only 253 flops of the plan memory
 # belong beside the pins (run eighth-pass, run I; run ninth-pass).
-set floorplan(plan_column_rows) 0
+# The column's rows are kept for the repairs' repeaters alone, under a soft
+# blockage: without them, the repeaters on nets across the SRAMs filled the
+# rows north and south of the SRAMs, where the detailed router still had
+# 839 of its 1,120 violations after eight iterations (run tenth-pass, run M1)
+set floorplan(plan_column_rows) repeaters
 set floorplan(min_east_logic) 150.0
 set floorplan(pin_layer_side) Metal3
 set floorplan(pin_layer_edge) Metal2

@@ -125,9 +125,10 @@ if {$level eq "bae_channel"} {
   set core_height [snap_up [expr {$part_height + $floorplan(north_strip) + $floorplan(south_strip)}] $row_height]
   set plan_blocked [expr {2 * ($plan_height + 2 * $halo_y) * ($plan_width + 2 * $halo_x)}]
   # The column between the plan SRAMs keeps no rows over their height where
-  # the level says so, and the east region grows by its area
-  set plan_column_rows [expr {![info exists floorplan(plan_column_rows)] || $floorplan(plan_column_rows)}]
-  if {!$plan_column_rows} {
+  # the level says so (0), or keeps them for repeaters alone (repeaters), and
+  # in both cases the east region grows by its area
+  set plan_column_rows [expr {[info exists floorplan(plan_column_rows)] ? $floorplan(plan_column_rows) : 1}]
+  if {$plan_column_rows ne "1"} {
     set plan_blocked [expr {$plan_blocked + ($floorplan(plan_column) - 2 * $halo_x) * ($plan_width + 2 * $halo_y)}]
   }
   set east_width [expr {($cell_area / $floorplan(utilization) + $plan_blocked) / $core_height}]
@@ -269,12 +270,29 @@ if {$level eq "bae_channel"} {
 
   # The plan column: without rows, the placer cannot fill it with the east
   # region's logic, whose nets then cross the east plan SRAM on Metal5
-  if {!$plan_column_rows} {
+  if {$plan_column_rows eq "0"} {
     set west_box [[lindex $plan 0] getBBox]
     set east_box [[lindex $plan 1] getBBox]
     set removed [clear_rows [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}] \
       [expr {[$west_box yMin] / double($dbu) - $halo_y}] [expr {[$west_box yMax] / double($dbu) + $halo_y}]]
     puts "floorplan: plan column without rows over the plan SRAMs, $removed row pieces removed"
+  } elseif {$plan_column_rows eq "repeaters"} {
+    # Without rows, the repairs' repeaters on nets across the SRAMs and the
+    # column were legalized into the rows just north and south of them, which
+    # they filled to 100% (run tenth-pass, run M1: 335 repeaters north of the
+    # SRAMs, 839 of the detailed router's 1,120 markers there). The rows stay,
+    # under a soft blockage: global placement keeps the logic out, and the
+    # repairs' repeaters and legalization, which ignore a soft blockage, use
+    # them. The start utilization does not count them (the floorplan check).
+    set west_box [[lindex $plan 0] getBBox]
+    set east_box [[lindex $plan 1] getBBox]
+    set halo_dbu [expr {round($halo_y * $dbu)}]
+    set column [odb::dbBlockage_create [ord::get_db_block] [$west_box xMax] [expr {[$west_box yMin] - $halo_dbu}] \
+      [$east_box xMin] [expr {[$west_box yMax] + $halo_dbu}]]
+    $column setSoft
+    puts "floorplan: plan column rows kept for repeaters under a soft blockage"
+  } elseif {$plan_column_rows ne "1"} {
+    error "floorplan: plan_column_rows is 0, 1 or repeaters, not $plan_column_rows"
   }
 }
 

@@ -19,7 +19,44 @@ if {$place(timing_driven)} {
 if {[info exists place(keep_resize_below_overflow)]} {
   lappend placement_args -keep_resize_below_overflow $place(keep_resize_below_overflow)
 }
+
+# Global placement counts every placement blockage into every region, whether
+# the blockage lies in the region or not: with the plan column's soft blockage,
+# the west strip's region read 81,151 um2 of fixed area in its 80,514 um2 and
+# diverged (GPL-0305, run eleventh-pass N1). Each soft blockage and the rows
+# under it are taken out for global placement, which then covers the row-less
+# area with its own dummies in the region that holds it, and are put back
+# after it for the repairs and legalization.
+set held_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set held_rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+    if {[$row_box xMin] < [$box xMin] || [$row_box xMax] > [$box xMax]} {
+      error "global_place: row [$row getName] crosses the east or west edge of a soft blockage"
+    }
+    lappend held_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+  lappend held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $held_rows]
+  odb::dbBlockage_destroy $blockage
+}
+
 global_placement {*}$placement_args
+
+foreach held $held_blockages {
+  lassign $held x0 y0 x1 y1 held_rows
+  foreach row $held_rows {
+    lassign $row name site x y orient sites step
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $step
+  }
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  puts "global_place: soft blockage and [llength $held_rows] rows under it put back after global placement"
+}
 
 # Move each channel's input station into a block of its own in the station
 # column, at the height of that channel's input pins. Kept at the height that

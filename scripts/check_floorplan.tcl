@@ -167,8 +167,15 @@ if {$level eq "bae_channel"} {
   set plan [instances_of $start_block $macros(plan)]
   lassign [rect [$start_block getCoreArea]] cx0 cy0 cx1 cy1
   set east [list [expr {[lindex [box [lindex $plan 0]] 0] - [dbu $floorplan(halo_x)]}] $cy0 $cx1 $cy1]
-  set start_pct [expr {100.0 * [cell_area $start_block] / [row_area $start_block $east]}]
-  set what "the top's cells after scan over the east region's rows"
+  # Rows under a soft blockage are kept for the repairs' repeaters (the plan
+  # column), not for the placed logic: they do not count at the start
+  set reserved 0.0
+  foreach blockage [$start_block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set reserved [expr {$reserved + [row_area $start_block [rect [$blockage getBBox]]]}]
+  }
+  set start_pct [expr {100.0 * [cell_area $start_block] / ([row_area $start_block $east] - $reserved)}]
+  set what [format "the top's cells after scan over the east region's rows, less %.0f um2 of rows kept for repeaters" $reserved]
 }
 judge utilization/start [expr {abs($start_pct - $target) <= 1.0}] \
   [format "%.1f%% of %s, target %.0f%%" $start_pct $what $target]
