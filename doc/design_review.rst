@@ -485,11 +485,30 @@ reshaped design yet.
        SRAM on Metal5 joined those cells to the rest of the east region, 45
        to 63 in each 50 um of its height.
      - high
-     - The plan column keeps no rows over the plan SRAMs' height, and the
-       east region is widened by its area so that the start stays at 50%
-       (``floorplan(plan_column_rows)`` 0). The SRAMs' capture and address
-       registers stand east of the east SRAM. This departs from the plan,
-       whose column holds the SRAMs' pin-side logic.
+     - The plan column holds no logic over the plan SRAMs' height, and the
+       east region is widened by its area so that the start stays at 50%.
+       The SRAMs' capture and address registers stand east of the east
+       SRAM. This departs from the plan, whose column holds the SRAMs'
+       pin-side logic. Since run eleventh-pass the column's rows stay,
+       under a soft blockage, for repeaters alone (row 49).
      - run ninth-pass, run L2: no global-route overflow after 21
        iterations, floorplan check 32 of 32 on the placed database;
        detailed route and the SRAMs' setup at sign-off, open
+   * - 49
+     - With no rows in the plan column, the place stage's long-wire
+       repeaters on nets across the plan SRAMs and the column were
+       legalized into the nearest rows, 335 of them in the 90 um strip
+       north of the SRAMs, whose 50 um bins rose from 65% to 101% of their
+       rows; 839 of the detailed router's 1,120 markers after eight
+       iterations lay there (run tenth-pass, run M1).
+     - high
+     - The column's rows are kept under a soft blockage
+       (``floorplan(plan_column_rows)`` ``repeaters``), which global
+       placement honours and repair and legalization do not, and which the
+       start utilization leaves out. Global placement counts a blockage into
+       every region, so the global-place stage takes each soft blockage and
+       its rows out for global placement and puts them back after it (run
+       N1 diverged in the west strip's region without that).
+     - run eleventh-pass, run N2: 249 buffers in the column at global
+       route, the two bins north of the column at 78% and 73% against 100%
+       and 94%, no overflow, floorplan check 32 of 32; detailed route, open

@@ -31,6 +31,9 @@ ninth L3     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           
 ninth L4     bangor_bae   gl. route  see rec.  see rec.  see rec.   0           not run  not counted  6,428,238
 tenth M1     bangor_bae   gl. route  +0.530    0.000     -2.118     0           not run  not counted  6,428,238
 tenth M1     bangor_bae   det.route  see rec.  see rec.  see rec.   0           814      not counted  6,428,238
+eleventh N1  bangor_bae   gl. place  see rec.  see rec.  see rec.   not run     not run  not counted  6,428,238
+eleventh N2  bangor_bae   placement  +0.065    0.000     -0.479     not run     not run  not counted  6,428,238
+eleventh N2  bangor_bae   gl. route  +0.641    0.000     -2.319     0           not run  not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -42,7 +45,9 @@ and G2 of its record. Run I's hold is the flow's, with both corners loaded
 (see its record for the fast corner alone), and run J's DRC column is the
 detailed router's count when it was stopped. Run M1's hold is the flow's
 with both corners loaded, and its detailed-route row gives the router's count
-after nine iterations, with the run still going.
+after nine iterations, with the run still going. Run N1 stopped in global
+placement (GPL-0305); run N2's hold figures are the flow's with both corners
+loaded.
 
 Records
 -------
@@ -86,5 +91,9 @@ Records
   route without overflow (run M1) and its detailed route, whose violations
   gather north of the plan SRAMs, where the repairs' repeaters filled the
   rows beside the row-less plan column.
+* ``eleventh-pass.rst``: the plan column's rows kept for the repairs'
+  repeaters under a soft blockage, which global placement takes out (run N1
+  stopped on it in the west strip's region), and the top rebuilt with it
+  (run N2) to global route and detailed route.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.
