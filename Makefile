@@ -11,6 +11,7 @@ include flow/handoff.mk
 include bench_absolute.mk
 include docs_checks.mk
 include scan_join.mk
+include formal/formal.mk
 
 # Checks
 SIGNOFF ?= signoff

@@ -34,6 +34,7 @@ tenth M1     bangor_bae   det.route  see rec.  see rec.  see rec.   0           
 eleventh N1  bangor_bae   gl. place  see rec.  see rec.  see rec.   not run     not run  not counted  6,428,238
 eleventh N2  bangor_bae   placement  +0.065    0.000     -0.479     not run     not run  not counted  6,428,238
 eleventh N2  bangor_bae   gl. route  +0.641    0.000     -2.319     0           not run  not counted  6,428,238
+eleventh N2  bangor_bae   det.route  see rec.  see rec.  see rec.   0           111      not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -47,7 +48,8 @@ detailed router's count when it was stopped. Run M1's hold is the flow's
 with both corners loaded, and its detailed-route row gives the router's count
 after nine iterations, with the run still going. Run N1 stopped in global
 placement (GPL-0305); run N2's hold figures are the flow's with both corners
-loaded.
+loaded, and its detailed-route row gives the router's count after ten
+iterations, with the run still going.
 
 Records
 -------

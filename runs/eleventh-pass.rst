@@ -55,8 +55,9 @@ and wirelengths in the log), and then differs only in the column's rows.
 The floorplan check on its placed database passed all 32 items; start
 utilization 50.1% (target 50%), east region 56.2% of its rows.
 
-The place stage put 232 buffers and 286 other cells (legalized from the
-column's edges) in the column's rows. Cells in the 100 um strips over the
+The place stage put 232 buffers in the column's rows, and the 286 tie
+cells of the plan SRAMs' held inputs, whose pins face the column (in run M1
+these stood in the rows north and south of the SRAMs). Cells in the 100 um strips over the
 plan SRAMs' width, north and south of them (scratch counts with the odb
 Python module, buffers and inverters / other cells):
 
@@ -128,10 +129,64 @@ run M1        100%       97%        91%        94%        84%        101%
 run N2        78%        90%        88%        73%        76%        100%
 ============  =========  =========  =========  =========  =========  =========
 
-The column holds 249 buffers and 398 other cells after global route. The
+The column holds 249 buffers, the 286 tie cells and 110 antenna diodes
+after global route, and no logic. The
 east region's bins at 97% or more number 29 (run M1: 32); the densest are
 still the input stations' blocks and the bins at x 4,500 um, y 700 um and x
 4,000 um, y 450 um (105 to 107%); after its iteration 8, run M1's detailed
 route had 4 markers in those eight bins together (its report
 ``8_detail_route.drc.rpt-8.rpt``). Picture: ``eleventh-pass/top_global_route_N2.png`` (the column's
 cells show as a thin line between the plan SRAMs).
+
+Top, run N2: detailed route
+---------------------------
+
+The detailed route of run N2 started at 08:56 UTC from ``make
+NUM_THREADS=12 ABSTRACT_SOURCE=10_finish
+build/flow/bangor_bae/8_detail_route.odb`` and was still running when this
+record was written. Its violation counts after each iteration, against run
+M1's, with run N2's minutes per iteration::
+
+    iteration   0       1       2      3      4      5      6      7      8      9
+    run M1      46,454  11,801  9,487  2,887  2,220  1,630  1,369  1,148  1,120  814
+    run N2      35,404  6,971   5,351  641    433    205    158    130    116    111
+    minutes     18      11      9      10     13     7      14     17     8      10
+
+After iteration 8 (``8_detail_route.drc.rpt-8.rpt``, 116 markers): Metal2
+42 shorts and 29 spacing, Metal5 35 shorts and 1 spacing, Metal4 6, Metal3
+3. The patch north of the plan SRAMs, which held 839 of run M1's 1,120
+markers at the same iteration, holds none. 71 of the Metal2 markers lie in
+the east region, just east of the input stations' column (x 4,100 to 4,300
+um, y 800 to 1,100 um), on about 25 nets of the placement buffers and the
+flattened logic there, where the 50 um bins stand at 100 to 107% of their
+rows. 16 of the
+Metal5 markers lie over ``u_channel0`` in its north band (x 100 to 300 um,
+y 1,100 to 1,200 um) and 14 over the plan SRAMs.
+
+Run M1's detailed route was run again beside it, at 6 threads from the same
+global-route database, and gave the same counts as at 8 threads (46,454,
+11,801, 9,487, 2,887 and 2,220 over iterations 0 to 4) before it was
+stopped at 08:55 UTC for run N2's.
+
+Stamp fields of mutant 99
+-------------------------
+
+``make proof-stamp-fields`` (``formal/``) proves with SymbiYosys that the
+top's control mutant 99, the stamp gate's enable held on, reaches no output
+of ``bangor_bae`` in function mode. It ran in this pass in 11 minutes 40 seconds
+at 2 processes, every task ending as the README lists; ``make
+proof-stamp-fields-fails`` ran too and saw each of its three bad copies fail
+as it must. The mutant still counts as a survivor in the mutant check, whose
+draw is unchanged.
+
+What was not run
+----------------
+
+Run N2's detailed route had not finished when this record was written; no
+ECO, finish, GDS, ``signoff run`` or flat check ran on the top, and the
+partition was not rebuilt. ``make bench`` and the partition's bench did not
+run: no RTL, testbench or constraint changed. A waiting script in the
+scratch folder starts run N2's ECO and finish stages (``make
+NUM_THREADS=12 ABSTRACT_SOURCE=10_finish
+build/flow/bangor_bae/10_finish.odb``) once its detailed route ends; their
+results, if any, are for the next record.

@@ -14,8 +14,8 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 The design is not signed off. The partition `bae_channel` is signed off: in
 its 770.40 x 1,341.90 um outline it passes every check of `signoff run`
 whole (run seventh-pass) and passed with `--release` in run sixth-pass. The
-top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1, since the plan column lost
-its rows in run ninth-pass) has not been routed clean in this outline: its
+top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1, with its east region
+widened by the plan column's area since run ninth-pass) has not been routed clean in this outline: its
 first detailed route stalled at 2,500 violations, 2,131 of them Metal5 shorts
 over the east plan SRAM (run eighth-pass, run J). Run ninth-pass found the
 cause in the placer filling the column between the plan SRAMs with the east
@@ -25,13 +25,16 @@ oversized buffers. The top rebuilt with these fixes global-routes without
 overflow and passes the floorplan check on its placed and global-routed
 databases. Its global-route stage, which stopped on one gcell of overflow in
 the incremental route after its repairs (GRT-0232, runs L2 to L4), now routes
-the whole design again where an incremental route leaves overflow, and
-finished with no overflow and setup +0.530 ns (run tenth-pass, run M1). That
-top's detailed route had 814 violations after nine iterations and was still
-running when this was written; most of them lie north of the plan SRAMs,
-where the repairs' repeaters of nets across the row-less plan column filled
-the rows, and the fix for that (the column's rows kept for repeaters, on
-branch `plan-column-repeaters`) has not run. Its last whole `signoff run` is still the failing
+the whole design again where an incremental route leaves overflow (run
+tenth-pass, run M1). Run M1's detailed route kept most of its violations
+north of the plan SRAMs, where the repairs' repeaters of nets across the
+row-less plan column had filled the rows. The column's rows are now kept for
+those repeaters under a soft blockage, which the global-place stage takes out
+for global placement: that top (run eleventh-pass, run N2) global-routes
+with no overflow and setup +0.641 ns, with the bins north of the column at
+78% and 73% of their rows against 100% and 94%, and its detailed route
+had 111 violations after ten iterations (against 814 in run M1), still
+running at landing. Its last whole `signoff run` is still the failing
 one of run third-pass, and every miss of it stays in `signoff/pending`.
 `make signoff` has not yet run end to end from a clean checkout.
 
@@ -42,13 +45,16 @@ reviews:
   sign-off and the flat checks (timing across both levels, clock insertion
   and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum) have not
   run since run third-pass.
-- The east region holds 61.9% of its rows after the clock tree (run
-  ninth-pass, run L2, against 65.8% in run I) and 64.4% after global route
-  (run tenth-pass, run M1, against 68.0% in run I), under the 65% ceiling;
-  its figure after the ECO is not measured. Locally it is uneven: 32 bins of
-  50 um stand at 97% or more at global route (run tenth-pass).
-- The plan column between the plan SRAMs holds no rows, which departs from
-  the plan's shared logic column (review row 48).
+- The east region holds 61.4% of its rows after global route (run
+  eleventh-pass, run N2, with the plan column's rows now counted; 64.4% in
+  run M1 and 68.0% in run I), under the 65% ceiling; its figure after the
+  ECO is not measured. Locally it is uneven: 29 bins of 50 um stand at 97%
+  or more at global route, most of them the input stations' blocks (run
+  eleventh-pass).
+- The plan column between the plan SRAMs holds repeaters, the SRAMs' tie
+  cells and antenna diodes but no logic,
+  which departs from the plan's shared logic column (review rows 48 and
+  49).
 - With both corners loaded the flow gives `aclk` the slow corner's latency
   at the fast corner, so its hold repair gives up on real fast-corner misses
   into `aclk` registers (0.31 ns func, 0.41 ns shift, run I). The top's ECO
@@ -65,9 +71,28 @@ reviews:
   catch it. `make bench-lane-flush` holds the RTL to its own read order there
   and `bench-lane-flush-fails` catches the mutant, outside the sign-off.
 - The top's control mutant 99 (`stamp_unit.sv` line 43, the stamp gate's
-  enable held on) was set aside by the mutant check's own analysis in
-  earlier runs and survived in run eighth-pass, where that analysis did not
-  finish under the machine's load. It has no test of its own.
+  enable held on) still counts as a survivor of the mutant check. It changes
+  `stamp_beam`, `stamp_time` and `stamp_phase` only while `stamp_valid` is
+  low, and `make proof-stamp-fields` proves, unbounded, that this reaches no
+  output of `bangor_bae` from a reset with `test_mode` and `scan_en` low
+  (`make proof-stamp-fields-fails` sees the proofs fail on three bad
+  copies). No test can kill it, since the specification presents the fields
+  for one cycle only. The proofs read the RTL, not the netlists, with the
+  bench's model of the clock gate and the resets taken as synchronous. In
+  test mode the gates stay open and a scan shift unloads the stamp
+  registers, which do differ. The proofs' chaining (every loop between the
+  stamp unit, the loop comparator and the NCO banks passes through a
+  register) and the split of the loop comparator's induction into 25 tasks,
+  four of which end as a passed induction step whose base case another task
+  covers, are argued in the proof files, not checked by a tool. The times
+are those of run eleventh-pass, at 2 processes.
+
+  | Proof | What it shows | Engine | Wall time |
+  |---|---|---|---|
+  | `stamp_mutant` | The mutant gives the original's `stamp_valid`, and the same fields while it is high | abc pdr | 1 s |
+  | `loop_compare` | Stamp payloads that differ only while invalid give the same `corr_valid` and error table, and the same `corr_beam` and `corr_rate` while `corr_valid` is high | smtbmc with Yices, 25 induction tasks | 652 s |
+  | `nco_bank` | Correction payloads that differ only while invalid give the same outputs | abc pdr | 43 s |
+  | Reader check | The stamp fields reach only the loop comparator, the corrections only the NCO banks, the error table only the register file | Yosys | seconds |
 - The review rows marked open in `doc/design_review.rst`.
 
 The RTL was frozen at commit 05b0354. Two changes followed: the top joins
@@ -173,6 +198,7 @@ the 20 minutes allowed on 8 threads.
 | `make own-checks` | Flat clock tree and timing, clock slew, TM2.bR, IR sum and the floorplan check on the final databases |
 | `make scan-shift fourstate` | Scan shift through every chain of the flat netlist, and the four-state reset run in Icarus |
 | `make equiv-rtl` | Equivalence of the changed RTL modules to a base commit |
+| `make proof-stamp-fields` | Mutant 99's stamp fields proven unobservable at the top's outputs in function mode (with a `-fails` twin) |
 | `make equiv-scan-join` | The top with the partitions' chains joined, proven equal to the frozen top outside the scan connections |
 | `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, and a beam flushed at a dwell start (each with a `-fails` twin) |
 | `make check-budgets` | The partition budgets page against both partition SDCs and the LEF |
