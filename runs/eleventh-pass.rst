@@ -12,6 +12,9 @@ threads, beside run N2.
 The change
 ----------
 
+The change is the one prepared in run tenth-pass on branch
+``plan-column-repeaters`` (commit 179553c), which lands here as commit
+8a499b2 together with the global-place change below.
 ``flow/floorplan.tcl`` with ``floorplan(plan_column_rows)`` set to
 ``repeaters`` (the top's setting) keeps the plan column's rows between the
 plan SRAMs and puts a soft placement blockage over the column, from the
