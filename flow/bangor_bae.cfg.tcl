@@ -181,11 +181,18 @@ set route(clock_min_layer) Metal3
 set route(layer_adjustment) {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
-set route(antenna_rounds) 4
+# One antenna round: each round's detailed route runs again to the end
+# iteration on the markers that the first left
+set route(antenna_rounds) 1
 set route(congestion_iterations) 100
 set route(diode) sg13g2_antennanp
 set route(partition_antennas) bae_channel
-set route(end_iteration) 64
+# The detailed router stops after twelve iterations and the ECO stage clears
+# what remains: from the tenth iteration on, run N2's router took 8 to 17
+# minutes an iteration on 108 to 116 markers at a few fixed spots beside the
+# TopMetal1 straps' via stacks (run twelfth-pass). The trunk's route ends
+# after its second iteration.
+set route(end_iteration) 12
 # The clock trunk is routed before every other net, on the north band's
 # Metal5 at twice the width and spacing. The detailed router routed it as an
 # ordinary net up to 6.7 times its span (run third-pass).
