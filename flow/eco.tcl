@@ -48,6 +48,140 @@ if {$pass eq "fast_hold"} {
 # reads some paths faster than sign-off's, so setup may be repaired against a
 # larger uncertainty, and the constraints are read again after it.
 global_route -start_incremental
+
+# Clear the markers that the detailed route left. At the top its last markers
+# sat at a few spots where dense cells' pins lay beside the supply straps' via
+# stacks, which close the Metal2 tracks at every rail (run twelfth-pass): the
+# cells under a marker on a pin layer move apart and off the stacks of their
+# rows, and every net that a marker names is routed again.
+set marker_report [expr {$pass eq "fast_hold" ? "$level_dir/9_eco.drc.rpt" : "$level_dir/8_detail_route.drc.rpt"}]
+set marker_pin_layers {Metal1 Metal2 Metal3}
+set marker_padding_sites 2
+set marker_reach_um 1.0
+set marker_stack_reach_um 6.0
+
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "eco: the detailed route's marker report $report is missing"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)}
+  set markers {}
+  foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    lappend markers [list $type $sources $x0 $y0 $x1 $y1 $layer]
+  }
+  set expected [regexp -all -line {^\s*violation type:} $text]
+  if {[llength $markers] != $expected} {
+    error "eco: [llength $markers] of $expected markers in $report parsed"
+  }
+  return $markers
+}
+
+set markers [router_markers $marker_report]
+set marker_nets {}
+set marker_cells {}
+if {[llength $markers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($marker_reach_um * $dbu)}]
+  # Standard cells by 10 um bucket, for the search under each marker
+  set bucket [expr {10 * $dbu}]
+  array unset cells_at
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        lappend cells_at($bx,$by) $inst
+      }
+    }
+  }
+  foreach marker $markers {
+    lassign $marker type sources x0 y0 x1 y1 layer
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set marker_nets [$net getName] $net }
+      }
+    }
+    if {$layer ni $marker_pin_layers} continue
+    set mx0 [expr {round($x0 * $dbu) - $reach}]
+    set my0 [expr {round($y0 * $dbu) - $reach}]
+    set mx1 [expr {round($x1 * $dbu) + $reach}]
+    set my1 [expr {round($y1 * $dbu) + $reach}]
+    for {set bx [expr {$mx0 / $bucket}]} {$bx <= $mx1 / $bucket} {incr bx} {
+      for {set by [expr {$my0 / $bucket}]} {$by <= $my1 / $bucket} {incr by} {
+        if {![info exists cells_at($bx,$by)]} continue
+        foreach inst $cells_at($bx,$by) {
+          set box [$inst getBBox]
+          if {[$box xMax] > $mx0 && [$box xMin] < $mx1 && [$box yMax] > $my0 && [$box yMin] < $my1} {
+            dict set marker_cells [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+
+  # Keep each marker cell's rows free over the supply via stacks near it, for
+  # this legalization only
+  set held {}
+  set stack_reach [expr {round($marker_stack_reach_um * $dbu)}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  array unset marker_at
+  foreach inst [dict values $marker_cells] {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $stack_reach) / $bucket}]} {$bx <= ([$box xMax] + $stack_reach) / $bucket} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $bucket}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {
+        lappend marker_at($bx,$by) $inst
+      }
+    }
+  }
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        set key "[expr {[$shape xMin] / $bucket}],[expr {[$shape yMin] / $bucket}]"
+        if {![info exists marker_at($key)]} continue
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+        foreach inst $marker_at($key) {
+          set box [$inst getBBox]
+          if {[$shape xMax] < [$box xMin] - $stack_reach || [$shape xMin] > [$box xMax] + $stack_reach} continue
+          if {[$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} continue
+          set stack [list [$shape xMin] [$shape yMin]]
+          if {[dict exists $held $stack]} continue
+          # The rail's via lies on a row edge: keep both rows beside it free
+          set row_height [expr {[$box yMax] - [$box yMin]}]
+          set y_mid [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          dict set held $stack [odb::dbBlockage_create $block [expr {[$shape xMin] - $site_width}] [expr {$y_mid - $row_height}] \
+            [expr {[$shape xMax] + $site_width}] [expr {$y_mid + $row_height}]]
+        }
+      }
+    }
+  }
+  foreach inst [dict values $marker_cells] {
+    dpl::set_padding_inst $inst $marker_padding_sites $marker_padding_sites
+  }
+  puts "eco: [llength $markers] router markers in [file tail $marker_report]: [dict size $marker_nets] nets to route again,\
+    [dict size $marker_cells] cells under markers on [join $marker_pin_layers /] padded by $marker_padding_sites sites,\
+    [dict size $held] supply via stacks beside them kept free"
+}
+if {[llength $markers]} {
+  detailed_placement
+  foreach blockage [dict values $held] {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [dict values $marker_cells] {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach net [dict values $marker_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {$pass eq "repair"} {
   repair_design
 }
@@ -81,6 +215,7 @@ if {$pass eq "repair" && (![info exists repair(setup)] || $repair(setup))} {
   constrain_with_tree
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
+
 detailed_placement
 check_placement -verbose
 
