@@ -18,6 +18,10 @@ technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.macro_resolution_mode = 1
+# Read the LEFs named here alone: by default the reader also takes every LEF in
+# the DEF's folder, where the partition's hand-off LEF defines the partition
+# itself as a macro and stopped its stream-out ("Duplicate MACRO name")
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = [
     os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
     os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
