@@ -512,3 +512,35 @@ reshaped design yet.
      - run eleventh-pass, run N2: 249 buffers in the column at global
        route, the two bins north of the column at 78% and 73% against 100%
        and 94%, no overflow, floorplan check 32 of 32; detailed route, open
+   * - 50
+     - The top's detailed router kept about 110 markers through its
+       iterations 8 to 10, each iteration taking 8 to 17 minutes, so that 64
+       iterations would not end in a session. 41 of the 71 on Metal2 lay
+       within 2.5 um of a TopMetal1 strap's centre, at the pins of dense
+       cells beside the five-cut via stacks that join every rail to the
+       straps (run twelfth-pass).
+     - medium
+     - The top's detailed route ends after iteration 12, with one antenna
+       round, and the ECO stage clears what remains: it pads the cells under
+       each marker on Metal1 to Metal3 apart, keeps the rows beside the via
+       stacks near them free for its legalization and routes every net that
+       a marker names again. Three-cut stacks were tried on a branch and
+       left the cluster.
+     - run twelfth-pass, run A: 46 violations after iteration 12 and the
+       antenna round; run B: 44 before its antenna round; the ECO's
+       result, open
+   * - 51
+     - After detailed route the top missed setup by 1.886 ns with extracted
+       parasitics, against +0.641 ns at global route, and its clock
+       insertion rose from 3.094 to 4.693 ns. The ``clk`` port's net, 1,392
+       um from the pin to the east root buffer and to the trunk's head, is
+       not a trunk net: it read 0.035 pF (its pins) at global route and
+       0.214 pF extracted, on the port's ``sg13g2_buf_2`` driver. The worst
+       path's 24 nets read 20% more wire capacitance extracted than
+       estimated (run twelfth-pass, run A).
+     - high
+     - Open. The port's net belongs with the trunk (a root buffer at the
+       pin driving the head, routed first and annotated from its own
+       extraction), and the estimate before detailed route must read the
+       wires that extraction reads, or leave that margin.
+     - run twelfth-pass, run A; fix, open

@@ -35,6 +35,9 @@ eleventh N1  bangor_bae   gl. place  see rec.  see rec.  see rec.   not run     
 eleventh N2  bangor_bae   placement  +0.065    0.000     -0.479     not run     not run  not counted  6,428,238
 eleventh N2  bangor_bae   gl. route  +0.641    0.000     -2.319     0           not run  not counted  6,428,238
 eleventh N2  bangor_bae   det.route  see rec.  see rec.  see rec.   0           111      not counted  6,428,238
+twelfth A    bangor_bae   det.route  -1.886    -385.9    -3.511     0           46       not counted  6,428,238
+twelfth B    bangor_bae   gl. route  +0.748    0.000     -2.319     0           not run  not counted  6,428,238
+twelfth B    bangor_bae   det.route  see rec.  see rec.  see rec.   0           44       not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -49,7 +52,12 @@ with both corners loaded, and its detailed-route row gives the router's count
 after nine iterations, with the run still going. Run N1 stopped in global
 placement (GPL-0305); run N2's hold figures are the flow's with both corners
 loaded, and its detailed-route row gives the router's count after ten
-iterations, with the run still going.
+iterations, with the run still going; that run stopped with its session
+before it wrote a database. Run A routed run N2's global-route database again
+to the new end iteration: its row gives the flow's figures with extracted
+parasitics and both corners loaded, and the router's count after the antenna
+round. Run B's detailed-route row is the router's count after its first
+route, before its antenna round, which was still going.
 
 Records
 -------
@@ -97,5 +105,10 @@ Records
   repeaters under a soft blockage, which global placement takes out (run N1
   stopped on it in the west strip's region), and the top rebuilt with it
   (run N2) to global route and detailed route.
+* ``twelfth-pass.rst``: run N2's last markers beside the supply straps' via
+  stacks; the top's detailed route stopped after twelve iterations (run A,
+  46 violations), the ECO stage's marker clearing, narrower via stacks tried
+  on a branch (run B), the clock port net and wire capacitance that cost run
+  A's setup 2.5 ns after extraction, and the GDS stream-out fix.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -32,19 +32,30 @@ row-less plan column had filled the rows. The column's rows are now kept for
 those repeaters under a soft blockage, which the global-place stage takes out
 for global placement: that top (run eleventh-pass, run N2) global-routes
 with no overflow and setup +0.641 ns, with the bins north of the column at
-78% and 73% of their rows against 100% and 94%, and its detailed route
-had 111 violations after ten iterations (against 814 in run M1), still
-running at landing. Its last whole `signoff run` is still the failing
+78% and 73% of their rows against 100% and 94%. Its detailed route,
+stopped by the session before it wrote a database, was run again with the
+router's end brought to twelve iterations (run twelfth-pass, run A): 46
+violations left, most at the pins of dense cells beside the supply straps'
+via stacks, for the ECO stage's new marker clearing. With extracted
+parasitics that database misses setup by 1.886 ns (+0.641 ns at global
+route) and its clock insertion is 4.693 ns against 3.094 ns: the `clk` port's
+1.4 mm net to the trunk's head read as its pins alone at global route and
+0.214 pF extracted, and the worst path's wires read 20% more. The ECO of run A
+was still running at landing. Its last whole `signoff run` is still the failing
 one of run third-pass, and every miss of it stays in `signoff/pending`.
 `make signoff` has not yet run end to end from a clean checkout.
 
 Open beyond `signoff/pending`, from runs eighth-pass and ninth-pass and their
 reviews:
 
-- The top's detailed route, ECO and finish in the 3.5:1 outline, its
-  sign-off and the flat checks (timing across both levels, clock insertion
-  and skew, clock slew, scan shift, four-state run, TM2.bR, IR sum) have not
-  run since run third-pass.
+- The top's ECO and finish in the 3.5:1 outline, its sign-off and the flat
+  checks (timing across both levels, clock insertion and skew, clock slew,
+  scan shift, four-state run, TM2.bR, IR sum) have not run since run
+  third-pass.
+- The `clk` port's net to the clock trunk's head is routed as an ordinary
+  net and read without its wire before detailed route, and the global-route
+  estimate reads wires lighter than the extraction on the top's worst path
+  (run twelfth-pass, run A); neither is fixed yet (review row 51).
 - The east region holds 61.4% of its rows after global route (run
   eleventh-pass, run N2, with the plan column's rows now counted; 64.4% in
   run M1 and 68.0% in run I), under the 65% ceiling; its figure after the
