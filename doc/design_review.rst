@@ -535,7 +535,9 @@ reshaped design yet.
        insertion rose from 3.094 to 4.693 ns. The ``clk`` port's net, 1,392
        um from the pin to the east root buffer and to the trunk's head, is
        not a trunk net: it read 0.035 pF (its pins) at global route and
-       0.214 pF extracted, on the port's ``sg13g2_buf_2`` driver. The worst
+       0.214 pF extracted, on the port's ``sg13g2_buf_2`` driver; the east
+       root buffer that the flow creates at the pin stands 1.4 mm from it
+       after the clock-tree stage. The worst
        path's 24 nets read 20% more wire capacitance extracted than
        estimated (run twelfth-pass, run A).
      - high

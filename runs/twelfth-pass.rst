@@ -123,7 +123,12 @@ ns. Two causes show in the worst paths:
   against 0.086 ns, with 0.683 ns of slew into the root buffers. The east
   root's delay chain then drives 0.090 pF against 0.035 pF (1.016 ns against
   0.758 ns). The clock thus reaches the east region's registers about 1.6 ns
-  later than at global route, and unevenly.
+  later than at global route, and unevenly. The net is long because the
+  east root buffer ``clkroot_east``, which ``flow/top_clock.tcl`` creates 20
+  um west of the pin, stands at x 4,059 um, y 669 um in the clock-tree
+  stage's database already (the trunk's head stays at the pin); what moves it
+  there, and why the global-route stage reads the net without its wire, was
+  not traced in this pass (scratch queries of the stage databases).
 - The worst setup path (``u_loop_compare.g_lane[3].receive_select[7]`` to
   ``offset_product[18]``, slack -1.886 ns) takes 9.24 ns from clock to data
   in 24 stages, more than the clock period. The wire capacitance of its 24
