@@ -35,12 +35,13 @@ with no overflow and setup +0.641 ns, with the bins north of the column at
 78% and 73% of their rows against 100% and 94%. Its detailed route,
 stopped by the session before it wrote a database, was run again with the
 router's end brought to twelve iterations (run twelfth-pass, run A): 46
-violations left, most at the pins of dense cells beside the supply straps'
-via stacks, for the ECO stage's new marker clearing. With extracted
+violations left, 31 of them Metal2 in one cluster of dense cells, partly
+beside the supply straps' via stacks, for the ECO stage's new marker
+clearing. With extracted
 parasitics that database misses setup by 1.886 ns (+0.641 ns at global
 route) and its clock insertion is 4.693 ns against 3.094 ns: the `clk` port's
-1.4 mm net to the trunk's head read as its pins alone at global route and
-0.214 pF extracted, and the worst path's wires read 20% more. The ECO of run A
+1.4 mm net to the east region's root buffer read as its pins alone at global
+route and 0.214 pF extracted, and the worst path's wires read 20% more. The ECO of run A
 was still running at landing. Its last whole `signoff run` is still the failing
 one of run third-pass, and every miss of it stays in `signoff/pending`.
 `make signoff` has not yet run end to end from a clean checkout.
@@ -52,8 +53,9 @@ reviews:
   checks (timing across both levels, clock insertion and skew, clock slew,
   scan shift, four-state run, TM2.bR, IR sum) have not run since run
   third-pass.
-- The `clk` port's net to the clock trunk's head is routed as an ordinary
-  net and read without its wire before detailed route, and the global-route
+- The `clk` port's net to the east region's root buffer, which stands 1.4 mm
+  from the pin, is routed as an ordinary net and read without its wire
+  before detailed route, and the global-route
   estimate reads wires lighter than the extraction on the top's worst path
   (run twelfth-pass, run A); neither is fixed yet (review row 51).
 - The east region holds 61.4% of its rows after global route (run
