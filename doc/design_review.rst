@@ -537,12 +537,14 @@ reshaped design yet.
        not a trunk net: it read 0.035 pF (its pins) at global route and
        0.214 pF extracted, on the port's ``sg13g2_buf_2`` driver; the east
        root buffer that the flow creates at the pin stands 1.4 mm from it
-       after the clock-tree stage. The worst
+       after the clock-tree stage, since the tree builder moves a listed
+       root net's driver to the root of its H-tree. The worst
        path's 24 nets read 20% more wire capacitance extracted than
        estimated (run twelfth-pass, run A).
      - high
-     - Open. The port's net belongs with the trunk (a root buffer at the
-       pin driving the head, routed first and annotated from its own
-       extraction), and the estimate before detailed route must read the
-       wires that extraction reads, or leave that margin.
+     - Open. The east root buffer is to stay at the pin (held there through
+       the tree builder, or put back after it, so that the long wire hangs
+       on a root buffer rather than on the port), and the estimate before
+       detailed route must read the wires that extraction reads, or leave
+       that margin.
      - run twelfth-pass, run A; fix, open

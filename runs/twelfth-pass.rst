@@ -126,9 +126,14 @@ ns. Two causes show in the worst paths:
   later than at global route, and unevenly. The net is long because the
   east root buffer ``clkroot_east``, which ``flow/top_clock.tcl`` creates 20
   um west of the pin, stands at x 4,059 um, y 669 um in the clock-tree
-  stage's database already (the trunk's head stays at the pin); what moves it
-  there, and why the global-route stage reads the net without its wire, was
-  not traced in this pass (scratch queries of the stage databases).
+  stage's database already (the trunk's head stays at the pin). A scratch
+  copy of the clock-tree stage on run N2's placed database, printing the
+  buffer's place, showed that ``clock_tree_synthesis`` moves it: at
+  (4,759.74, 1,299.86) um when created, at (4,059.39, 674.48) um after the
+  tree builder, which thus puts the root net's driver at the root of its
+  H-tree. Why the global-route stage reads the port's net without its wire
+  was not traced (the trunk stage's SPEF, which that stage reads back, holds
+  only the five trunk nets).
 - The worst setup path (``u_loop_compare.g_lane[3].receive_select[7]`` to
   ``offset_product[18]``, slack -1.886 ns) takes 9.24 ns from clock to data
   in 24 stages, more than the clock period. The wire capacitance of its 24
