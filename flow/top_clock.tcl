@@ -500,6 +500,12 @@ set root_net [clock_buffer clkroot_east $cts(root_buffer) [expr {[$port_box xMin
 move_loads [dict get $groups east] $root_net
 dict set group_roots east clkroot_east
 
+# Where each group root was created
+set root_places {}
+foreach root [dict values $group_roots] {
+  dict set root_places $root [[$block findInst $root] getLocation]
+}
+
 # List the groups' root nets and every net behind a clock gate or a clock
 # inverter below them, since the builder makes a tree only on listed nets
 set tree_nets {}
@@ -531,6 +537,22 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts(buffers) -ro
   -distance_between_buffers $cts(buffer_distance) \
   -macro_clustering_size $cts(macro_cluster_size) \
   -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# The tree builder moves each listed root net's driver to the root of its
+# H-tree: the east root, created beside the clk pin, stood 1.4 mm from it, and
+# the port's own net then carried that wire (0.214 pF extracted, 0.540 ns on
+# the port's driver, run twelfth-pass, run A). Each group root goes back where
+# it was created, so that its long wire hangs on the root buffer.
+foreach root [dict values $group_roots] {
+  set inst [$block findInst $root]
+  lassign [dict get $root_places $root] x y
+  lassign [$inst getLocation] now_x now_y
+  if {$now_x != $x || $now_y != $y} {
+    puts [format "top_clock: %s moved back from (%.2f, %.2f) to (%.2f, %.2f) um" $root \
+      [expr {$now_x / double($dbu)}] [expr {$now_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setLocation $x $y
+  }
+}
 detailed_placement -max_displacement $place(max_displacement)
 
 # Where the trunk is routed in a stage of its own, the match waits for its
