@@ -136,12 +136,35 @@ proc constrain_with_tree {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Extract the routed wires and time with them at every corner
+# Extract the routed wires and time with them at every corner. The nominal
+# extraction goes to STAGE.spef; a level with corner factors (rc(corner_scale))
+# writes each loaded corner's scaled extraction to STAGE.CORNER.spef as well and
+# times each corner with its own.
 proc annotate_routed {stage} {
-  global level_dir platform
+  global level_dir platform rc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $level_dir/$stage.spef
-  read_spef $level_dir/$stage.spef
+  if {[info exists rc(corner_scale)]} {
+    foreach corner $::loaded_corners {
+      set scale [rc_corner_scale $corner]
+      # adjust_rc scales the extraction's own values, not the last scaled ones
+      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      write_spef $level_dir/$stage.$corner.spef
+    }
+  }
+  read_routed $stage
+}
+
+# Read a stage's extracted parasitics into every loaded corner
+proc read_routed {stage} {
+  global level_dir rc
+  if {![info exists rc(corner_scale)]} {
+    read_spef $level_dir/$stage.spef
+    return
+  }
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner $level_dir/$stage.$corner.spef
+  }
 }
 
 # Route in detail, repair the antennas that routing left and route the repaired

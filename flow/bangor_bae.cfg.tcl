@@ -127,6 +127,19 @@ set place(max_displacement) {1000 1200}
 # bus plan, and Metal4 is the most resistive of them. The platform's average
 # (2.07 ohm/um) made repair buffer every long net about each 300 um.
 set place(signal_wire_layer) Metal4
+# Wire models fitted to the extraction of a routed top (flow/bangor_bae_wire_fit.tcl,
+# from scripts/correlate_rc.py by 'make wire-fit'). With the platform's layer
+# values the top's routed wires read 35% more capacitance extracted than
+# estimated on the same routed lengths, most of it on Metal5, whose platform
+# value (0.086 fF/um) is under half of what extraction reads (0.194 fF/um),
+# and the top runs more wire on Metal5 than on any other layer (run
+# thirteenth-pass, the fit on run twelfth-pass A).
+set rc(wire_fit) flow/bangor_bae_wire_fit.tcl
+# Each corner's factor on wire resistance and capacitance, in the estimates and
+# on the flow's extraction: sign-off times the slow corner with maximum and the
+# fast corner with minimum wires, about 11% from nominal (the sign-off command's
+# help on timing), where the flow's extraction is nominal.
+set rc(corner_scale) {slow 1.11 fast 0.89 typ 1.0}
 set place(layer_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Clock tree. Liberty's fanout limit of 8 binds the clock nets too, so leaves

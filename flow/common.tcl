@@ -35,6 +35,7 @@ proc macro_lib {master corner} {
 proc read_libraries {{corners {slow fast}}} {
   global pdk corner_suffix macros
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
     foreach master $macros(masters) {
@@ -85,13 +86,47 @@ proc load_checkpoint {odb {corners {slow fast}}} {
 }
 
 # The platform's layer and wire resistance and capacitance, with the level's
-# own signal wire layer where its configuration names one
+# own signal wire layer where its configuration names one. A level that names a
+# fit of its wires to extraction (rc(wire_fit), written by scripts/correlate_rc.py)
+# takes the fitted values instead, each corner's scaled as rc(corner_scale) gives.
 proc set_wire_models {} {
-  global platform place
+  global platform place rc wire_fit
   source $platform/setRC.tcl
-  if {[info exists place(signal_wire_layer)]} {
+  if {[info exists rc(wire_fit)]} {
+    array unset wire_fit
+    source $rc(wire_fit)
+    foreach corner $::loaded_corners {
+      set scale [rc_corner_scale $corner]
+      dict for {layer values} $wire_fit(layers) {
+        lassign $values res cap
+        set_layer_rc -corner $corner -layer $layer -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]
+      }
+      dict for {cut res} $wire_fit(vias) {
+        set_layer_rc -corner $corner -via $cut -resistance [expr {$res * $scale}]
+      }
+      # Estimates before global route: the signal wire takes the fitted
+      # resistance of the level's signal wire layer, which its long nets use,
+      # and the mean capacitance per um of all signal nets; the clock wire takes
+      # the clock nets' means
+      set res [lindex [dict get $wire_fit(layers) $place(signal_wire_layer)] 0]
+      set cap [lindex $wire_fit(signal) 1]
+      set_wire_rc -signal -corner $corner -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]
+      lassign $wire_fit(clock) res cap
+      set_wire_rc -clock -corner $corner -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]
+    }
+  } elseif {[info exists place(signal_wire_layer)]} {
     set_wire_rc -signal -layer $place(signal_wire_layer)
   }
+}
+
+# A corner's factor on wire resistance and capacitance, 1 unless the level's
+# configuration gives one
+proc rc_corner_scale {corner} {
+  global rc
+  if {[info exists rc(corner_scale)] && [dict exists $rc(corner_scale) $corner]} {
+    return [dict get $rc(corner_scale) $corner]
+  }
+  return 1.0
 }
 
 # Report slow-corner setup and both corners' hold

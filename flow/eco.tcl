@@ -12,11 +12,11 @@ set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "repair"}]
 if {$pass eq "fast_hold"} {
   set stage 9_eco_hold
   load_checkpoint $level_dir/9_eco.odb fast
-  read_spef $level_dir/9_eco.spef
+  read_routed 9_eco
 } else {
   set stage 9_eco
   load_checkpoint $level_dir/8_detail_route.odb
-  read_spef $level_dir/8_detail_route.spef
+  read_routed 8_detail_route
 }
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {

@@ -11,7 +11,7 @@ OPENROAD ?= openroad -no_init -exit
 YOSYS ?= yosys
 
 flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS)
-level_settings = flow/common.tcl flow/$(1).cfg.tcl
+level_settings = flow/common.tcl flow/$(1).cfg.tcl $(wildcard flow/$(1)_wire_fit.tcl)
 rtl_files = $(SYNTH_FILE_LIST_$(1)) $(shell cat $(SYNTH_FILE_LIST_$(1)) 2>/dev/null) $(blackbox_rtl_$(1))
 blackbox_rtl_bangor_bae = $(call rtl_files,$(PARTITION))
 
@@ -233,3 +233,16 @@ signoff:
 
 .PHONY: $(PARTITION)-final $(TOP)-final
 $(PARTITION)-final $(TOP)-final: %-final: $(FLOW_DIR)/%/10_finish.odb $(FLOW_DIR)/%/10_finish.v $(FLOW_DIR)/%/10_finish.gds
+
+# Fit the top's wire models to the extraction of its routed stage WIRE_FIT_STAGE
+# and write flow/$(TOP)_wire_fit.tcl, which is committed with its generator
+# scripts/correlate_rc.py. WIRE_FIT_SOURCE names the run that routed it.
+WIRE_FIT_STAGE ?= 8_detail_route
+.PHONY: wire-fit
+wire-fit:
+	@test -n "$(WIRE_FIT_SOURCE)" || { echo "wire-fit: set WIRE_FIT_SOURCE to the run that routed the database"; exit 1; }
+	test -f $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).odb -a -f $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).spef
+	$(OPENROAD) <(echo 'read_db $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).odb; write_def $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).routes.def')
+	$(PYTHON_EXE) scripts/correlate_rc.py $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).routes.def $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).spef \
+	  flow/$(TOP)_wire_fit.tcl --source "$(WIRE_FIT_SOURCE), $(TOP) $(WIRE_FIT_STAGE) (its database written as DEF, and its SPEF)"
+	rm -f $(FLOW_DIR)/$(TOP)/$(WIRE_FIT_STAGE).routes.def
