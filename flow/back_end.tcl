@@ -77,6 +77,41 @@ proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
   return $added
 }
 
+# Delay each SRAM clock pin that leads the flops' mean by more than the allowed
+# lead with a chain of delay cells, each picked by the lead left to take, and
+# return the cells added. Where the tree is matched again after routing, the
+# leaves are balanced without the SRAMs, which led the flops' mean by 1.06 ns
+# at global route (run thirteenth-pass, run D1).
+proc delay_leading_srams {clock corner max_lead_ns} {
+  set cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.0}
+  set added 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    set arrivals [clock_sink_arrivals $clock $corner]
+    set flops {}
+    dict for {pin time} $arrivals {
+      if {![is_sram_pin $pin]} { lappend flops $time }
+    }
+    set flop_mean [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set changed 0
+    dict for {pin time} $arrivals {
+      if {![is_sram_pin $pin]} continue
+      set lead [expr {($flop_mean - $time) * 1e9}]
+      if {$lead <= $max_lead_ns} continue
+      set need [expr {$lead - $max_lead_ns / 2.0}]
+      foreach {cell floor} $cells {
+        if {$need >= $floor} break
+      }
+      set name clkdelay_sram${pass}_[string map {/ _ . _ \[ _ \] _} $pin]
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+      puts [format "clock: %s led the flops' mean by %.3f ns, delayed by %s" $pin $lead $cell]
+      incr added
+      incr changed
+    }
+    if {!$changed} break
+  }
+  return $added
+}
+
 # Split every clock net that drives more pins than the Liberty fanout limit.
 # The tree builder can leave a gated net's root buffer driving all of its leaf
 # buffers (32 on the dwell history clock). Loads are grouped by location, one buffer a

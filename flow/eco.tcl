@@ -182,6 +182,11 @@ if {[llength $markers]} {
     }
   }
 }
+# Where the tree is matched again after routing, hold the SRAMs within their
+# lead over the flops with the routed parasitics before the repairs
+if {$pass eq "repair" && [info exists cts(match_after_route)]} {
+  delay_leading_srams clk slow $cts(sram_lead_ns)
+}
 if {$pass eq "repair"} {
   repair_design
 }

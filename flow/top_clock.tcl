@@ -322,6 +322,11 @@ proc match_clock {partition_latency prefix} {
     puts [format "top_clock: the latest leaf sets the target, %.3f ns" $target]
   }
   balance_leaves $target $prefix $::clock_estimate
+
+  # The leaves' balance leaves the SRAMs out: bring them back within their lead
+  if {[delay_leading_srams clk slow $::cts(sram_lead_ns)]} {
+    {*}$::clock_estimate
+  }
   report_partition_clocks slow $partition_latency
 }
 
