@@ -9,15 +9,21 @@ set ::clock_tree_built 1
 # to its divider, so hold into aclk registers reads up to 2 ns worse than
 # sign-off times it, one corner a session, and the repair gives up on it.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "repair"}]
+# Every routed net is timed with its extraction. A net that the ECO changes is
+# estimated from placement: without an estimate, the resizer timed changed nets
+# with wire-load models, that is without wires, and could not rebuffer
+# (RSZ-0075 on each try; run thirteenth-pass).
 if {$pass eq "fast_hold"} {
   set stage 9_eco_hold
+  set routed_stage 9_eco
   load_checkpoint $level_dir/9_eco.odb fast
-  read_routed 9_eco
 } else {
   set stage 9_eco
+  set routed_stage 8_detail_route
   load_checkpoint $level_dir/8_detail_route.odb
-  read_routed 8_detail_route
 }
+estimate_parasitics -placement
+read_routed $routed_stage
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
 foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -43,11 +49,6 @@ if {$pass eq "fast_hold"} {
 } else {
   report_stage 9_eco_before
 }
-
-# Repair the misses that remain with routed parasitics. The flow's extraction
-# reads some paths faster than sign-off's, so setup may be repaired against a
-# larger uncertainty, and the constraints are read again after it.
-global_route -start_incremental
 
 # Clear the markers that the detailed route left. At the top its last markers
 # sat at a few spots where dense cells' pins lay beside the supply straps' via
@@ -187,6 +188,9 @@ if {[llength $markers]} {
 if {$pass eq "repair" && [info exists cts(match_after_route)]} {
   delay_leading_srams clk slow $cts(sram_lead_ns)
 }
+# Repair the misses that remain with routed parasitics. The flow's extraction
+# reads some paths faster than sign-off's, so setup may be repaired against a
+# larger uncertainty, and the constraints are read again after it.
 if {$pass eq "repair"} {
   repair_design
 }
@@ -283,8 +287,17 @@ foreach name [extended_nets $level_dir/9_eco_routes.def] {
 file delete $level_dir/9_eco_routes.def
 puts "eco: wires of $extended more nets with extended ends destroyed"
 
-# Route the touched nets again
-global_route -end_incremental -congestion_report_file $level_dir/$stage.congestion.rpt
+# Route the touched nets again. The global router leaves every net that has
+# wires as it is and routes the others. Its incremental mode, which routes
+# the nets that the repairs changed, ran over an hour at the top on run
+# twelfth-pass A's ECO (7,743 nets, in its maze routing) and was stopped;
+# routed whole, the same ECO's 14,713 nets without wires took 1.5 minutes
+# with no overflow (run thirteenth-pass).
+if {[file exists flow/${level}_route_regions.tcl]} {
+  source flow/${level}_route_regions.tcl
+}
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion \
+  -congestion_report_file $level_dir/$stage.congestion.rpt
 route_in_detail $stage
 
 # Write the database before extraction, which drops the router's patches
