@@ -264,10 +264,24 @@ proc trunk_net_names {} {
   return $names
 }
 
-# Time the trunk with its routed parasitics where the level routed it first
-proc annotate_trunk {} {
+# Estimate every net's parasitics from SOURCE (-placement or -global_routing),
+# with the trunk's extracted ones where the level routed it first
+proc estimate_with_trunk {source} {
   global level_dir
-  if {[file exists $level_dir/6_trunk.spef]} {
-    read_spef $level_dir/6_trunk.spef
+  if {![file exists $level_dir/6_trunk.spef]} {
+    estimate_parasitics $source
+    return
   }
+  # Reading the trunk's SPEF on its own replaced the estimate of every other
+  # net, which were then timed without wires: at run D1's global route, setup
+  # read +0.867 ns so and -2.266 ns with the estimate (run thirteenth-pass).
+  # The estimate is written out with the trunk's nets taken from their SPEF.
+  set base $level_dir/estimate
+  estimate_parasitics $source -spef_file $base.spef
+  foreach corner $::loaded_corners {
+    set estimate [expr {[file exists ${base}_$corner.spef] ? "${base}_$corner.spef" : "$base.spef"}]
+    exec python3 flow/merge_spef.py $estimate $level_dir/6_trunk.spef $base.merged.spef --scale [rc_corner_scale $corner]
+    read_spef -corner $corner $base.merged.spef
+  }
+  file delete -force $base.spef $base.merged.spef {*}[glob -nocomplain ${base}_*.spef]
 }

@@ -128,7 +128,7 @@ check-floorplan-fails: $(FLOW_DIR)/$(PARTITION)/wrong_orientation.odb
 
 # Clock tree, routing, ECO and finishing. The top builds its own trunk.
 clock_scripts_bae_channel := flow/back_end.tcl
-clock_scripts_bangor_bae := flow/back_end.tcl flow/top_clock.tcl
+clock_scripts_bangor_bae := flow/back_end.tcl flow/top_clock.tcl flow/merge_spef.py
 
 $(FLOW_DIR)/%/6_cts.stamp: $(FLOW_DIR)/%/5_place.odb flow/cts.tcl $$(clock_scripts_$$*) $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)
@@ -137,7 +137,7 @@ $(FLOW_DIR)/%/6_cts.odb: $(FLOW_DIR)/%/6_cts.stamp
 	$(call flow_env,$*) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/6_cts.log
 
 # The top's clock trunk, routed before every other net
-$(FLOW_DIR)/$(TOP)/6_trunk.stamp: $(FLOW_DIR)/$(TOP)/6_cts.odb flow/route_trunk.tcl flow/back_end.tcl scripts/route_lengths.py $(call level_settings,$(TOP)) $(views_$(TOP)) constraints/$(TOP)_func.sdc FORCE
+$(FLOW_DIR)/$(TOP)/6_trunk.stamp: $(FLOW_DIR)/$(TOP)/6_cts.odb flow/route_trunk.tcl flow/back_end.tcl flow/merge_spef.py scripts/route_lengths.py $(call level_settings,$(TOP)) $(views_$(TOP)) constraints/$(TOP)_func.sdc FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/$(TOP)/6_trunk.odb: $(FLOW_DIR)/$(TOP)/6_trunk.stamp
@@ -147,7 +147,7 @@ $(FLOW_DIR)/$(TOP)/6_trunk.spef: $(FLOW_DIR)/$(TOP)/6_trunk.odb ;
 
 # Global routing with antenna repair; the top also protects the partitions' inputs
 route_scripts_bae_channel := flow/back_end.tcl
-route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl flow/top_clock.tcl flow/bangor_bae_route_regions.tcl
+route_scripts_bangor_bae := flow/back_end.tcl flow/partition_antennas.tcl flow/top_clock.tcl flow/bangor_bae_route_regions.tcl flow/merge_spef.py
 route_input_bae_channel := $(FLOW_DIR)/$(PARTITION)/6_cts.odb
 route_input_bangor_bae := $(FLOW_DIR)/$(TOP)/6_trunk.odb $(FLOW_DIR)/$(TOP)/6_trunk.spef
 

@@ -63,8 +63,7 @@ pin_access
 route_whole_design
 
 # Repair against global-route parasitics, then route the moved nets again
-estimate_parasitics -global_routing
-annotate_trunk
+estimate_with_trunk -global_routing
 repair_design
 global_route -start_incremental -allow_congestion
 if {[info exists cts(match_after_route)]} {
@@ -76,8 +75,7 @@ if {[info exists cts(match_after_route)]} {
 detailed_placement -max_displacement $place(max_displacement)
 end_incremental_route
 
-estimate_parasitics -global_routing
-annotate_trunk
+estimate_with_trunk -global_routing
 if {![info exists repair(setup)] || $repair(setup)} {
   repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 }
@@ -98,8 +96,7 @@ if {$route(antenna_iterations) > 0} {
 check_placement -verbose
 check_antennas -report_file $level_dir/7_global_route.antenna.rpt
 
-estimate_parasitics -global_routing
-annotate_trunk
+estimate_with_trunk -global_routing
 report_clock_tree 7_global_route
 report_stage 7_global_route
 write_guides $level_dir/7_global_route.guide

@@ -85,8 +85,7 @@ if {$checked != [llength $trunk_nets]} {
 # Extract the trunk, so that later stages time it with its routed parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef -nets [get_nets $trunk_nets] $level_dir/6_trunk.spef
-estimate_parasitics -placement
-read_spef $level_dir/6_trunk.spef
+estimate_with_trunk -placement
 report_clock_tree 6_trunk
 report_partition_clocks slow [partition_latency_ns]
 report_stage 6_trunk

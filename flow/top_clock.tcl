@@ -116,12 +116,28 @@ proc delay_cell_for {need} {
   return sg13g2_buf_2
 }
 
-# Delay a group below its root, which stays on the routed trunk: each delay
-# cell goes between the root and everything that it drove
+# Delay a group below its root, which stays on the routed trunk. The root's
+# net runs to the root of the group's H-tree, up to 1.4 mm away: a buffer of
+# the root's size, placed at the root, drives it, and each delay cell goes
+# between the root and that buffer. Delay cells put straight on that net drove
+# it themselves, the east group's with 1.71 ns of slew and 1.75 ns of delay
+# extracted after detailed route, 2.1 ns later than at global route (run
+# thirteenth-pass, run D1).
 proc delay_group_to {root target_ns measure prefix} {
   set block [ord::get_db_block]
   set chain {}
   set now [{*}$measure]
+  if {$target_ns - $now > 0.06} {
+    set inst [$block findInst $root]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm X] getNet]
+    insert_buffer -net [$net getName] -buffer_cell [[$inst getMaster] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_driver -net_name ${prefix}_driver_net
+    lappend chain [[$inst getMaster] getName]
+    set now [{*}$measure]
+  }
   while {$target_ns - $now > 0.06 && [llength $chain] < 12} {
     set cell [delay_cell_for [expr {$target_ns - $now}]]
     set name ${prefix}_[llength $chain]
@@ -424,8 +440,7 @@ puts "top_clock: partition internal latency $partition_latency ns"
 # read 0.3 ns later than they were once routed (run seventh-pass, run E).
 proc refresh_route_parasitics {} {
   global_route -end_incremental
-  estimate_parasitics -global_routing
-  annotate_trunk
+  estimate_with_trunk -global_routing
   global_route -start_incremental
 }
 
