@@ -170,7 +170,7 @@ if {[llength $markers]} {
     [dict size $held] supply via stacks beside them kept free"
 }
 if {[llength $markers]} {
-  detailed_placement
+  detailed_placement -max_displacement $place(max_displacement)
   foreach blockage [dict values $held] {
     odb::dbBlockage_destroy $blockage
   }
@@ -225,7 +225,10 @@ if {$pass eq "repair" && (![info exists repair(setup)] || $repair(setup))} {
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 
-detailed_placement
+# With the level's reach: at the top, buffers that the repairs put over a
+# partition, where there are no rows, failed at the default reach (DPL-0036,
+# run thirteenth-pass, run D1's ECO); the partition's reach is the default
+detailed_placement -max_displacement $place(max_displacement)
 check_placement -verbose
 
 # Destroy the wires of every net whose pins changed or whose cells moved or were resized
