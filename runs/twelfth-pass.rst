@@ -185,9 +185,31 @@ After its iteration 8, 44 of its 206 markers were Metal2 in the east
 region, 33 of them in the same cluster near x 4,200 um, y 800 um, and 126
 Metal5 shorts, 89 of them over ``bank1``. The narrower stacks did not clear
 the cluster and end with about the same count, so the change stays on its
-branch and is not part of ``main``. The antenna round was still running
-when this record was written (2,197, 246, 259, 109, 107 and 86 over
-iterations 0 to 5).
+branch and is not part of ``main``. Its antenna round (2,197, 246, 259, 109,
+107, 86, 83, 82, 82 and 75 over iterations 0 to 9) was stopped at 16:37 UTC
+in its iteration 10, to free its threads for run C.
+
+Run C: the group roots put back (started)
+-----------------------------------------
+
+Commit a0b17a3 (branch ``clock-root``) puts each group root of the top's
+clock back where ``flow/top_clock.tcl`` created it, after the tree builder.
+Run C (``make NUM_THREADS=8 ABSTRACT_SOURCE=10_finish
+build/flow/bangor_bae/7_global_route.odb`` in a new flow folder with copies
+of run N2's partition, synthesis and placed databases) started at 16:38
+UTC from the clock-tree stage. Its log shows that the tree builder had moved
+the strip roots too::
+
+    top_clock: clkroot_strip3 moved back from (2525.52, 98.28) to (2526.00, 1299.86) um
+    top_clock: clkroot_strip2 moved back from (1699.16, 118.81) to (1695.60, 1299.86) um
+    top_clock: clkroot_strip0 moved back from (37.68, 892.08) to (34.80, 1299.86) um
+    top_clock: clkroot_east moved back from (4059.39, 674.48) to (4759.74, 1299.86) um
+
+so that in runs N2 and A the trunk's nets carried the strips' runs down the
+channels (``clktrunk_1_net`` and ``clktrunk_2_net`` routed about 1,210 um on
+Metal2 in the trunk stage). Put back, those runs hang on the strip roots'
+nets, which the ordinary router routes. Run C was still in its clock-tree
+stage at landing; its global route is for the next record.
 
 GDS stream-out
 --------------
@@ -203,8 +225,9 @@ GDS (``klayout.db.LayoutDiff``; the files differ only in their dates).
 What was not run
 ----------------
 
-Run A's ECO, finish and GDS had not ended at landing, and run B's
-detailed route was in its antenna round; no ``signoff run``, flat check or
+Run A's ECO, finish and GDS had not ended at landing, run B's detailed
+route was stopped in its antenna round and run C had not reached global
+route; no ``signoff run``, flat check or
 ``make signoff`` ran on the top, and the partition was not rebuilt. No RTL,
 testbench or constraint changed, so no bench ran. The two timing causes
 above are read from the stage reports and from scratch queries of a few
