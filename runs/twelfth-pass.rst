@@ -208,8 +208,17 @@ the strip roots too::
 so that in runs N2 and A the trunk's nets carried the strips' runs down the
 channels (``clktrunk_1_net`` and ``clktrunk_2_net`` routed about 1,210 um on
 Metal2 in the trunk stage). Put back, those runs hang on the strip roots'
-nets, which the ordinary router routes. Run C was still in its clock-tree
-stage at landing; its global route is for the next record.
+nets, which the ordinary router routes. Its clock-tree stage ended at 16:51
+UTC (stage report and clock report, both corners loaded, estimated
+parasitics)::
+
+    6_cts: slow corner wns -0.081 ns, tns -0.193 ns, worst hold -1.967 ns
+    slow clk: 5925 sinks, insertion 2.963 ns, skew 1.840 ns
+    fast clk: 5925 sinks, insertion 1.853 ns, skew 1.175 ns
+
+against run N2's -0.093 ns, -2.242 ns, 3.800 ns and 2.057 ns at the same
+stage. Its trunk and global-route stages were running at landing; they are
+for the next record.
 
 GDS stream-out
 --------------
@@ -226,8 +235,8 @@ What was not run
 ----------------
 
 Run A's ECO, finish and GDS had not ended at landing, run B's detailed
-route was stopped in its antenna round and run C had not reached global
-route; no ``signoff run``, flat check or
+route was stopped in its antenna round and run C had passed only its
+clock-tree stage; no ``signoff run``, flat check or
 ``make signoff`` ran on the top, and the partition was not rebuilt. No RTL,
 testbench or constraint changed, so no bench ran. The two timing causes
 above are read from the stage reports and from scratch queries of a few
