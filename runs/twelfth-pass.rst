@@ -217,8 +217,11 @@ parasitics)::
     fast clk: 5925 sinks, insertion 1.853 ns, skew 1.175 ns
 
 against run N2's -0.093 ns, -2.242 ns, 3.800 ns and 2.057 ns at the same
-stage. Its trunk and global-route stages were running at landing; they are
-for the next record.
+stage. Its trunk stage (``6_trunk.lengths.rpt``) then routed
+``clktrunk_0_net`` to ``clktrunk_2_net`` in 835, 851 and 850 um, almost all
+on Metal5, against 1,238, 2,049 and 2,056 um in run N2; its stage figures
+(+0.917 ns, hold -1.406 ns) equal run N2's. Its global-route stage was
+running at landing; it is for the next record.
 
 GDS stream-out
 --------------
@@ -236,7 +239,7 @@ What was not run
 
 Run A's ECO, finish and GDS had not ended at landing, run B's detailed
 route was stopped in its antenna round and run C had passed only its
-clock-tree stage; no ``signoff run``, flat check or
+clock-tree and trunk stages; no ``signoff run``, flat check or
 ``make signoff`` ran on the top, and the partition was not rebuilt. No RTL,
 testbench or constraint changed, so no bench ran. The two timing causes
 above are read from the stage reports and from scratch queries of a few
