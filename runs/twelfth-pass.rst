@@ -185,9 +185,43 @@ After its iteration 8, 44 of its 206 markers were Metal2 in the east
 region, 33 of them in the same cluster near x 4,200 um, y 800 um, and 126
 Metal5 shorts, 89 of them over ``bank1``. The narrower stacks did not clear
 the cluster and end with about the same count, so the change stays on its
-branch and is not part of ``main``. The antenna round was still running
-when this record was written (2,197, 246, 259, 109, 107 and 86 over
-iterations 0 to 5).
+branch and is not part of ``main``. Its antenna round (2,197, 246, 259, 109,
+107, 86, 83, 82, 82 and 75 over iterations 0 to 9) was stopped at 16:37 UTC
+in its iteration 10, to free its threads for run C.
+
+Run C: the group roots put back (started)
+-----------------------------------------
+
+Commit a0b17a3 (branch ``clock-root``) puts each group root of the top's
+clock back where ``flow/top_clock.tcl`` created it, after the tree builder.
+Run C (``make NUM_THREADS=8 ABSTRACT_SOURCE=10_finish
+build/flow/bangor_bae/7_global_route.odb`` in a new flow folder with copies
+of run N2's partition, synthesis and placed databases) started at 16:38
+UTC from the clock-tree stage. Its log shows that the tree builder had moved
+the strip roots too::
+
+    top_clock: clkroot_strip3 moved back from (2525.52, 98.28) to (2526.00, 1299.86) um
+    top_clock: clkroot_strip2 moved back from (1699.16, 118.81) to (1695.60, 1299.86) um
+    top_clock: clkroot_strip0 moved back from (37.68, 892.08) to (34.80, 1299.86) um
+    top_clock: clkroot_east moved back from (4059.39, 674.48) to (4759.74, 1299.86) um
+
+so that in runs N2 and A the trunk's nets carried the strips' runs down the
+channels (``clktrunk_1_net`` and ``clktrunk_2_net`` routed about 1,210 um on
+Metal2 in the trunk stage). Put back, those runs hang on the strip roots'
+nets, which the ordinary router routes. Its clock-tree stage ended at 16:51
+UTC (stage report and clock report, both corners loaded, estimated
+parasitics)::
+
+    6_cts: slow corner wns -0.081 ns, tns -0.193 ns, worst hold -1.967 ns
+    slow clk: 5925 sinks, insertion 2.963 ns, skew 1.840 ns
+    fast clk: 5925 sinks, insertion 1.853 ns, skew 1.175 ns
+
+against run N2's -0.093 ns, -2.242 ns, 3.800 ns and 2.057 ns at the same
+stage. Its trunk stage (``6_trunk.lengths.rpt``) then routed
+``clktrunk_0_net`` to ``clktrunk_2_net`` in 835, 851 and 850 um, almost all
+on Metal5, against 1,238, 2,049 and 2,056 um in run N2; its stage figures
+(+0.917 ns, hold -1.406 ns) equal run N2's. Its global-route stage was
+running at landing; it is for the next record.
 
 GDS stream-out
 --------------
@@ -203,8 +237,9 @@ GDS (``klayout.db.LayoutDiff``; the files differ only in their dates).
 What was not run
 ----------------
 
-Run A's ECO, finish and GDS had not ended at landing, and run B's
-detailed route was in its antenna round; no ``signoff run``, flat check or
+Run A's ECO, finish and GDS had not ended at landing, run B's detailed
+route was stopped in its antenna round and run C had passed only its
+clock-tree and trunk stages; no ``signoff run``, flat check or
 ``make signoff`` ran on the top, and the partition was not rebuilt. No RTL,
 testbench or constraint changed, so no bench ran. The two timing causes
 above are read from the stage reports and from scratch queries of a few
