@@ -6,7 +6,8 @@ estimated parasitics of every net, so the trunk's own SPEF cannot be read on
 top of an estimate. This writes the estimate's SPEF with each trunk net's
 section taken from the trunk's SPEF instead: its names resolved through the
 trunk file's name map, its resistances in the estimate's unit and its values
-scaled by the corner's wire factor.
+scaled by the corner's wire factor. A trunk net that the estimate leaves out
+is added.
 
 Usage: merge_spef.py ESTIMATE TRUNK OUT [--scale FACTOR]
 """
@@ -124,12 +125,15 @@ def main():
                 skipping = False
             continue
         out.append(line)
-    missing = sorted(set(trunk) - replaced)
-    if missing:
-        sys.exit(f"merge_spef: trunk nets not in {args.estimate}: {' '.join(missing)}")
+    # A net with wires has no global route, and the estimate from global routes
+    # leaves it out: its section is added
+    added = sorted(set(trunk) - replaced)
+    for net in added:
+        out.extend(trunk[net])
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    print(f"merge_spef: {len(replaced)} trunk nets from {args.trunk} put into {args.out}, scaled by {args.scale}")
+    print(f"merge_spef: trunk nets from {args.trunk} put into {args.out} scaled by {args.scale},"
+          f" {len(replaced)} in place of their estimate, {len(added)} added")
 
 
 if __name__ == "__main__":
