@@ -62,8 +62,14 @@ proc end_incremental_route {} {
 pin_access
 route_whole_design
 
-# Repair against global-route parasitics, then route the moved nets again
-estimate_with_trunk -global_routing
+# Repair against global-route parasitics, then route the moved nets again.
+# The repairs take the estimate alone, trunk included: with the trunk's SPEF
+# merged in, the resizer's changes went untimed, since its own estimates of
+# the nets that it changes do not reach parasitics read from a SPEF (run D2
+# repaired setup to -0.743 ns on its own view, and the stage ended at -2.377
+# ns, run thirteenth-pass). The clock's match and the reports take the trunk's
+# routed parasitics.
+estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental -allow_congestion
 if {[info exists cts(match_after_route)]} {
@@ -75,7 +81,7 @@ if {[info exists cts(match_after_route)]} {
 detailed_placement -max_displacement $place(max_displacement)
 end_incremental_route
 
-estimate_with_trunk -global_routing
+estimate_parasitics -global_routing
 if {![info exists repair(setup)] || $repair(setup)} {
   repair_timing -setup -slack_margin $repair(setup_margin_ns) -repair_tns 100
 }
