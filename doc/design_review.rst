@@ -548,3 +548,37 @@ reshaped design yet.
        detailed route must read the wires that extraction reads, or leave
        that margin.
      - run twelfth-pass, run A; fix, open
+   * - 52
+     - The flow's wire models, the platform's layer values, read the top's
+       routed wires 35% lighter than its extraction on the same routed
+       lengths (830.3 against 1,119.2 pF over 33,599 nets): Metal5, where the
+       top runs most of its wire, at 0.086 against 0.194 fF/um. The flow
+       also extracted nominal wires for both corners, where sign-off times
+       the slow corner with maximum and the fast with minimum wires, about
+       11% from nominal (run thirteenth-pass).
+     - high
+     - The top's estimates take a fit of its layer, via, signal and clock
+       wire values to the extraction of a routed top (``make wire-fit``,
+       ``scripts/correlate_rc.py``), and each corner's estimates and
+       extraction are scaled by 1.11 (slow) and 0.89 (fast). Open until a
+       top routed with them shows the estimate at global route within reach
+       of the extraction.
+     - run thirteenth-pass; fix on branch ``rc-model``, open
+   * - 53
+     - From the trunk stage on, the top was timed and repaired without wires:
+       reading the trunk's SPEF after an estimate replaced the estimate of
+       every other net, so run D1's global route read +0.867 ns of setup
+       and 3.024 ns of clock insertion where its wires give -1.964 ns and
+       5.406 ns, and its detailed route extracted -2.559 ns and 5.134 ns.
+       The clock matching at global route had also put its delay cells
+       straight on the groups' long root nets (1.71 ns of slew on the east
+       group's) and left the SRAMs out (1.06 ns early) (run
+       thirteenth-pass).
+     - high
+     - The estimate is written with the trunk's nets put in from their SPEF
+       and read as one (``estimate_with_trunk``, ``flow/merge_spef.py``); a
+       delayed group's root net is driven by a root-sized buffer at the root
+       with the delay cells ahead of it; the SRAMs are held within their
+       lead after the match and in the ECO. Open until a top routed with
+       them holds its global-route figures after extraction.
+     - run thirteenth-pass; fix on branch ``rc-model``, open

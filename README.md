@@ -14,37 +14,31 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 The design is not signed off. The partition `bae_channel` is signed off: in
 its 770.40 x 1,341.90 um outline it passes every check of `signoff run`
 whole (run seventh-pass) and passed with `--release` in run sixth-pass. The
-top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1, with its east region
-widened by the plan column's area since run ninth-pass) has not been routed clean in this outline: its
-first detailed route stalled at 2,500 violations, 2,131 of them Metal5 shorts
-over the east plan SRAM (run eighth-pass, run J). Run ninth-pass found the
-cause in the placer filling the column between the plan SRAMs with the east
-region's logic, whose nets crossed the east SRAM, and the cause of the east
-region's growth in global placement's idle buffers and the clock tree's
-oversized buffers. The top rebuilt with these fixes global-routes without
-overflow and passes the floorplan check on its placed and global-routed
-databases. Its global-route stage, which stopped on one gcell of overflow in
-the incremental route after its repairs (GRT-0232, runs L2 to L4), now routes
-the whole design again where an incremental route leaves overflow (run
-tenth-pass, run M1). Run M1's detailed route kept most of its violations
-north of the plan SRAMs, where the repairs' repeaters of nets across the
-row-less plan column had filled the rows. The column's rows are now kept for
-those repeaters under a soft blockage, which the global-place stage takes out
-for global placement: that top (run eleventh-pass, run N2) global-routes
-with no overflow and setup +0.641 ns, with the bins north of the column at
-78% and 73% of their rows against 100% and 94%. Its detailed route,
-stopped by the session before it wrote a database, was run again with the
-router's end brought to twelve iterations (run twelfth-pass, run A): 46
-violations left, 31 of them Metal2 in one cluster of dense cells, partly
-beside the supply straps' via stacks, for the ECO stage's new marker
-clearing. With extracted
-parasitics that database misses setup by 1.886 ns (+0.641 ns at global
-route) and its clock insertion is 4.693 ns against 3.094 ns: the `clk` port's
-1.4 mm net to the east region's root buffer read as its pins alone at global
-route and 0.214 pF extracted, and the worst path's wires read 20% more. The ECO of run A
-was still running at landing. Its last whole `signoff run` is still the failing
-one of run third-pass, and every miss of it stays in `signoff/pending`.
-`make signoff` has not yet run end to end from a clean checkout.
+top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1) global-routes without
+overflow, but has not been routed clean with its timing met: its last
+detailed routes ended with 46 violations and setup -1.886 ns after
+extraction (run twelfth-pass, run A) and with 90 violations and setup
+-2.559 ns (run thirteenth-pass, run D1).
+
+Run thirteenth-pass found why the top's timing fell apart after routing.
+Since the clock trunk has been routed in a stage of its own (run sixth-pass),
+the top's global-route stage read the trunk's SPEF after each estimate, and
+that read replaced the estimate of every other net: the stage matched the
+clock and repaired timing without wires, so run D1 read +0.867 ns there
+where its wires give -1.964 ns. The flow now writes the estimate with the
+trunk's nets put in from their SPEF and reads that (commit 2912c9c). The
+same pass fitted the top's wire models to its extraction (the platform's
+values read the routed wires 35% light, Metal5 at under half), scaled the
+flow's corners by sign-off's wire factors, drove the clock groups' long
+root nets with root-sized buffers, held the SRAMs within their clock lead,
+and made the ECO stage estimate changed nets and route them with a whole
+global route (its incremental route had run over an hour). A top built with
+all of it (run D2) was in its global-route stage at landing, its repairs
+starting from setup -3.781 ns with wires. The top's ECO, finish, sign-off
+and the flat checks have not run on a routed top in this outline; the last
+whole `signoff run` of the top is still the failing one of run third-pass,
+and every miss of it stays in `signoff/pending`. `make signoff` has not yet
+run end to end from a clean checkout.
 
 Open beyond `signoff/pending`, from runs eighth-pass and ninth-pass and their
 reviews:
@@ -53,11 +47,11 @@ reviews:
   checks (timing across both levels, clock insertion and skew, clock slew,
   scan shift, four-state run, TM2.bR, IR sum) have not run since run
   third-pass.
-- The `clk` port's net to the east region's root buffer, which stands 1.4 mm
-  from the pin, is routed as an ordinary net and read without its wire
-  before detailed route, and the global-route
-  estimate reads wires lighter than the extraction on the top's worst path
-  (run twelfth-pass, run A); neither is fixed yet (review row 51).
+- The top's worst setup paths run from `receive_select` through the
+  period select and the 8 x 20 bit product into `offset_product` of the
+  loop comparator's lanes, 24 stages taking more than the clock period with
+  wires (runs A and D1); whether repairs reach them is open (review rows
+  51 to 53).
 - The east region holds 61.4% of its rows after global route (run
   eleventh-pass, run N2, with the plan column's rows now counted; 64.4% in
   run M1 and 68.0% in run I), under the 65% ceiling; its figure after the
@@ -194,8 +188,9 @@ The load average is that of the whole machine (15 cores) during the run, which
 shared it with other flow runs, so the figures vary by several minutes between
 runs.
 
-The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min), within
-the 20 minutes allowed on 8 threads.
+The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min) and on
+commit d3d6136 in 880 s (14.7 min), within the 20 minutes allowed on 8
+threads.
 
 ## Building
 
