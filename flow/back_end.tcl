@@ -211,7 +211,14 @@ proc route_in_detail {stage} {
   detailed_route {*}$route_args
   for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas]} {incr round} {
     repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
-    check_placement -verbose
+    # The diodes can land on cells where the rows are full: after the top's
+    # ECO, 69 nets' diodes failed the placement check (run thirteenth-pass,
+    # run D1). Legalize them then, with the level's reach.
+    if {[catch {check_placement -verbose}]} {
+      global place
+      detailed_placement -max_displacement $place(max_displacement)
+      check_placement -verbose
+    }
     detailed_route {*}$route_args
   }
   check_antennas -report_file $level_dir/$stage.antenna.rpt
