@@ -38,6 +38,10 @@ eleventh N2  bangor_bae   det.route  see rec.  see rec.  see rec.   0           
 twelfth A    bangor_bae   det.route  -1.886    -385.9    -3.511     0           46       not counted  6,428,238
 twelfth B    bangor_bae   gl. route  +0.748    0.000     -2.319     0           not run  not counted  6,428,238
 twelfth B    bangor_bae   det.route  see rec.  see rec.  see rec.   0           44       not counted  6,428,238
+thirteen D1  bangor_bae   gl. route  +0.867    0.000     -1.949     0           not run  not counted  6,428,238
+thirteen D1  bangor_bae   det.route  -2.559    -870.0    -3.423     0           90       not counted  6,428,238
+thirteen D2  bangor_bae   placement  -0.066    -0.208    -0.400     not run     not run  not counted  6,428,238
+thirteen D2  bangor_bae   gl. route  -2.377    -93.18    -1.688     0           not run  not counted  6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -110,5 +114,13 @@ Records
   46 violations), the ECO stage's marker clearing, narrower via stacks tried
   on a branch (run B), the clock port net and wire capacitance that cost run
   A's setup 2.5 ns after extraction, and the GDS stream-out fix.
+* ``thirteenth-pass.rst``: the top's wire models fitted to its extraction
+  and the corners' wire factors; the estimate at global route found timed
+  without wires since the trunk stage (the trunk's SPEF replaced every other
+  net's estimate), so that the global-route rows of runs since sixth-pass
+  read no wires (run D1's +0.867 ns reads -1.964 ns with them); the clock
+  groups' root nets, the SRAMs' clock lead, and the ECO's estimates and
+  route; run D1 routed in detail, and run D2 built from synthesis with the
+  fixes.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -245,3 +245,40 @@ Its worst path runs from ``u_loop_compare.g_lane[3].receive_select[1]`` to
 ``offset_product[18]``: 9.4 ns from clock to data through the period select
 and the product's adder rows, with xor and xnor cells of size 1 at 0.3 to
 0.6 ns each.
+
+Run D1's ECO (a trial of the new ECO stage)
+-------------------------------------------
+
+The ECO stage ran on run D1's routed database by its script called
+directly, at 6 threads, three times:
+
+- With commit aada9cd it stopped in the legalization after the repairs
+  (DPL-0036): the default reach of the legalizer did not reach rows for
+  the buffers that the repairs put over the partitions. Commit 285a394 gives
+  both of the stage's legalizations the level's reach, as the global-route
+  stage has.
+- The second start was stopped by a command of this session meant for
+  another run's partition ECO (a process pattern that matched both).
+- The third start (commit 285a394, 20:41 UTC): the two plan SRAMs led the
+  flops' mean by 0.811 ns and took one ``sg13g2_dlygate4sd3_1`` and one
+  ``sg13g2_buf_2`` each; the 90 markers named 39 nets and padded 2 cells;
+  ``repair_design`` resized 422 cells and added 517 buffers; the setup
+  repair went from -2.001 ns (1,716 endpoints) to -0.790 ns on its own view
+  (891 endpoints; 393 buffers added, 67 removed, 353 cells upsized) and the
+  hold repair ended at -3.184 ns (``s_axi_rvalid``, the fast corner's
+  ``axi_clk`` with both corners loaded). 10,938 instances were added, moved
+  or resized, and the wires of 15,766 nets, and of 980 with extended ends,
+  were destroyed. The whole global route and the detailed route then gave::
+
+      iteration   0       1      2      3    4    5    6    7    8    9    10   11   12
+      violations  39,247  5,987  5,405  512  241  210  180  159  136  110  100  31   9
+
+  The antenna check found 69 nets, and the placement check after the
+  diodes stopped the stage (DPL-0036, diodes on cells in full rows). Commit
+  165ab5d legalizes the diodes with the level's reach when that check
+  fails. The fourth start (commit 165ab5d) began at 22:18 UTC and was
+  running at landing.
+
+Run D1's database has the clock of commit 1cde270 (delay cells on the
+groups' root nets, matched without wires), so its ECO tests the stage, not
+the timing that the top can reach.
