@@ -63,12 +63,13 @@ pin_access
 route_whole_design
 
 # Repair against global-route parasitics, then route the moved nets again.
-# The repairs take the estimate alone, trunk included: with the trunk's SPEF
-# merged in, the resizer's changes went untimed, since its own estimates of
-# the nets that it changes do not reach parasitics read from a SPEF (run D2
-# repaired setup to -0.743 ns on its own view, and the stage ended at -2.377
-# ns, run thirteenth-pass). The clock's match and the reports take the trunk's
-# routed parasitics.
+# The repairs take the estimate alone, trunk included, which the resizer keeps
+# up to date as it changes nets; with the trunk's SPEF merged in, a scratch
+# insert_buffer stopped OpenROAD. The clock's match and the reports take the
+# trunk's routed parasitics. Either way the repairs' own figure and the
+# stage's report differed by about 2 ns at the top (run D2: -0.743 against
+# -2.377 ns with the merged parasitics, -0.767 against -2.869 ns without; run
+# thirteenth-pass), for a cause not yet found.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental -allow_congestion
