@@ -547,7 +547,10 @@ reshaped design yet.
        on a root buffer rather than on the port), and the estimate before
        detailed route must read the wires that extraction reads, or leave
        that margin.
-     - run twelfth-pass, run A; fix, open
+     - run twelfth-pass, run A; the roots put back after the tree builder
+       (commit a0b17a3): the ``clk`` port's net read 0.040 pF and 0.100 ns
+       extracted in run thirteenth-pass, run D1; the estimate, rows 52 and
+       53; setup open
    * - 52
      - The flow's wire models, the platform's layer values, read the top's
        routed wires 35% lighter than its extraction on the same routed

@@ -282,3 +282,60 @@ directly, at 6 threads, three times:
 Run D1's database has the clock of commit 1cde270 (delay cells on the
 groups' root nets, matched without wires), so its ECO tests the stage, not
 the timing that the top can reach.
+
+Run D2's global route again, repairs on the estimate alone
+----------------------------------------------------------
+
+With commit abeac39 the stage ran again from the trunk stage's database
+(8 threads, 21:37 to 22:41 UTC). The clock match ended with the leaves from
+3.018 to 3.281 ns against 3.077 ns; ``repair_design`` resized 197 cells and
+added 505 buffers; the setup repair went from -3.964 ns (1,599 endpoints)
+to -0.767 ns on its own view (662 buffers added, 204 removed, 562 cells
+upsized, 685 pin swaps); the hold repair added 3 buffers; the antenna
+repair put 288 jumpers on 243 nets. The stage's report::
+
+    slow clk: 5925 sinks, insertion 3.363 ns, skew 1.770 ns, SRAM lead over the flops' mean 0.156 ns
+    fast clk: 5925 sinks, insertion 1.399 ns, skew 0.720 ns
+    7_global_route: slow corner wns -2.869 ns, tns -99.013 ns, worst hold -1.625 ns
+
+So the gap between the repair's figure and the stage's report stayed
+without the merged parasitics (-0.767 against -2.869 ns, before -0.743
+against -2.377 ns), and its cause is not found: the legalization after the
+hold repair (94,468 um of moves, 121 um at most), the antenna jumpers and
+the report's own estimate come after the repair and were not measured one
+by one. The worst path is the same select and product
+(``receive_select[3]`` to ``offset_product[18]``, 9.8 ns from clock to
+data); its adder rows are ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` cells,
+the only sizes of those functions in the kit, at 0.45 to 0.58 ns each with
+their wires. Setup is not nearly met, so run D2 was not routed in detail
+(a waiting script checked the stage's setup against -1.0 ns and stopped).
+
+Run D2's global-route database (``thirteenth-pass/top_global_route_D2.png``:
+the four partitions, the two plan SRAMs and the east region's cells):
+
+.. image:: thirteenth-pass/top_global_route_D2.png
+   :width: 100%
+
+Two synthesis trials of the top started at 22:42 UTC, each from synthesis
+to global route at 4 threads in a folder of its own with a copy of the
+partition's: run D3a with the top's ABC script mapping under a 4 ns delay
+target instead of 6 ns (branch ``abc-target``, commit 97b4ba6), and run D3b
+with the top's multipliers built as Booth-encoded trees (branch ``booth``,
+commit 38a0774; a scratch synthesis earlier in the session gave ABC's
+estimate of the top's longest path as 5.77 ns with Booth trees against 4.80
+ns without, a figure over the whole top and without wires). Both were
+running at landing.
+
+What was not run
+----------------
+
+No top database of this pass reached the ECO's end, finish, GDS, a
+``signoff run``, a flat check or ``make signoff``; the partition was not
+rebuilt, and its databases and sign-off stay those of run seventh-pass. The
+ECO's new sequence has not finished on any database (run D1's fourth start
+was running at landing). The wire fit comes from one routed top (run A, the
+platform's models); it was not fitted again on a top routed with it. The
+11% corner factor is the sign-off help's round figure, not measured against
+sign-off's extraction. No RTL, testbench or constraint changed, so no bench
+ran; the synthesis trials change the top's netlist only through Yosys and
+ABC settings, and their equivalence to the RTL was not checked.

@@ -33,8 +33,11 @@ flow's corners by sign-off's wire factors, drove the clock groups' long
 root nets with root-sized buffers, held the SRAMs within their clock lead,
 and made the ECO stage estimate changed nets and route them with a whole
 global route (its incremental route had run over an hour). A top built with
-all of it (run D2) was in its global-route stage at landing, its repairs
-starting from setup -3.781 ns with wires. The top's ECO, finish, sign-off
+all of it (run D2) global-routes without overflow at setup -2.869 ns with
+its wires, its clock leaves within 0.26 ns of each other, but was not routed
+in detail: its worst paths run through the loop comparator's period select
+and product, 9.8 ns from clock to data. Two synthesis trials for those paths
+(runs D3a and D3b) were running at landing. The top's ECO, finish, sign-off
 and the flat checks have not run on a routed top in this outline; the last
 whole `signoff run` of the top is still the failing one of run third-pass,
 and every miss of it stays in `signoff/pending`. `make signoff` has not yet
