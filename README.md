@@ -26,7 +26,8 @@ the top's global-route stage read the trunk's SPEF after each estimate, and
 that read replaced the estimate of every other net: the stage matched the
 clock and repaired timing without wires, so run D1 read +0.867 ns there
 where its wires give -1.964 ns. The flow now writes the estimate with the
-trunk's nets put in from their SPEF and reads that (commit 2912c9c). The
+trunk's nets put in from their SPEF and reads that for the clock match and
+the reports (commit 2912c9c), and repairs on the estimate alone. The
 same pass fitted the top's wire models to its extraction (the platform's
 values read the routed wires 35% light, Metal5 at under half), scaled the
 flow's corners by sign-off's wire factors, drove the clock groups' long
