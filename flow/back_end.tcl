@@ -55,15 +55,20 @@ proc report_clock_tree {stage} {
   return $result
 }
 
-# Delay each SRAM clock pin that leads the flops' mean arrival by more than the
-# allowed lead, with a delay cell on its own branch
-proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
-  set arrivals [clock_sink_arrivals $clock $corner]
+# Mean arrival of the sinks that are not SRAMs, from {pin seconds}
+proc flop_mean_arrival {arrivals} {
   set flops {}
   dict for {pin time} $arrivals {
     if {![is_sram_pin $pin]} { lappend flops $time }
   }
-  set flop_mean [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  return [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+}
+
+# Delay each SRAM clock pin that leads the flops' mean arrival by more than the
+# allowed lead, with a delay cell on its own branch
+proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
+  set arrivals [clock_sink_arrivals $clock $corner]
+  set flop_mean [flop_mean_arrival $arrivals]
   set added 0
   dict for {pin time} $arrivals {
     if {![is_sram_pin $pin]} continue
@@ -87,11 +92,7 @@ proc delay_leading_srams {clock corner max_lead_ns} {
   set added 0
   for {set pass 1} {$pass <= 12} {incr pass} {
     set arrivals [clock_sink_arrivals $clock $corner]
-    set flops {}
-    dict for {pin time} $arrivals {
-      if {![is_sram_pin $pin]} { lappend flops $time }
-    }
-    set flop_mean [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set flop_mean [flop_mean_arrival $arrivals]
     set changed 0
     dict for {pin time} $arrivals {
       if {![is_sram_pin $pin]} continue
