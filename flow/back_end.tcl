@@ -55,25 +55,29 @@ proc report_clock_tree {stage} {
   return $result
 }
 
-# Mean arrival of the sinks that are not SRAMs, from {pin seconds}
-proc flop_mean_arrival {arrivals} {
+# Each SRAM clock pin that leads the mean arrival of the other sinks by more
+# than the allowed lead, as {pin lead_ns}
+proc leading_srams {clock corner max_lead_ns} {
+  set arrivals [clock_sink_arrivals $clock $corner]
   set flops {}
   dict for {pin time} $arrivals {
     if {![is_sram_pin $pin]} { lappend flops $time }
   }
-  return [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set flop_mean [expr {[::tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set leads {}
+  dict for {pin time} $arrivals {
+    if {![is_sram_pin $pin]} continue
+    set lead [expr {($flop_mean - $time) * 1e9}]
+    if {$lead > $max_lead_ns} { dict set leads $pin $lead }
+  }
+  return $leads
 }
 
 # Delay each SRAM clock pin that leads the flops' mean arrival by more than the
 # allowed lead, with a delay cell on its own branch
 proc align_sram_clocks {clock corner max_lead_ns delay_cell} {
-  set arrivals [clock_sink_arrivals $clock $corner]
-  set flop_mean [flop_mean_arrival $arrivals]
   set added 0
-  dict for {pin time} $arrivals {
-    if {![is_sram_pin $pin]} continue
-    set lead [expr {($flop_mean - $time) * 1e9}]
-    if {$lead <= $max_lead_ns} continue
+  dict for {pin lead} [leading_srams $clock $corner $max_lead_ns] {
     set name [string map {/ _ . _ \[ _ \] _} $pin]
     insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell -buffer_name clkdelay_$name -net_name clkdelay_$name
     incr added
@@ -91,13 +95,8 @@ proc delay_leading_srams {clock corner max_lead_ns} {
   set cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.0}
   set added 0
   for {set pass 1} {$pass <= 12} {incr pass} {
-    set arrivals [clock_sink_arrivals $clock $corner]
-    set flop_mean [flop_mean_arrival $arrivals]
     set changed 0
-    dict for {pin time} $arrivals {
-      if {![is_sram_pin $pin]} continue
-      set lead [expr {($flop_mean - $time) * 1e9}]
-      if {$lead <= $max_lead_ns} continue
+    dict for {pin lead} [leading_srams $clock $corner $max_lead_ns] {
       set need [expr {$lead - $max_lead_ns / 2.0}]
       foreach {cell floor} $cells {
         if {$need >= $floor} break
