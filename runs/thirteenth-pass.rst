@@ -323,8 +323,17 @@ target instead of 6 ns (branch ``abc-target``, commit 97b4ba6), and run D3b
 with the top's multipliers built as Booth-encoded trees (branch ``booth``,
 commit 38a0774; a scratch synthesis earlier in the session gave ABC's
 estimate of the top's longest path as 5.77 ns with Booth trees against 4.80
-ns without, a figure over the whole top and without wires). Both were
-running at landing.
+ns without, a figure over the whole top and without wires). Their
+synthesis::
+
+    run     logic cells  buffers  ABC area (um2)  ABC longest path
+    D2      40,195       2,141    372,710.69      4,801.56 ps
+    D3a     40,195       2,141    372,786.88      4,608.11 ps
+    D3b     40,236       2,180    373,947.91      5,771.83 ps
+
+ABC, which sees no wires, finds the top's longest path under 4.8 ns, so the
+tighter target changed the mapping little (run D3a). Both were in global
+placement at landing.
 
 What was not run
 ----------------
