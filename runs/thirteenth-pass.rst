@@ -301,9 +301,12 @@ repair put 288 jumpers on 243 nets. The stage's report::
 So the gap between the repair's figure and the stage's report stayed
 without the merged parasitics (-0.767 against -2.869 ns, before -0.743
 against -2.377 ns), and its cause is not found: the legalization after the
-hold repair (94,468 um of moves, 121 um at most), the antenna jumpers and
-the report's own estimate come after the repair and were not measured one
-by one. The worst path is the same select and product
+hold repair (94,468 um of moves, 121 um at most) and the antenna jumpers
+come after the repair and were not measured one by one. A scratch session
+on the stage's database reads setup -3.087 ns with the estimate alone and
+-2.869 ns with the trunk's extraction put in (the same worst path), so the
+report stands and the repair's own view was about 2.3 ns better than the
+global routes give. The worst path is the same select and product
 (``receive_select[3]`` to ``offset_product[18]``, 9.8 ns from clock to
 data); its adder rows are ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` cells,
 the only sizes of those functions in the kit, at 0.45 to 0.58 ns each with
