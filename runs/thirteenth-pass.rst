@@ -310,7 +310,12 @@ global routes give. The worst path is the same select and product
 (``receive_select[3]`` to ``offset_product[18]``, 9.8 ns from clock to
 data); its adder rows are ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` cells,
 the only sizes of those functions in the kit, at 0.45 to 0.58 ns each with
-their wires. Setup is not nearly met, so run D2 was not routed in detail
+their wires. In the stage's database the worst path's cells stand between x 3,938 and
+4,278 um and y 730 and 828 um, zigzagging east and west over 340 um; that
+is the spot of run A's last Metal2 marker cluster (run twelfth-pass). The
+640 ``period_table`` registers that the lanes' period select reads are
+spread over x 4,202 to 4,704 um and y 662 to 1,149 um (scratch query). Setup
+is not nearly met, so run D2 was not routed in detail
 (a waiting script checked the stage's setup against -1.0 ns and stopped).
 
 Run D2's global-route database (``thirteenth-pass/top_global_route_D2.png``:
