@@ -102,7 +102,7 @@ ToD counter to the stamp register, every channel        3
 Marked strobe to ``stamp_*``                            1
 ``stamp_*`` to the beam's new rate in use               7
 ``dwell_*`` at the partition to the dwell start         32
-Sequencer's issue to ``dwell_*`` at the partition       0 (driven by the issue register)
+Sequencer's issue to ``dwell_*`` at the partition       1
 ``reg_*`` request to ``reg_ready``                      2
 ``sym_*`` entry removed to ``sym_credit``               1
 ======================================================  =====================
@@ -120,7 +120,8 @@ low while either reset is asserted and while the core is in reset.
 The response is SLVERR when:
 
 * ``wstrb`` is not 1111 (nothing is written),
-* the address is not mapped (writes do nothing, reads return zero),
+* the address is not mapped, which includes every address whose bits 1:0 are
+  not 00 (writes do nothing, reads return zero),
 * the write goes to the shadow bank, ``PLAN_LENGTH`` or ``PLAN_PERIOD`` while
   a swap is pending (nothing is written),
 * a core reset cut the access.
@@ -153,14 +154,14 @@ Address    Name              Access  Reset       Description
 0x0000     ``ID``            RO      fixed       ``{16'hBAE0, 8'h01, 4'h0, INTERP_ORDER[3:0]}``
 0x0004     ``STATUS``        RO      0           0 ``PLAN_RUNNING``, 1 ``SWAP_PENDING``, 2 ``ACTIVE_BANK``, 3 ``DPLL_LOCKED``
 0x0008     ``PLAN_CONTROL``  RW      0           0 ``RUN``, 1 ``ARM`` (write 1 to arm, reads ``SWAP_PENDING``)
-0x000C     ``PLAN_LENGTH``   RW      1           Shadow plan length, 10 bits, 0 is taken as 1, above 512 as 512
+0x000C     ``PLAN_LENGTH``   RW      1           Shadow plan length, 10 bits, reads back as written, 0 is taken as 1, above 512 as 512
 0x0010     ``PLAN_PERIOD``   RW      0           Shadow plan period in ns, 32 bits
 0x0014     ``EPOCH_LO``      RW      0           Epoch bits 31:0
 0x0018     ``EPOCH_HI``      RW      0           Epoch bits 47:32
 0x001C     ``LATE_COUNT``    RW      0           Late entries, 16 bits, saturating, a write clears
 0x0020     ``TOD_LO``        RW      0           ToD bits 31:0, see below
 0x0024     ``TOD_HI``        RW      0           ToD bits 47:32, see below
-0x0028     ``TOD_STEP``      RW      0x08555555  Step, 8 integer and 24 fractional bits of a ns
+0x0028     ``TOD_STEP``      RW      0x08555555  Step, 8 integer and 24 fractional bits of a ns, below 100 ns
 0x002C     ``DPLL_CONTROL``  RW      0           0 ``ENABLE``
 0x0030     ``DPLL_GAINS``    RW      0           31:16 ``KP_D``, 15:0 ``KI_D``
 0x0034     ``DPLL_PHASE``    RO      0           Last *pe*, signed, 1/256 ns
@@ -289,9 +290,10 @@ performs it.
        Later corrections use the new window, and ``ACC`` is not clamped again
        until the beam's next correction.
    * - Read of ``RATE_ACC``, ``FIFO_LEVEL`` or ``CHANNEL_STATUS`` as it changes
-     - Returns the value of cycle *c*. ``FIFO_LEVEL`` is net of that cycle's
-       consumption and does not yet hold a symbol written in it. A dwell that
-       starts in cycle *c* is shown.
+     - Returns the value of cycle *c*. ``FIFO_LEVEL`` is net of the
+       consumptions of strobes and dwell starts up to cycle *c* − 1 and does
+       not yet hold a symbol written in cycle *c*. A dwell that starts in cycle
+       *c* is shown.
    * - Write of ``EPOCH_LO`` or ``EPOCH_HI`` while a plan wraps
      - The write wins and that pass's ``PLAN_PERIOD`` is not added. An entry
        already read ahead keeps the start computed from the old epoch. Write
@@ -308,6 +310,8 @@ performs it.
    * - Write of ``PLAN_CONTROL`` = 0x2 while a plan runs
      - ``RUN`` is written too, so the plan stops and the banks flip at once.
        Write 0x3 to arm a swap for the next wrap.
+   * - Write of ``PLAN_CONTROL`` = 0x3 while no plan runs
+     - The banks flip and the new active plan starts at entry 0.
    * - Write of ``TOD_LO`` while ToD counts
      - The load wins. ToD shows the written value in cycle *w* + 1, the fraction
        and the DPLL's grid counter are cleared, and a reference edge detected
@@ -316,9 +320,9 @@ performs it.
      - The read's copy of bits 47:32 and the written ``TOD_HI`` are held apart,
        so the load uses the written value.
    * - Write of ``TOD_STEP`` while an entry waits for its start
-     - The new step is used from cycle *w* + 1 on, both for counting and for the
-       sequencer's look-ahead of 32 steps, so it can move the issue of the
-       waiting entry.
+     - The new step is used for counting from cycle *w* + 1 on, and by the
+       sequencer's look-ahead of 32 steps for issues from cycle *w* + 3 on, so
+       it can move the issue of the waiting entry.
    * - Write of ``DELAY_TARGET`` or ``SYMBOL_PERIOD`` while a stamp of the beam
        is in the loop
      - The stamp takes ``SYMBOL_PERIOD`` in the cycle the top receives it.
@@ -386,10 +390,11 @@ Symbol streams and beam FIFOs
    * - Beam FIFO write and read ahead in one cycle
      - Both happen on different entries. A symbol written in a cycle is read
        ahead from the next cycle on.
-   * - Symbol for a FIFO that holds 128 symbols in a cycle in which the beam's
-       oldest is consumed
-     - The symbol is written, into the place of the consumed one, because the
-       level of a cycle is net of its consumption and the consumed symbol has
+   * - Symbol for a FIFO that holds 128 symbols in the cycle after a
+       consumption from it
+     - The symbol is written, into the place of the oldest consumed symbol,
+       because the level of a cycle is net of the consumptions of strobes and
+       dwell starts up to the cycle before, and the consumed symbols have
        already been read ahead.
    * - Symbol for a full, enabled beam
      - The channel's stream stalls without loss, and ``STALL_COUNT`` counts

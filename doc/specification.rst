@@ -142,7 +142,10 @@ symbol link when it holds a credit. The station starts with
 gets one back for each ``sym_credit`` pulse. The partition's landing FIFO takes
 each symbol in the cycle that ``sym_valid`` is high at its ports, and pulses
 ``sym_credit`` one cycle after it removes an entry. The credit loop is short
-enough that a stream runs at one symbol per cycle.
+enough that a stream runs at one symbol per cycle. A symbol that transfers at
+the edge that begins cycle *k* is written into its beam FIFO in cycle *k* + 1
+when no older symbol waits and a credit is free, and later while older
+symbols wait or the stream stalls.
 
 The landing FIFO removes its oldest entry in a cycle in which one of these
 holds:
@@ -325,15 +328,21 @@ enabled, each detection updates the adjustment::
 
 ``ADJ`` is added to the fraction of the step, a range of about ±470 ppm.
 ``pe_prev`` keeps the previous error. The DPLL reports lock after 16
-consecutive detections with a magnitude of *pe* below 2 ns. The synchronizer
-and detection delay a reference edge by 2 to 3 cycles, so a locked ToD has its
-grid lines about 20 ns after the reference edges. That constant offset is
-common to all beams and is absorbed by the delay targets. *pe*, *pe_prev* and
-``DPLL_PHASE`` follow every detection. With the DPLL disabled, ``ADJ`` is held
-at zero and the lock count stays at zero. The gains are unsigned. The update
-from a detection is computed over several cycles, and it is applied if the
-DPLL is enabled when the computation ends, even where the detection came
-while the DPLL was still disabled.
+consecutive detections with a magnitude of *pe* below 2 ns, and a detection
+with a magnitude of 2 ns or more clears the lock and restarts the count. The
+synchronizer and detection delay a reference edge by 2 to 3 cycles, so a
+locked ToD has its grid lines about 20 ns after the reference edges. That
+constant offset is common to all beams and is absorbed by the delay targets.
+*pe*, *pe_prev* and ``DPLL_PHASE`` follow every detection. The gains are
+unsigned.
+
+The result of a detection in cycle *d* shows in ``DPLL_PHASE`` and
+``STATUS.DPLL_LOCKED`` from cycle *d* + 1. Its update of ``ADJ`` shows in
+``DPLL_ADJUST`` and in the ToD's step from cycle *d* + 11, and it is applied
+if the DPLL is enabled in cycle *d* + 10, even where the detection came while
+the DPLL was still disabled. With the DPLL disabled, ``ADJ`` is held at zero
+and the lock count stays at zero. A disable that the register file performs
+in cycle *w* holds ``ADJ`` at zero from cycle *w* + 2.
 
 Stamps
 ~~~~~~
@@ -387,18 +396,26 @@ pass through the end of the plan the sequencer adds the active period to
 to follow the passes.
 
 The sequencer reads the next entry ahead and issues its dwell commands to all
-four channels in the same cycle. With a constant step, an entry of absolute
+four channels in the same cycle. The cycle of an issue is the one before its
+commands reach the partitions. With a constant step, an entry of absolute
 start *S* is issued so that its dwells start in cycle *t_S* + 2, where *t_S* is
 the first cycle with ToD(*t_S*) ≥ *S*. The local ToD at the dwell start is then
-ToD(*t_S*), the first value at or past *S*. The first entry is eligible as
-soon as the plan starts, and every later one no earlier than 64 cycles after
-the previous issue, whether or not it names a channel. An entry whose start is
+ToD(*t_S*), the first value at or past *S*.
+
+The first entry becomes eligible in cycle *w* + 8, where *w* is the cycle in
+which the register file performs the write of ``RUN`` = 1, and never less
+than 64 cycles after the previous issue, also across a stop and a restart.
+Every later entry becomes eligible no earlier than 64 cycles after the
+previous issue, whether or not it names a channel. An entry whose start is
 already too near or past when it becomes eligible is issued at once, starts
-late, and counts in ``LATE_COUNT``. While the DPLL changes the step, a start
-can move by a fraction of a nanosecond.
+late, and counts in ``LATE_COUNT``, so a late first entry has its dwells start
+in cycle *w* + 41. While the DPLL changes the step, a start can move by a
+fraction of a nanosecond.
 
 Plan changes use the shadow bank, its length ``PLAN_LENGTH`` (1 to 512) and
-its period ``PLAN_PERIOD``, which are double-buffered with the bank.
+its period ``PLAN_PERIOD``, which are double-buffered with the bank. Each bank
+keeps its own length and period, and the registers address the shadow's, so
+after a flip they read those of the plan that was active before it.
 
 * Writing 1 to ``PLAN_CONTROL.ARM`` arms a swap and sets
   ``STATUS.SWAP_PENDING``. While a swap is pending, AXI writes to the shadow
@@ -415,6 +432,14 @@ its period ``PLAN_PERIOD``, which are double-buffered with the bank.
   channels keep their current dwells.
 
 The flip clears ``STATUS.SWAP_PENDING``, so every armed swap completes.
+
+``EPOCH`` + OFFSET is taken modulo 2^48 ns and compared with ToD as an
+unsigned number, so an entry whose start passes 2^48 ns before ToD does is
+issued at once and late. ToD reaches 2^48 ns after about 78 hours of counting
+from zero. Reload ToD and ``EPOCH``, with no plan running, before then.
+
+The contents of both banks are undefined after a core reset, so write the
+plan again after one.
 
 Beam loop
 ~~~~~~~~~
@@ -437,8 +462,9 @@ For a stamp of beam *b* with time *T* (1/16 ns) and residue *r*::
 If no *k* fits, *e* is −*h* for negative *d* and *Ts* − *h* − 1 otherwise. A
 positive error means a late boundary. ``D mod Ts`` is computed in the
 background after each write of either register and is used by stamps that
-arrive 40 or more cycles after the write. A beam with a period of zero has an
-error of zero and gets no correction.
+arrive 40 or more cycles after the write. With *Ts* = 0 it is held as
+D mod 2^20. A beam with a period of zero has an error of zero and gets no
+correction.
 
 The correction is proportional plus integral in increment form, with
 unsigned gains::
