@@ -202,6 +202,27 @@ proc read_routed {stage} {
   }
 }
 
+# Nets that break an antenna rule in a report of check_antennas
+proc antenna_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set name ""
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (.+)$} $line -> found]} {
+      set name [string trim $found]
+    } elseif {$name ne "" && [string match "*(VIOLATED)*" $line]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "antenna_nets: net $name of $report is not in the design"
+      }
+      dict set nets $name $net
+    }
+  }
+  close $handle
+  return [dict values $nets]
+}
+
 # Route in detail, repair the antennas that routing left and route the repaired
 # nets again, and return the router's violation count
 proc route_in_detail {stage} {
@@ -209,8 +230,18 @@ proc route_in_detail {stage} {
   set drc_report $level_dir/$stage.drc.rpt
   set route_args [list -output_drc $drc_report -droute_end_iter $route(end_iteration) -drc_report_iter_step 8 -verbose 1]
   detailed_route {*}$route_args
-  for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas]} {incr round} {
+  set antenna_report $level_dir/$stage.antenna_round.rpt
+  for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas -report_file $antenna_report]} {incr round} {
     repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+    # The router keeps the wires of a net that it has routed, so a jumper
+    # that the repair puts in the net's guide is never built: the partition's
+    # ECO kept one input's Metal2 over its limit through four rounds (run
+    # fourteenth-pass). Route every net that broke a rule again.
+    foreach net [antenna_nets $antenna_report] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     # The diodes can land on cells where the rows are full: after the top's
     # ECO, 69 nets' diodes failed the placement check (run thirteenth-pass,
     # run D1). Legalize them then, with the level's reach.
