@@ -360,3 +360,51 @@ $(EQUIV_DIR)/bad/rtl/tod_counter.sv: rtl/tod_counter.sv
 
 equiv-rtl-fails: $(EQUIV_DIR)/bad/rtl/tod_counter.sv
 	! EQUIV_BASE=$(EQUIV_BASE) EQUIV_GATE=$(EQUIV_DIR)/bad/rtl EQUIV_OUT=$(EQUIV_DIR)/bad EQUIV_MODULES=tod_counter scripts/equiv_rtl.sh
+
+# Reset mend equivalence
+# The mended AXI slave and register file are proven equal to their versions at
+# EQUIV_MEND_BASE outside the mend, and the top's connections equal but for
+# the slave's test_mode. Each bad copy must fail its own proof.
+EQUIV_MEND_BASE ?= 2955b72
+EQUIV_MEND_DIR ?= build/equiv_mend
+.PHONY: equiv-reset-mend equiv-reset-mend-fails
+equiv-reset-mend:
+	EQUIV_BASE=$(EQUIV_MEND_BASE) EQUIV_OUT=$(EQUIV_MEND_DIR) scripts/equiv_reset_mend.sh
+
+# Bad slave: an access that a core reset cuts ends OKAY
+$(EQUIV_MEND_DIR)/bad/cut_okay/axi_lite_slave.sv: rtl/axi_lite_slave.sv
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed "s/^        error <= response_error | ~core_up;$$/        error <= response_error;/" $< > $@
+	! cmp -s $< $@
+
+# Bad register file: an access taken while the last is still busy
+$(EQUIV_MEND_DIR)/bad/take_busy/register_file.sv: rtl/register_file.sv
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed "s/^  assign take = request & ~busy & core_up;$$/  assign take = request \& core_up;/" $< > $@
+	! cmp -s $< $@
+
+# Bad top: the slave's test_mode tied low
+$(EQUIV_MEND_DIR)/bad/test_mode/bangor_bae.sv: rtl/bangor_bae.sv
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed "/^  axi_lite_slave u_axi_slave ($$/,/^  );$$/s/^    \.test_mode         (test_mode),$$/    .test_mode         (1'b0),/" $< > $@
+	! cmp -s $< $@
+
+# Run proof $(2) on bad copy $(1): it must fail, with a line that matches $(3)
+define reset_mend_must_fail
+	if EQUIV_BASE=$(EQUIV_MEND_BASE) EQUIV_GATE=$(EQUIV_MEND_DIR)/bad/$(1) EQUIV_OUT=$(EQUIV_MEND_DIR)/bad/$(1)_out EQUIV_PROOFS=$(2) \
+	  scripts/equiv_reset_mend.sh > $(EQUIV_MEND_DIR)/bad/$(1).log 2>&1; then \
+	  cat $(EQUIV_MEND_DIR)/bad/$(1).log; echo "equiv-reset-mend-fails: the proof passed the bad copy $(1)"; exit 1; \
+	fi
+	cat $(EQUIV_MEND_DIR)/bad/$(1).log
+	grep -q '$(3)' $(EQUIV_MEND_DIR)/bad/$(1).log || { echo "equiv-reset-mend-fails: $(1) failed, but not with '$(3)'"; exit 1; }
+	@echo "equiv-reset-mend-fails: $(1) failed with '$(3)', as it must"
+endef
+
+equiv-reset-mend-fails: $(EQUIV_MEND_DIR)/bad/cut_okay/axi_lite_slave.sv $(EQUIV_MEND_DIR)/bad/take_busy/register_file.sv \
+  $(EQUIV_MEND_DIR)/bad/test_mode/bangor_bae.sv
+	$(call reset_mend_must_fail,cut_okay,slave,resp_equal fails)
+	$(call reset_mend_must_fail,take_busy,register,register: FAIL in)
+	$(call reset_mend_must_fail,test_mode,top,test_mode is not the top)

@@ -343,3 +343,73 @@ bench-fifo-edge-fails: $(BENCH_ABSOLUTE_DIR)/late_read/obj/bench
 	  grep -q "$$pattern" $(BENCH_ABSOLUTE_DIR)/late_read.log || { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
 	done
 	@echo "$@: the samples after bursts written 11 cycles ahead differed from the model's, as they must"
+
+# Reset assertion skew between the AXI slave and the core
+
+.PHONY: bench-reset-skew bench-reset-skew-fails
+
+# Build the bench reset_skew_tb on the RTL in directory $(1), into $(2). The
+# bench's functions are not split, because Verilator 5.046 then loses a fork's
+# join in the generated C++.
+define reset_skew_build
+	@mkdir -p $(2)
+	test -n "$(bench_rtl_files)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2) --top-module reset_skew_tb -o bench -Itb -I$(1) \
+	  $(bench_sram_models) tb/clock_gate_cell.sv $(patsubst rtl/%,$(1)/%,$(bench_rtl_files)) tb/bae_tb_pkg.sv \
+	  tb/reset_skew_tb.sv > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# Run bench $(1) into log $(2), with a minute's limit. Verilator adds a line
+# on $finish after the bench's last, which starts with a dash.
+define reset_skew_run
+	@echo "bench: $(1), log $(2)"
+	timeout 60 $(1) +verilator+seed+1 +verilator+quiet +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1 || true
+	grep '^reset_skew: ' $(2) || true
+	grep '^BENCH' $(2) || true
+endef
+
+# Bad RTL: the reset crossings with no synchronizer, made by reversing their
+# change, tb/reset_skew/mend.patch, on a copy
+$(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl/axi_lite_slave.sv: tb/reset_skew/mend.patch $(bench_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch -R -p1 -f -s --no-backup-if-mismatch -d $(BENCH_ABSOLUTE_DIR)/reset_skew_before < tb/reset_skew/mend.patch
+	! cmp -s rtl/axi_lite_slave.sv $@
+	! cmp -s rtl/register_file.sv $(@D)/register_file.sv
+
+$(BENCH_ABSOLUTE_DIR)/reset_skew/obj/bench: $(bench_rtl_files) tb/bae_tb_pkg.sv tb/reset_skew_tb.sv tb/clock_gate_cell.sv
+	$(call reset_skew_build,rtl,$(BENCH_ABSOLUTE_DIR)/reset_skew/obj)
+
+$(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj/bench: $(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl/axi_lite_slave.sv \
+  tb/bae_tb_pkg.sv tb/reset_skew_tb.sv tb/clock_gate_cell.sv
+	$(call reset_skew_build,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj)
+
+# Run it on the RTL, which must pass
+bench-reset-skew: $(BENCH_ABSOLUTE_DIR)/reset_skew/obj/bench
+	$(call reset_skew_run,$<,$(BENCH_ABSOLUTE_DIR)/reset_skew/run.log)
+	test "$$(grep -v '^- ' $(BENCH_ABSOLUTE_DIR)/reset_skew/run.log | tail -n 1)" = 'BENCH PASS'
+	! grep -q '^BENCH FAIL\|^reset_skew: FAIL' $(BENCH_ABSOLUTE_DIR)/reset_skew/run.log
+
+# On the bad copy each scenario must fail on its own outcome: the held write
+# never answered, a cut write answered OKAY, a taken write never answered,
+# a read answered OKAY with cleared data, ToD loaded by a write of TOD_STEP,
+# and the core busy for good after an AXI reset
+reset_skew_failures := \
+  'FAIL 1a: write to 1800 cut by the core reset not answered' \
+  'FAIL 1b: write to 1800 cut by the core reset answered 00' \
+  'FAIL 1c: write to 1800 accepted in cycle [0-9]*, during the core reset, never answered' \
+  'FAIL 1d: read of ID answered OKAY with bae0' \
+  'FAIL 2a: ToD jumped in cycle' \
+  'FAIL 2b: read of ID after the AXI reset: read of 0000 not answered'
+
+bench-reset-skew-fails: $(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj/bench
+	$(call reset_skew_run,$<,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/run.log)
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/reset_skew_before/run.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	test "$$(grep -v '^- ' $(BENCH_ABSOLUTE_DIR)/reset_skew_before/run.log | tail -n 1)" = 'BENCH FAIL'
+	for pattern in $(reset_skew_failures); do \
+	  grep -q "^reset_skew: $$pattern" $(BENCH_ABSOLUTE_DIR)/reset_skew_before/run.log || \
+	    { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
+	done
+	@echo "$@: all six scenarios failed on the copy with the change reversed, as they must"

@@ -82,10 +82,10 @@ the testbench run or flow check that covers it.
        partition register read let the late answer complete the first read
        after the reset.
      - high
-     - The slave keeps its ready outputs low while the core is in reset and
-       ends a cut access with SLVERR. An AXI reset makes the core drop the
-       forwarded access and its late response. ``rst_n`` is held at least
-       4 cycles and ``axi_rst_n`` at least 16.
+     - The slave takes no access once its synchronized copy of the core's
+       reset state shows the core in reset, and ends a cut access with
+       SLVERR. An AXI reset makes the core drop the forwarded access's
+       result. The minimum reset lengths are derived in the specification.
      - reset_core, reset_axi, reset_both
    * - 8
      - The register bus had 42 partition inputs for 44 wires and no channel
@@ -585,3 +585,24 @@ reshaped design yet.
        lead after the match and in the ECO. Open until a top routed with
        them holds its global-route figures after extraction.
      - run thirteenth-pass; fix on branch ``rc-model``, open
+   * - 54
+     - Each domain read the other's reset, or registers that the other reset
+       clears asynchronously, as plain data. With the assertion reaching two
+       registers of one edge at different times, a core reset could clear
+       the slave's request while ``bvalid`` stayed low (the bus hangs), raise
+       ``bvalid`` with OKAY for a cut access, or complete a handshake with
+       no request behind it; an AXI reset could let the core take a partly
+       cleared write (``TOD_STEP`` landing in ``TOD_LO``) or set ``busy``
+       with no access, so that no later access was answered. Zero-delay
+       simulation cannot show these.
+     - high
+     - The slave reads the core's reset state through a two-stage
+       synchronizer on ``aclk``, and its own reset asserts on an ``aclk``
+       edge, so the request and its payload change only on ``aclk`` edges.
+       The register file's response registers have no asynchronous reset,
+       hold still once loaded and are shown to the slave only after a
+       synchronizer of the core reset has seen the core out of reset after
+       the load. Only with both resets asserted does the slave's reset
+       assert at once.
+     - ``bench-reset-skew`` (with ``bench-reset-skew-fails`` on the RTL
+       before the fix), reset_core, reset_axi

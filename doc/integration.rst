@@ -79,17 +79,21 @@ its minimum length, counted in cycles of ``clk``, which must keep running.
 ==============  ==========  ===============================================
 Reset           Minimum     Effect
 ==============  ==========  ===============================================
-``rst_n``       4 cycles    The whole core, the plan and the four channels
+``rst_n``       2 cycles    The whole core, the plan and the four channels
                             return to reset, ``fr*_ready`` and ``ps*_valid``
-                            go low, and the AXI4-Lite port accepts nothing
+                            go low, and from the fourth ``aclk`` edge after
+                            the assertion the AXI4-Lite port accepts nothing
                             until the core leaves reset.
-``axi_rst_n``   16 cycles   Only the AXI4-Lite slave returns to idle, and a
-                            forwarded access is dropped. The sample streams
-                            and the plan run on.
+``axi_rst_n``   4 cycles    Only the AXI4-Lite slave returns to idle, and a
+                            forwarded access is performed whole or not at
+                            all, with its response dropped. The sample
+                            streams and the plan run on.
 ==============  ==========  ===============================================
 
-An AXI4-Lite access that a core reset cuts ends with SLVERR. The specification
-(section Clocks and resets) gives the full effect of each reset.
+An AXI4-Lite access that a core reset cuts ends with SLVERR, as does one that
+the port takes in the first ``aclk`` edges after ``rst_n`` asserts. The plan
+banks' contents are undefined after a core reset. The specification (section
+Clocks and resets) gives the full effect of each reset.
 
 Time reference
 --------------

@@ -114,8 +114,14 @@ The slave handles one access at a time. It waits for both ``awvalid`` and
 ``wvalid`` and then raises ``awready`` and ``wready`` together for one cycle.
 ``arready`` rises for one cycle when ``arvalid`` is high. No new access is
 accepted until the response of the previous one has been taken, and the slave
-takes none in the cycle after it raised a ready output. Every ready output is
-low while either reset is asserted and while the core is in reset.
+takes none in the cycle after it raised a ready output. Every ready and valid
+output is low while ``axi_rst_n`` is asserted. After ``rst_n`` asserts, a ready
+output can still be high, and a handshake complete, at the first four ``aclk``
+edges: the slave reads the core's reset state through a two-stage synchronizer
+and takes accesses until it shows the core in reset, which is by the third
+edge. Such an access ends with SLVERR and nothing of it is performed. From the
+fourth edge every ready output is low until the third ``aclk`` edge after the
+core leaves reset.
 
 The response is SLVERR when:
 
@@ -124,23 +130,29 @@ The response is SLVERR when:
   not 00 (writes do nothing, reads return zero),
 * the write goes to the shadow bank, ``PLAN_LENGTH`` or ``PLAN_PERIOD`` while
   a swap is pending (nothing is written),
-* a core reset cut the access.
+* a core reset cut the access before the core had shown its result to the
+  slave.
 
 Writes to read-only registers and to unused bits are ignored with OKAY.
-Unused bits read as zero. An access takes at most 24 cycles of ``clk`` from its
+Unused bits read as zero. An access takes at most 28 cycles of ``clk`` from its
 acceptance to its response.
 
 Access timing
 ~~~~~~~~~~~~~
 
-The register file takes an access from the slave in cycle *a* and performs a
-global or beam-table access in cycle *a* + 1. A write performed in a cycle
+The register file takes an access from the slave in cycle *a*, the core cycle
+that begins at the ``aclk`` edge at which the slave raises ``awready`` and
+``wready``, or ``arready``, one ``aclk`` period before the handshake. An access
+is therefore forwarded, and a write can take effect, before its handshake
+completes. The register file performs a global or beam-table access in cycle
+*a* + 1. A write performed in a cycle
 takes effect from the next cycle, and a read returns the value that the
 register holds in the cycle in which it is performed. A channel access is on
 the partition's ``reg_*`` ports in cycle *a* + 2 and is performed by the
 channel in cycle *a* + 3. A plan-window access reads or writes the shadow
-bank's SRAM in cycle *a* + 2. The collisions below are stated in these
-cycles.
+bank's SRAM in cycle *a* + 2. The register file shows the result to the slave
+three cycles after it has it, and the slave answers at the next ``aclk`` edge.
+The collisions below are stated in these cycles.
 
 Register map
 ------------
@@ -249,12 +261,21 @@ AXI4-Lite port
      - Not taken. Its ready output stays low until the response has been
        accepted.
    * - Access during ``rst_n``
-     - Not taken, ready outputs are low. An access that the core holds when the
-       reset asserts ends with SLVERR, and the reset values stand afterwards.
+     - An access offered in the first ``aclk`` edges after the assertion can
+       still be taken, up to a handshake at the fourth edge, and ends with
+       SLVERR with nothing performed. Later ones are not taken until the core
+       has left reset. An access that the core holds when the reset asserts
+       ends with SLVERR, unless the core had shown its result before the
+       reset reached the slave. A read that ends so returns zero, and the
+       reset values stand afterwards.
    * - Access during ``axi_rst_n``
-     - Not taken. A forwarded access is dropped by the core, a write may or may
-       not have taken effect, and no late response reaches the slave after the
-       reset.
+     - Ready and valid outputs are low, so no handshake completes. An access
+       that the slave has forwarded is performed by the core whole or not at
+       all, and its result is dropped. This includes a write whose ready
+       outputs were up when the reset asserted, and an access offered as it
+       asserts, which the slave can still forward at the next ``aclk`` edge
+       (the next two when the assertion comes just before an edge). No late
+       response reaches the slave after the reset.
    * - First cycle after a reset ends
      - An access offered then is taken as soon as the slave's ready rises and
        completes normally.

@@ -85,15 +85,31 @@ Reset                     Effect
 ``rst_n`` alone           Every core register, both time-plan banks' control,
                           the ToD counter and the four channels return to their
                           reset values. The plan stops. ``fr*_ready`` and
-                          ``ps*_valid`` go low. The AXI slave holds its ready
-                          outputs low until the core leaves reset, and an
-                          access that the reset cut ends with SLVERR.
+                          ``ps*_valid`` go low. The contents of both plan
+                          banks are undefined afterwards, so write the plan
+                          again. The AXI slave takes no access from the
+                          fourth ``aclk`` edge after the assertion until the
+                          core has left reset, and an access that the reset
+                          cut ends with SLVERR.
 ``axi_rst_n`` alone       The AXI slave returns to idle and drops any response
-                          it owes. The core drops a forwarded access and
-                          discards its late response. Core state, the plan and
-                          the sample streams are untouched.
+                          it owes. The core performs a forwarded access whole
+                          or not at all and discards its result. Core state,
+                          the plan and the sample streams are untouched.
 Both                      As ``rst_n``, and the AXI slave is idle afterwards.
 ========================  =====================================================
+
+Each domain sees the other's reset only through synchronizers, so that no
+register samples a register of the other domain while a reset clears it. The
+slave reads the core's reset state through a two-stage synchronizer on
+``aclk``. Its own reset asserts on an ``aclk`` edge, two edges after
+``axi_rst_n`` at most (three when the assertion comes just before an edge), so
+the request and its payload change only on ``aclk`` edges. The register file's
+response registers have no asynchronous reset and hold still once loaded, and
+a result is shown to the slave three cycles after it is loaded, once a
+two-stage synchronizer of the core reset on ``clk`` has seen the core out of
+reset after the load. The core takes no access while that synchronizer shows
+the core in reset. Only when both resets are asserted does the slave's reset
+assert at once, since the core then samples nothing.
 
 Each reset must be held low for its minimum length, counted in cycles of
 ``clk`` that keep running during the reset.
@@ -101,25 +117,34 @@ Each reset must be held low for its minimum length, counted in cycles of
 ================  ==========  ================================================
 Reset             Minimum     Derivation
 ================  ==========  ================================================
-``rst_n``         4 cycles    Every core register resets asynchronously, so no
-                              pipeline has to drain. The AXI slave samples the
-                              core's reset state on ``aclk``, once every two
-                              cycles, and the synchronizer and the release
-                              register hold the reset for three more edges
-                              after release. Four cycles give the slave at
-                              least one ``aclk`` edge in reset.
-``axi_rst_n``     16 cycles   The longest forwarded access, a partition register
-                              read, completes 9 cycles after the core takes it.
-                              The reset must outlast it so that its response is
-                              discarded, plus two ``aclk`` edges of
-                              synchronizer and a margin of one ``aclk`` period,
-                              15 cycles, rounded up to whole ``aclk`` periods.
+``rst_n``         2 cycles    Every core register resets asynchronously, so no
+                              pipeline has to drain. The slave ends a cut
+                              access at the fourth ``aclk`` edge after the
+                              assertion at the latest, 7 cycles after it. The
+                              core leaves reset on the third edge after
+                              ``rst_n`` rises and takes no access for three
+                              more edges, so with two cycles of reset the
+                              request is gone before the core can take it.
+``axi_rst_n``     4 cycles    The core can take a forwarded access until the
+                              slave's own reset asserts, 4 cycles after the
+                              assertion at most. The longest, a partition
+                              register read, completes 9 cycles after the core
+                              takes it, and the core drops its result in the
+                              next cycle, 14 cycles after the assertion. After
+                              the release the slave takes no access for six
+                              ``aclk`` edges (the AXI reset's two
+                              synchronizers and that of the core's reset
+                              state), 12 cycles. The reset must last 3 cycles,
+                              rounded up to whole ``aclk`` periods.
 ================  ==========  ================================================
 
-No port accepts a transfer while the logic behind it is in reset. In shift
-mode the tester holds both resets inactive at their pins, and each reset
-synchronizer and release register passes its pin directly while
-``test_mode`` is high.
+No port accepts a transfer while the logic behind it is in reset. The one
+exception is the AXI4-Lite port in the first ``aclk`` edges after ``rst_n``
+asserts, before the slave's synchronizer shows the core in reset: an access
+taken there ends with SLVERR and nothing of it is performed. In shift mode the
+tester holds both resets inactive at their pins, and each reset synchronizer,
+release register and the slave's synchronized reset pass their pins directly
+while ``test_mode`` is high.
 
 Data flow
 ---------
@@ -437,9 +462,6 @@ The flip clears ``STATUS.SWAP_PENDING``, so every armed swap completes.
 unsigned number, so an entry whose start passes 2^48 ns before ToD does is
 issued at once and late. ToD reaches 2^48 ns after about 78 hours of counting
 from zero. Reload ToD and ``EPOCH``, with no plan running, before then.
-
-The contents of both banks are undefined after a core reset, so write the
-plan again after one.
 
 Beam loop
 ~~~~~~~~~

@@ -205,6 +205,7 @@ module bangor_bae
     .aclk              (aclk),
     .aclk_rst_n        (aclk_rst_n),
     .core_rst_n        (core_rst_n),
+    .test_mode         (test_mode),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),

@@ -100,6 +100,7 @@ module register_file
   localparam logic [31:0] ID_VALUE = {16'hBAE0, 8'h01, 4'h0, 4'(INTERP_ORDER)};
   localparam logic [31:0] STEP_RESET = 32'h0855_5555;
 
+  logic                                  core_up;
   logic                                  busy;
   logic                                  take;
   logic [4:0]                            request_word;
@@ -125,6 +126,8 @@ module register_file
   logic                                  table_write;
 
   logic [2:0]                            window_stage;
+  logic                                  result_ready;
+  logic [1:0]                            settle;
   logic                                  answer_valid;
   logic [31:0]                           answer_data;
   logic [31:0]                           answer_or;
@@ -138,8 +141,16 @@ module register_file
   logic [PERIOD_BITS-1:0]                period_read;
   logic [ERROR_BITS-1:0]                 error_read;
 
+  // core reset state on clk
+  sync_2ff u_core_state (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_up)
+  );
+
   // decode the forwarded access as the core takes it
-  assign take = request & ~busy;
+  assign take = request & ~busy & core_up;
   assign request_word = request_address[6:2];
   assign request_channel_word = request_address[9:2];
   assign global_hit = (request_address[15:7] == '0) & ((request_word <= WORD_DPLL_ADJUST) | ((request_word >= WORD_LOOP_CONTROL) & (request_word <= WORD_CORR_LIMIT)));
@@ -396,34 +407,54 @@ module register_file
     end
   end
 
-  // response, held until the slave drops the request
+  // track the access until the slave drops the request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      response_ready <= 1'b0;
+    end else if (take) begin
+      busy <= 1'b1;
+    end else if (result_ready & ~request) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // The AXI slave samples the response on aclk edges, so the response
+  // registers have no asynchronous reset and hold still once loaded. A result
+  // is shown to the slave only after the synchronized reset state has seen the
+  // core out of reset one edge after the result was loaded, so a result loaded
+  // as a core reset asserts is never shown.
+  always_ff @(posedge clk) begin
+    if (!core_up) begin
+      result_ready <= 1'b0;
       response_error <= 1'b0;
       response_data <= '0;
+    end else if (result_ready) begin
+      if (~request) begin
+        result_ready <= 1'b0;
+      end
+    end else if (access_valid & ~access_channel & ~access_plan) begin
+      result_ready <= 1'b1;
+      response_error <= access_error;
+      response_data <= local_data;
+    end else if (window_stage[2]) begin
+      result_ready <= 1'b1;
+      response_error <= 1'b0;
+      response_data <= window_data;
+    end else if (answer_valid) begin
+      result_ready <= 1'b1;
+      response_error <= 1'b0;
+      response_data <= answer_data;
+    end
+  end
+
+  // show the result to the slave
+  always_ff @(posedge clk) begin
+    if (!core_up | ~request) begin
+      settle <= '0;
+      response_ready <= 1'b0;
     end else begin
-      if (take) begin
-        busy <= 1'b1;
-      end else if (response_ready & ~request) begin
-        busy <= 1'b0;
-      end
-      if (access_valid & ~access_channel & ~access_plan) begin
-        response_ready <= 1'b1;
-        response_error <= access_error;
-        response_data <= local_data;
-      end else if (window_stage[2]) begin
-        response_ready <= 1'b1;
-        response_error <= 1'b0;
-        response_data <= window_data;
-      end else if (answer_valid) begin
-        response_ready <= 1'b1;
-        response_error <= 1'b0;
-        response_data <= answer_data;
-      end else if (~request) begin
-        response_ready <= 1'b0;
-      end
+      settle <= {settle[0], result_ready};
+      response_ready <= settle[1];
     end
   end
 

@@ -48,6 +48,16 @@ from_gate() { cat "$gate_dir/$1"; }
 
 echo "equiv_scan_join: gold from $base, gate from $gate_dir"
 gold_files=$(collect gold "$(git show "$base:rtl/bangor_bae.f")" from_base)
+
+# Give the gold the RTL changes made beside the join, each tested apart: the
+# DPLL's lock count (bench-dpll-disabled) and the reset crossings
+# (equiv-reset-mend, bench-reset-skew)
+for change in formal/dpll_lock_count.patch tb/reset_skew/mend.patch; do
+  if ! patch -p2 -f -s --no-backup-if-mismatch -d "$out/gold" < "$change"; then
+    echo "equiv_scan_join: FAIL, $change does not apply to the gold"
+    exit 1
+  fi
+done
 gate_files=$(collect gate "$(cat rtl/bangor_bae.f)" from_gate)
 
 # Read and flatten one side. Each register is then cut into a state input and

@@ -28,11 +28,21 @@ scheme = "synchroniser"
 from = ["tod_ref"]
 reason = "the time reference is asynchronous to clk"
 
+# Reset-domain crossings, which this check does not judge (the reset-skew
+# bench tests them):
+# - the core reset state into the AXI slave, through u_axi_slave.u_core_state
+#   on aclk; the slave reads no core register that the core reset clears
+#   asynchronously, since the register file's response registers change only
+#   on clk edges and show a result once u_register_file.u_core_state has seen
+#   the core out of reset after it was loaded
+# - the AXI reset into the core, through u_axi_slave's own reset, whose
+#   assertion is synchronized to aclk, so the request and its payload change
+#   only on aclk edges unless the core reset is asserted as well
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "the core and AXI resets assert asynchronously and release through two-stage synchronizers in the clk domain"
+reason = "the core and AXI resets assert asynchronously and release through two-stage synchronizers in the clk domain; at assertion, each domain reads the other's reset state only through a two-stage synchronizer and never samples a register that the other reset clears asynchronously"
 
 # Chains 0 to 3 are joined through the partitions in the RTL, so only the top's
 # own chains are inserted

@@ -27,8 +27,15 @@ module axi_lite_master
   input  logic [1:0]  rresp
 );
 
-  localparam int RESPONSE_LIMIT = 24;
+  localparam int RESPONSE_LIMIT = 28;
   localparam int HANDSHAKE_TIMEOUT = 400;
+
+  // After rst_n asserts the slave can still complete a handshake at the first
+  // four aclk edges. The core leaves reset on the third clk edge after rst_n
+  // rises, and the ready outputs stay low for three aclk edges after that.
+  localparam int CORE_RESET_TAKEN_EDGES = 4;
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int CORE_QUIET_EDGES = 3;
 
   int errors = 0;
   bit monitor_on = 0;
@@ -46,13 +53,22 @@ module axi_lite_master
   logic [31:0] seen_rdata = 0;
   logic [1:0] seen_rresp = 0;
   logic seen_axi_reset_n = 0;
-  logic seen_core_reset_n = 0;
 
   real edge_time = -1.0;
-  longint core_release_cycle = -100;
-  longint axi_release_cycle = -100;
   bit write_outstanding = 0;
   bit read_outstanding = 0;
+
+  // core reset, counted in edges from its assertion and from the core's release
+  int core_reset_edges = 1000;
+  int core_release_edges = 0;
+  int core_out_edges = 0;
+  real core_out_time = 1.0e30;
+  bit write_taken_in_reset = 0;
+  bit read_taken_in_reset = 0;
+  bit write_held_at_reset = 0;
+  bit read_held_at_reset = 0;
+  int latest_taken_in_reset = 0;
+  int earliest_taken_after_reset = 1000;
 
   // requests from the bench, served one at a time by a single process
   bit req_pending = 0;
@@ -69,6 +85,8 @@ module axi_lite_master
   longint res_read_lo = 0;
   longint res_read_hi = 0;
   bit res_aborted = 0;
+  bit res_in_reset = 0;
+  bit res_read_in_reset = 0;
 
   initial begin
     awvalid = 0;
@@ -98,35 +116,101 @@ module axi_lite_master
     seen_rdata <= rdata;
     seen_rresp <= rresp;
     seen_axi_reset_n <= axi_reset_n;
-    seen_core_reset_n <= core_reset_n;
-    if (core_reset_n && !seen_core_reset_n) core_release_cycle <= cycle;
-    if (axi_reset_n && !seen_axi_reset_n) axi_release_cycle <= cycle;
+  end
+
+  // restart the core reset counts at each assertion
+  always @(negedge core_reset_n) begin
+    core_reset_edges = 0;
+    core_release_edges = 0;
+    core_out_edges = 0;
+    core_out_time = 1.0e30;
+    write_held_at_reset = write_outstanding;
+    read_held_at_reset = read_outstanding;
+  end
+
+  // find the clk edge at which the core leaves reset
+  always @(posedge clk) begin
+    if (core_reset_n && core_release_edges < CORE_RELEASE_EDGES) begin
+      core_release_edges++;
+      if (core_release_edges == CORE_RELEASE_EDGES) core_out_time = $realtime;
+    end
   end
 
   // check the slave at every edge
   always @(posedge axi_clk) begin
+    bit taken_in_reset;
+    bit ready_barred;
     edge_time = $realtime;
+
+    // An edge that coincides with the core's release is not counted after it.
+    if (core_reset_edges < 1000) core_reset_edges++;
+    if ($realtime > core_out_time && core_out_edges < 1000) core_out_edges++;
+    taken_in_reset = core_reset_edges <= CORE_RESET_TAKEN_EDGES;
+    ready_barred = !taken_in_reset && core_out_edges <= CORE_QUIET_EDGES;
+
     if (monitor_on) begin
-      bit in_reset;
-      in_reset = !seen_axi_reset_n || !seen_core_reset_n || cycle <= core_release_cycle + 3;
       if (seen_awready != seen_wready) fail("awready and wready differ");
       if (seen_awready && !(awvalid && wvalid)) fail("awready without awvalid and wvalid");
       if (seen_arready && !arvalid) fail("arready without arvalid");
-      if (in_reset && (seen_awready || seen_wready || seen_arready)) fail("a ready output is high during a reset");
+      if (!seen_axi_reset_n && (seen_awready || seen_wready || seen_arready))
+        fail("a ready output is high during the AXI reset");
+      if (ready_barred && (seen_awready || seen_wready || seen_arready))
+        fail($sformatf("a ready output is high %0d aclk edges after rst_n asserted, %0d after the core left reset",
+                       core_reset_edges, core_out_edges));
       if (!seen_axi_reset_n && (seen_bvalid || seen_rvalid)) fail("a response is valid during the AXI reset");
       if (seen_bvalid && !write_outstanding) fail("write response without a write in progress");
       if (seen_rvalid && !read_outstanding) fail("read response without a read in progress");
       if (seen_arready && write_outstanding) fail("read accepted while a write response is owed");
       if (seen_awready && read_outstanding) fail("write accepted while a read response is owed");
       if (seen_arready && seen_awready) fail("read and write accepted together");
+
+      // An access taken after rst_n asserted, or answered after the reset has
+      // reached the slave, must end with SLVERR.
+      if (seen_bvalid && write_taken_in_reset && seen_bresp != RESP_SLVERR)
+        fail($sformatf("write taken in the first aclk edges after rst_n asserted answered %b", seen_bresp));
+      if (seen_rvalid && read_taken_in_reset && (seen_rresp != RESP_SLVERR || seen_rdata != 0))
+        fail($sformatf("read taken in the first aclk edges after rst_n asserted answered %b with %h", seen_rresp,
+                       seen_rdata));
+      if (seen_bvalid && write_held_at_reset && !taken_in_reset && seen_bresp != RESP_SLVERR)
+        fail($sformatf("write held at rst_n answered %b %0d aclk edges after the assertion", seen_bresp,
+                       core_reset_edges));
+      if (seen_rvalid && read_held_at_reset && !taken_in_reset && seen_rresp != RESP_SLVERR)
+        fail($sformatf("read held at rst_n answered %b %0d aclk edges after the assertion", seen_rresp,
+                       core_reset_edges));
     end
-    if (seen_bvalid && bready) write_outstanding = 0;
-    if (seen_rvalid && rready) read_outstanding = 0;
-    if (seen_awready && awvalid && wvalid) write_outstanding = 1;
-    if (seen_arready && arvalid) read_outstanding = 1;
+
+    // follow the accesses in progress
+    if (seen_bvalid && bready) begin
+      write_outstanding = 0;
+      write_taken_in_reset = 0;
+      write_held_at_reset = 0;
+    end
+    if (seen_rvalid && rready) begin
+      read_outstanding = 0;
+      read_taken_in_reset = 0;
+      read_held_at_reset = 0;
+    end
+    if (seen_awready && awvalid && wvalid) begin
+      write_outstanding = 1;
+      write_taken_in_reset = taken_in_reset;
+    end
+    if (seen_arready && arvalid) begin
+      read_outstanding = 1;
+      read_taken_in_reset = taken_in_reset;
+    end
+
+    // edges of the first and last handshakes around a core reset
+    if ((seen_awready && awvalid && wvalid) || (seen_arready && arvalid)) begin
+      if (taken_in_reset && core_reset_edges > latest_taken_in_reset) latest_taken_in_reset = core_reset_edges;
+      if (!taken_in_reset && core_out_edges < earliest_taken_after_reset) earliest_taken_after_reset = core_out_edges;
+    end
     if (!seen_axi_reset_n) begin
       write_outstanding = 0;
       read_outstanding = 0;
+      write_taken_in_reset = 0;
+      read_taken_in_reset = 0;
+      write_held_at_reset = 0;
+      read_held_at_reset = 0;
     end
   end
 
@@ -190,6 +274,7 @@ module axi_lite_master
     awvalid = 0;
     wvalid = 0;
     if (aborted) return;
+    res_in_reset = write_taken_in_reset;
     waited = 0;
     forever begin
       @(posedge axi_clk);
@@ -246,6 +331,7 @@ module axi_lite_master
     #1;
     arvalid = 0;
     if (aborted) return;
+    res_in_reset = read_taken_in_reset;
     waited = 0;
     forever begin
       @(posedge axi_clk);
@@ -322,6 +408,8 @@ module axi_lite_master
         read_done = 1;
       end
       #1;
+      if (write_done && write_lo == cycle - 1) res_in_reset = write_taken_in_reset;
+      if (read_lo >= 0 && read_lo == cycle - 1) res_read_in_reset = read_taken_in_reset;
       if (write_done) begin
         awvalid = 0;
         wvalid = 0;
@@ -342,6 +430,8 @@ module axi_lite_master
   initial begin
     forever begin
       wait (req_pending);
+      res_in_reset = 0;
+      res_read_in_reset = 0;
       case (req_kind)
         0: read(req_address, res_data, res_response, res_lo, res_hi, res_aborted);
         1: write(req_address, req_data, req_strobes, res_response, res_lo, res_hi, res_aborted);

@@ -79,6 +79,7 @@ module bae_reference
     longint lo;
     longint hi;
     logic aborted;
+    logic in_reset;
     logic opened;
   } access_t;
 
@@ -397,7 +398,7 @@ module bae_reference
 
   function automatic void push_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                       input logic [3:0] strobes, input logic [1:0] response,
-                                      input longint lo, input longint hi, input bit aborted);
+                                      input longint lo, input longint hi, input bit aborted, input bit in_reset);
     access_t a;
     a = '0;
     a.write = write;
@@ -408,6 +409,7 @@ module bae_reference
     a.lo = lo;
     a.hi = aborted ? lo + 24 : hi;
     a.aborted = aborted;
+    a.in_reset = in_reset;
 
     // The slave may commit a write when it raises its ready outputs, an edge
     // before the handshake, so a write cut by the AXI reset before its
@@ -971,6 +973,7 @@ module bae_reference
   // access window opens; everything else settles when it has closed.
   function automatic access_t open_access(input access_t a);
     a.opened = 1;
+    if (a.in_reset) return a;
     if (a.aborted && a.write && mapped(a.address) && a.strobes == 4'hF && !reset_overlaps(a))
       alternate[a.address] = masked_write(a.address, a.data);
     if (reset_overlaps(a) || a.aborted) return a;
@@ -1019,6 +1022,16 @@ module bae_reference
   function automatic void settle_access(input access_t a);
     bit expect_error;
     bit either;
+
+    // taken by the slave after rst_n asserted, so nothing of it is performed
+    if (a.in_reset) begin
+      if (a.response != RESP_SLVERR)
+        fail($sformatf("%s of %h taken in a core reset answered %b, expected %b", a.write ? "write" : "read",
+                       a.address, a.response, RESP_SLVERR));
+      if (!a.write && a.data != 0)
+        fail($sformatf("read of %h taken in a core reset answered with data %h", a.address, a.data));
+      return;
+    end
     if (reset_overlaps(a)) return;
 
     if (a.aborted) return;

@@ -52,6 +52,13 @@ module bangor_bae_tb;
 
   localparam int LAG_MARGIN = 64;
 
+  // minimum reset lengths in cycles of clk
+  localparam int CORE_RESET_MIN = 2;
+  localparam int AXI_RESET_MIN = 4;
+
+  // cycles by which the reset_core sweep asserts rst_n ahead of the offer
+  localparam int CORE_SWEEP_LEAD = 12;
+
   string test_name = "workload";
   int errors = 0;
   longint watchdog_limit = 20000;
@@ -443,7 +450,7 @@ module bangor_bae_tb;
   function automatic void report_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                                         input logic [3:0] strobes);
     reference.push_access(write, address, write ? data : master.res_data, strobes, master.res_response, master.res_lo,
-                          master.res_hi, master.res_aborted);
+                          master.res_hi, master.res_aborted, master.res_in_reset);
   endfunction
 
   task automatic write_full(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
@@ -476,9 +483,10 @@ module bangor_bae_tb;
                                 input logic [15:0] read_address, output logic [31:0] read_data);
     axi_start(2, write_address, data, 4'hF, read_address);
     axi_wait();
-    reference.push_access(1, write_address, data, 4'hF, master.res_response, master.res_lo, master.res_hi, 0);
+    reference.push_access(1, write_address, data, 4'hF, master.res_response, master.res_lo, master.res_hi, 0,
+                          master.res_in_reset);
     reference.push_access(0, read_address, master.res_data, 4'hF, master.res_read_response, master.res_read_lo,
-                          master.res_read_hi, 0);
+                          master.res_read_hi, 0, master.res_read_in_reset);
     read_data = master.res_data;
   endtask
 
@@ -1940,6 +1948,38 @@ module bangor_bae_tb;
       fail($sformatf("%s: first access read ID %h with response %b", what, data, response));
   endtask
 
+  // cycles from the offer of an undisturbed access to its response
+  task automatic transfer_span(input bit write, input logic [15:0] address, input logic [31:0] value, output int span);
+    longint offered;
+    logic [31:0] data;
+    at_edge_offset();
+    offered = cycle;
+    if (write) write_reg(address, value);
+    else read_reg(address, data);
+    span = int'(master.res_hi - offered);
+  endtask
+
+  // A read of ID offered in a core reset is taken either at the first aclk
+  // edges after the assertion, and then ends with SLVERR, or after the reset.
+  task automatic read_in_core_reset(input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    if (rst_n) fail($sformatf("bench timing: %s offered after rst_n rose", what));
+    read_full(ADDR_ID, data, response);
+    if (master.res_in_reset) begin
+      if (response != RESP_SLVERR || data != 0)
+        fail($sformatf("%s, taken in the core reset, gave %h with response %b", what, data, response));
+      $display("cycle %0d: %s taken in the core reset and answered SLVERR", cycle, what);
+    end else begin
+      if (master.res_lo <= core_release)
+        fail($sformatf("%s accepted in cycle %0d, the core reset ended in cycle %0d", what, master.res_lo + 1,
+                       core_release));
+      if (response != RESP_OKAY || data[31:16] != 16'hBAE0)
+        fail($sformatf("%s gave %h with response %b", what, data, response));
+      $display("cycle %0d: %s accepted after the core reset", cycle, what);
+    end
+  endtask
+
   // beams that no dwell of the traffic plan uses, by channel
   localparam int STALL_BEAM [4] = '{7, 7, 0, 0};
   localparam int DISCARD_BEAM [4] = '{4, 0, 6, 7};
@@ -1971,8 +2011,11 @@ module bangor_bae_tb;
     logic [31:0] data;
     logic [1:0] response;
     int delay;
+    int span [2];
+    int sweep_end;
+    int outcomes [3];
 
-    watchdog_limit = 16000;
+    watchdog_limit = 24000;
     bring_up(0);
     start_traffic();
     wait_passes(1);
@@ -1989,14 +2032,18 @@ module bangor_bae_tb;
         delay = $urandom_range(1, 4);
         repeat (delay) @(posedge clk);
         #2;
-        $display("cycle %0d: core reset for 4 cycles, %0d cycles into a read", cycle, delay);
-        assert_core_reset(4);
+        $display("cycle %0d: core reset for %0d cycles, %0d cycles into a read", cycle, CORE_RESET_MIN, delay);
+        assert_core_reset(CORE_RESET_MIN);
         stop_streams();
       end
     join
     report_access(0, channel_address(3, WORD_FIFO_LEVEL + 2), 0, 4'hF);
-    if (master.res_response != RESP_SLVERR)
-      fail($sformatf("read cut by the core reset answered %b", master.res_response));
+
+    // OKAY only for a result shown before the reset reached the slave, by
+    // the fourth aclk edge after the assertion
+    if (master.res_response != RESP_SLVERR && master.res_hi > core_assert + 8)
+      fail($sformatf("read cut by the core reset answered %b in cycle %0d, the reset asserted in cycle %0d",
+                     master.res_response, master.res_hi, core_assert));
     while (!rst_n) @(posedge clk);
     access_after_reset("core reset");
 
@@ -2027,8 +2074,9 @@ module bangor_bae_tb;
 
     // Send each disabled beam symbols to discard, then stall every stream
     // behind a full beam that no dwell drains, and reset the core with a
-    // read offered. The read waits for the core, and no symbol that the top
-    // held at the reset reaches a beam FIFO after it.
+    // read offered. No symbol that the top held at the reset reaches a beam
+    // FIFO after it. The slave can take the read at the first aclk edges of
+    // the reset, so a second read is offered while rst_n is still low.
     for (int ch = 0; ch < 4; ch++) begin
       feed_mode[ch] = FEED_LIST;
       send_list(ch, DISCARD_BEAM[ch], 20);
@@ -2042,14 +2090,11 @@ module bangor_bae_tb;
     assert_core_reset(12);
     stop_streams();
     wait_cycles(2);
-    read_full(ADDR_ID, data, response);
-    if (master.res_lo <= core_release)
-      fail($sformatf("read accepted in cycle %0d, the core reset ended in cycle %0d", master.res_lo + 1, core_release));
-    if (response != RESP_OKAY || data[31:16] != 16'hBAE0)
-      fail($sformatf("read offered in the core reset gave %h with response %b", data, response));
+    read_in_core_reset("read offered in the core reset");
+    if (!rst_n) read_in_core_reset("second read offered in the core reset");
     for (int g = 0; g < NUM_BEAMS; g++)
       expect_read(channel_address(g / 8, WORD_FIFO_LEVEL + g % 8), 0, "FIFO_LEVEL after a reset with stalled streams");
-    $display("cycle %0d: read offered in the core reset accepted after it, FIFOs empty", cycle);
+    $display("cycle %0d: FIFOs empty after the reset with stalled streams", cycle);
 
     // every event counter reads its reset value
     for (int g = 0; g < NUM_BEAMS; g++) begin
@@ -2058,6 +2103,67 @@ module bangor_bae_tb;
       expect_read(channel_address(g / 8, WORD_DISCARD_COUNT + g % 8), 0, "DISCARD_COUNT after the core reset");
     end
     $display("cycle %0d: 96 event counters read after the core reset", cycle);
+
+    // Sweep a core reset of the minimum length over every cycle of a
+    // partition write and read, and offer them in each cycle of the reset
+    // and of the release that follows. A write taken before the reset or in
+    // its first aclk edges is lost, and an OKAY read taken before it returns
+    // the value written ahead of it.
+    transfer_span(1, channel_address(1, WORD_RATE_WINDOW), 32'h0123, span[0]);
+    transfer_span(0, channel_address(1, WORD_RATE_WINDOW), 0, span[1]);
+    sweep_end = ((span[0] > span[1]) ? span[0] : span[1]) + 2;
+    outcomes = '{0, 0, 0};
+    for (int sweep = -2 * CORE_SWEEP_LEAD; sweep < 2 * sweep_end; sweep++) begin
+      bit write;
+      bit taken_in_reset;
+      bit taken_after;
+      int offset;
+      logic [15:0] address;
+      logic [31:0] value;
+      write = (sweep & 1) == 0;
+      offset = sweep >>> 1;
+      address = channel_address(1, WORD_RATE_WINDOW);
+      value = 32'h0100 + (sweep & 'hFF);
+      if (!write) write_reg(address, value);
+      at_edge_offset();
+      fork
+        begin
+          repeat (-offset) @(posedge clk);
+          axi_start(write ? 1 : 0, address, value, 4'hF, 0);
+          axi_wait();
+          report_access(write, address, value, 4'hF);
+        end
+        begin
+          if (offset > 0) begin
+            repeat (offset) @(posedge clk);
+            #2;
+          end
+          assert_core_reset(CORE_RESET_MIN);
+        end
+      join
+      taken_in_reset = master.res_in_reset;
+      taken_after = !taken_in_reset && master.res_lo >= core_assert;
+      if (taken_in_reset) outcomes[0]++;
+      else if (taken_after) outcomes[2]++;
+      else outcomes[1]++;
+      if (!write && master.res_response == RESP_OKAY && !taken_in_reset && !taken_after && master.res_data != value)
+        fail($sformatf("read taken %0d cycles before the core reset answered OKAY with %h, expected %h",
+                       core_assert - master.res_lo, master.res_data, value));
+
+      // read back what the write left
+      while (!rst_n) @(posedge clk);
+      access_after_reset($sformatf("core reset %0d cycles into a transfer", offset));
+      read_reg(address, data);
+      if (write && data != (taken_after ? value : 0))
+        fail($sformatf("RATE_WINDOW reads %h after a write of %h with rst_n asserted %0d cycles after its offer, taken %0s",
+                       data, value, offset, taken_in_reset ? "in the reset" : (taken_after ? "after it" : "before it")));
+    end
+    $display("cycle %0d: core reset swept from %0d cycles before to %0d after the offer of a write and a read", cycle,
+             CORE_SWEEP_LEAD, sweep_end - 1);
+    $display("cycle %0d: %0d accesses taken in the reset, %0d before it, %0d after it", cycle, outcomes[0], outcomes[1],
+             outcomes[2]);
+    $display("cycle %0d: handshakes at aclk edges up to %0d after rst_n asserted, and from %0d after the core left reset",
+             cycle, master.latest_taken_in_reset, master.earliest_taken_after_reset);
 
     // In test mode each reset synchronizer passes its pin, so the core
     // leaves reset on the first edge after rst_n rises.
@@ -2104,6 +2210,8 @@ module bangor_bae_tb;
     logic [31:0] data;
     logic [1:0] response;
     int sweep;
+    int span [2];
+    int sweep_end;
 
     watchdog_limit = 16000;
     bring_up(0);
@@ -2119,8 +2227,8 @@ module bangor_bae_tb;
         while (!master.read_outstanding) @(posedge clk);
         repeat (2) @(posedge clk);
         #2;
-        $display("cycle %0d: AXI reset for 16 cycles during a partition read", cycle);
-        assert_axi_reset(16);
+        $display("cycle %0d: AXI reset for %0d cycles during a partition read", cycle, AXI_RESET_MIN);
+        assert_axi_reset(AXI_RESET_MIN);
       end
     join
     if (!master.res_aborted) fail("read answered although the AXI reset cut it");
@@ -2129,8 +2237,12 @@ module bangor_bae_tb;
     wait_cycles(40);
     expect_read(channel_address(1, WORD_CONTROL), 1, "partition read after the AXI reset");
 
-    // sweep the assertion across a write and a read
-    for (sweep = 0; sweep < 56; sweep++) begin
+    // sweep the assertion across every cycle of a write and a read
+    transfer_span(1, beam_address(ADDR_DELAY_TARGET, 31), 32'h0FFF, span[0]);
+    transfer_span(0, channel_address(3, WORD_RATE_WINDOW), 0, span[1]);
+    sweep_end = ((span[0] > span[1]) ? span[0] : span[1]) + 2;
+    if (sweep_end < 28) sweep_end = 28;
+    for (sweep = 0; sweep < 2 * sweep_end; sweep++) begin
       bit write;
       int offset;
       logic [15:0] address;
@@ -2147,14 +2259,15 @@ module bangor_bae_tb;
         begin
           repeat (offset) @(posedge clk);
           #2;
-          assert_axi_reset(16);
+          assert_axi_reset(AXI_RESET_MIN);
         end
       join
       while (!axi_rst_n) @(posedge clk);
       access_after_reset($sformatf("AXI reset %0d cycles into a transfer", offset));
       read_reg(address, data);
     end
-    $display("cycle %0d: AXI reset swept over %0d cycles of a write and a read", cycle, sweep / 2);
+    $display("cycle %0d: AXI reset swept over %0d cycles of a write and a read, transfers of %0d and %0d cycles", cycle,
+             sweep / 2, span[0], span[1]);
     wait_passes(1);
     $display("cycle %0d: samples untouched by the AXI resets, %0d compared", cycle, reference.samples_checked);
   endtask
@@ -2163,6 +2276,8 @@ module bangor_bae_tb;
     logic [31:0] data;
     logic [1:0] response;
     int sweep;
+    int span [2];
+    int sweep_end;
 
     watchdog_limit = 16000;
     bring_up(0);
@@ -2170,7 +2285,11 @@ module bangor_bae_tb;
     wait_passes(1);
     wait_cycles($urandom_range(20, 300));
 
-    for (sweep = 0; sweep < 52; sweep++) begin
+    transfer_span(1, channel_address(0, WORD_RATE_WINDOW), 32'h800, span[0]);
+    transfer_span(0, channel_address(0, WORD_RATE_WINDOW), 0, span[1]);
+    sweep_end = ((span[0] > span[1]) ? span[0] : span[1]) + 2;
+    if (sweep_end < 26) sweep_end = 26;
+    for (sweep = 0; sweep < 2 * sweep_end; sweep++) begin
       bit write;
       int offset;
       logic [15:0] address;
@@ -2186,8 +2305,8 @@ module bangor_bae_tb;
         begin
           repeat (offset) @(posedge clk);
           #2;
-          assert_core_reset(4);
-          assert_axi_reset(16);
+          assert_core_reset(CORE_RESET_MIN);
+          assert_axi_reset(AXI_RESET_MIN);
         end
       join
       if (!master.res_aborted && master.res_hi > core_assert && master.res_response != RESP_SLVERR)
@@ -2196,7 +2315,8 @@ module bangor_bae_tb;
       access_after_reset($sformatf("both resets %0d cycles into a transfer", offset));
       expect_read(address, 0, "RATE_WINDOW after both resets");
     end
-    $display("cycle %0d: both resets swept over %0d cycles of a transfer", cycle, sweep / 2);
+    $display("cycle %0d: both resets swept over %0d cycles of a write and a read, transfers of %0d and %0d cycles", cycle,
+             sweep / 2, span[0], span[1]);
     start_traffic();
     wait_passes(3);
     $display("cycle %0d: traffic after the resets, %0d samples compared", cycle, reference.samples_checked);

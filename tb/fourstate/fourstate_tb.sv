@@ -4,8 +4,9 @@
 module fourstate_tb;
 
   localparam real PERIOD = 8.333;
-  localparam int RST_CYCLES = 4;
-  localparam int AXI_RST_CYCLES = 16;
+  localparam int RST_CYCLES = 2;
+  localparam int AXI_RST_CYCLES = 4;
+  localparam int CORE_RELEASE_EDGES = 3;
   localparam int RUN_CYCLES = 6000;
   localparam int ACCESS_TIMEOUT = 200;
   localparam int CONTROLS = 30;
@@ -42,6 +43,7 @@ module fourstate_tb;
   logic [7:0]  scan_out;
 
   int cycle = 0;
+  int release_cycle = 0;
   int failures = 0;
   int accesses = 0;
 
@@ -155,11 +157,20 @@ module fourstate_tb;
     end
   end
 
+  // The divider behind axi_clk has no reset and runs through both. Its clear
+  // on the first clk edge after the core leaves reset sets its phase, so
+  // axi_clk is judged from that edge, which at the minimum lengths comes
+  // after the AXI reset has ended.
+  bit judging_clock = 1'b0;
+  always @(posedge clk) begin
+    if (judging && rst_n && cycle >= release_cycle + CORE_RELEASE_EDGES) judging_clock <= 1'b1;
+  end
+
   // Judge every control output at both clock edges, once both resets have ended
   task automatic judge_controls();
     for (int n = 0; n < CONTROLS; n++) begin
       if (control[n] === 1'bx || control[n] === 1'bz) begin
-        if (judging) begin
+        if (judging && (judging_clock || control_name[n] != "axi_clk")) begin
           if (first_unknown[n] < 0) begin
             first_unknown[n] = cycle;
             $display("fourstate_tb: %s is %b in cycle %0d", control_name[n], control[n], cycle);
@@ -332,6 +343,7 @@ module fourstate_tb;
     $display("fourstate_tb: resets low at cycle 0, rst_n for %0d cycles, axi_rst_n for %0d", RST_CYCLES, AXI_RST_CYCLES);
     wait_cycles(RST_CYCLES);
     #1 rst_n = 1'b1;
+    release_cycle = cycle;
     wait_cycles(AXI_RST_CYCLES - RST_CYCLES);
     #1 axi_rst_n = 1'b1;
     $display("fourstate_tb: both resets released by cycle %0d, judging from here", cycle);

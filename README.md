@@ -106,11 +106,28 @@ are those of run eleventh-pass, at 2 processes.
   | Reader check | The stamp fields reach only the loop comparator, the corrections only the NCO banks, the error table only the register file | Yosys | seconds |
 - The review rows marked open in `doc/design_review.rst`.
 
-The RTL was frozen at commit 05b0354. Two changes followed: the top joins
-the partitions' scan chains in the RTL (commit 1cdb852), proven equal to the
-frozen top outside the scan connections (`make equiv-scan-join`), and the
-DPLL holds its lock count at zero while disabled, as the specification says
-(commit cecf0de, `make bench-dpll-disabled` and its `-fails` twin).
+The RTL was frozen at commit 05b0354. Three changes followed, all in the
+top's RTL:
+
+- The top joins the partitions' scan chains (commit 1cdb852).
+- The DPLL holds its lock count at zero while disabled, as the
+  specification says (commit cecf0de, `make bench-dpll-disabled` and its
+  `-fails` twin).
+- The resets cross between the AXI slave and the core only through
+  synchronizers (commit RESETCOMMIT). The slave reads the core's reset state
+  through a two-stage synchronizer on `aclk`, and its own reset asserts on an
+  `aclk` edge. The register file's response registers have no asynchronous
+  reset and show a result to the slave three cycles after loading it. This
+  changes the AXI timing at a core reset, the response latency and the
+  minimum reset lengths (now 2 and 4 cycles), as the specification states.
+  `make bench-reset-skew` tests each reset alone with its assertion reaching
+  part of the other domain's registers one clock later, and its `-fails`
+  twin sees all six faults on the RTL before the change.
+  `make equiv-reset-mend` proves the slave and the register file equal to
+  the frozen ones outside the synchronizers and the settle stage.
+
+`make equiv-scan-join` proves the top equal to the frozen top, given the
+DPLL and reset-crossing changes, outside the scan connections.
 
 ## Targets and results
 
@@ -212,7 +229,8 @@ threads.
 | `make equiv-rtl` | Equivalence of the changed RTL modules to a base commit |
 | `make proof-stamp-fields` | Mutant 99's stamp fields proven unobservable at the top's outputs in function mode (with a `-fails` twin) |
 | `make equiv-scan-join` | The top with the partitions' chains joined, proven equal to the frozen top outside the scan connections |
-| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, and a beam flushed at a dwell start (each with a `-fails` twin) |
+| `make equiv-reset-mend` | The AXI slave and register file with their reset synchronizers, proven equal to the frozen ones outside the reset front end and the settle stage, and the top's connections equal but for the slave's `test_mode` (with a `-fails` twin) |
+| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush bench-reset-skew` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, a beam flushed at a dwell start, and a reset of one domain alone whose assertion reaches the registers of the other domain with skew (each with a `-fails` twin) |
 | `make check-budgets` | The partition budgets page against both partition SDCs and the LEF |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty and SPEF per corner, netlists and SDCs of both levels from the final databases, with a manifest |
 | `make handoff-liberty-check RUN=NAME` | The top timed with the partition's Liberty view and flat, per corner and mode |
