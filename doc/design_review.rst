@@ -606,3 +606,19 @@ reshaped design yet.
        assert at once.
      - ``bench-reset-skew`` (with ``bench-reset-skew-fails`` on the RTL
        before the fix), reset_core, reset_axi
+   * - 55
+     - The sequencer's look-ahead threshold is the entry's start less 32
+       steps, taken modulo 2^48 ns. An entry whose start lies less than 32
+       steps (about 267 ns) above a multiple of 2^48 ns gets a threshold
+       near the top of the range, so it is not issued until ToD comes within
+       32 steps of 2^48 ns, about 78 hours later, where the specification
+       has a late entry issued at once. A plan written after a core reset
+       with ``EPOCH`` = 0 and a first OFFSET below 267 ns waits so. A
+       scratch simulation of one-entry plans after a core reset (run
+       fourteenth-pass, not a committed test) issued no entry in 20,000
+       cycles for starts of 0, 200 and 266 ns, and issued starts of 267 and
+       300 ns at once as late and one of 5,000 ns on time.
+     - medium
+     - Open. Until the RTL changes, give every entry a start of at least
+       267 ns past a multiple of 2^48 ns.
+     - none yet

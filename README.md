@@ -114,7 +114,7 @@ top's RTL:
   specification says (commit cecf0de, `make bench-dpll-disabled` and its
   `-fails` twin).
 - The resets cross between the AXI slave and the core only through
-  synchronizers (commit RESETCOMMIT). The slave reads the core's reset state
+  synchronizers (commit a416e7e). The slave reads the core's reset state
   through a two-stage synchronizer on `aclk`, and its own reset asserts on an
   `aclk` edge. The register file's response registers have no asynchronous
   reset and show a result to the slave three cycles after loading it. This
