@@ -107,10 +107,10 @@ $(BENCH_ABSOLUTE_DIR)/counter0/rtl/event_counter_bank.sv: rtl/event_counter_bank
 	cp rtl/*.sv $(@D)/
 	$(call counter_lost_reset,0,$@)
 
-# Bad RTL: the five registers that the mutant checks left alive, each without
+# Bad RTL: the six registers that the mutant checks left alive, each without
 # its reset: beam 4's event counters, the input stations' skid count, the
-# consume stage's fractional delay, the interpolator's y_5 and the channel's
-# rate_window
+# consume stage's fractional delay and beam, the interpolator's y_5 and the
+# channel's rate_window
 $(BENCH_ABSOLUTE_DIR)/lost/rtl/event_counter_bank.sv: rtl/event_counter_bank.sv rtl/input_station.sv rtl/dwell_control.sv \
   rtl/farrow_interpolator.sv rtl/channel_registers.sv $(bench_rtl_files)
 	@mkdir -p $(@D)
@@ -120,7 +120,8 @@ $(BENCH_ABSOLUTE_DIR)/lost/rtl/event_counter_bank.sv: rtl/event_counter_bank.sv 
 	  -e 's/^  \/\/ credits for the landing FIFO$$/  always_ff @(posedge clk) begin\n    count <= count_next;\n  end\n\n&/' \
 	  rtl/input_station.sv > $(@D)/input_station.sv
 	sed -e "/^      consume_mu <= '0;$$/d" -e '/^      consume_mu <= active_mu;$$/d' \
-	  -e 's/^  \/\/ take two symbols at a start and one at a strobe, zeros when missing$$/  always_ff @(posedge clk) begin\n    consume_mu <= active_mu;\n  end\n\n&/' \
+	  -e "/^      consume_beam <= '0;$$/d" -e '/^      consume_beam <= active_beam;$$/d' \
+	  -e 's/^  \/\/ take two symbols at a start and one at a strobe, zeros when missing$$/  always_ff @(posedge clk) begin\n    consume_mu <= active_mu;\n    consume_beam <= active_beam;\n  end\n\n&/' \
 	  rtl/dwell_control.sv > $(@D)/dwell_control.sv
 	sed -e "/^          y_5 <= '0;$$/d" -e "/^          y_5 <= (21'(x1_4) <<< 2) + (21'(g0_4) <<< 1);$$/d" \
 	  -e "s/^      \/\/ match the cubic latency$$/      always_ff @(posedge clk) begin\n        y_5 <= (21'(x1_4) <<< 2) + (21'(g0_4) <<< 1);\n      end\n\n&/" \
@@ -129,7 +130,7 @@ $(BENCH_ABSOLUTE_DIR)/lost/rtl/event_counter_bank.sv: rtl/event_counter_bank.sv 
 	  -e 's/^  \/\/ nominal rates, one clock gate per beam$$/  always_ff @(posedge window_clk) begin\n    rate_window <= request_data[WINDOW_BITS-1:0];\n  end\n\n&/' \
 	  rtl/channel_registers.sv > $(@D)/channel_registers.sv
 	test $$(diff rtl/input_station.sv $(@D)/input_station.sv | grep -c '^[<>]') -eq 6
-	test $$(diff rtl/dwell_control.sv $(@D)/dwell_control.sv | grep -c '^[<>]') -eq 6
+	test $$(diff rtl/dwell_control.sv $(@D)/dwell_control.sv | grep -c '^[<>]') -eq 9
 	test $$(diff rtl/farrow_interpolator.sv $(@D)/farrow_interpolator.sv | grep -c '^[<>]') -eq 6
 	test $$(diff rtl/channel_registers.sv $(@D)/channel_registers.sv | grep -c '^[<>]') -eq 6
 

@@ -71,8 +71,10 @@ reviews:
   into `aclk` registers (0.31 ns func, 0.41 ns shift, run I). The top's ECO
   now repairs hold again with the fast corner alone; that pass has run only
   on a copy of the partition (review row 43).
-- Mutant survivors that lose a reset (three at the top, `y_5` of the
-  interpolator and `rate_window` in the partition) are shown unobservable
+- Mutant survivors that lose a reset (at the top, since commit a416e7e,
+  the input stations' skid count, one event counter, and `consume_mu` and
+  `consume_beam` of the consume stage; `y_5` of the interpolator and
+  `rate_window` in the partition) are shown unobservable
   under a legal reset by simulation (`make bench-lost-resets`, with
   `bench-lost-resets-fails` catching a `rate_window` that keeps its value),
   not by proof. The partition's control draw keeps survivor 100
