@@ -35,6 +35,9 @@ module dwell_sequencer
   localparam int SPACING = 64;
   localparam int GAP_BITS = $clog2(SPACING);
   localparam int FETCH_LATENCY = 3;
+  // The threshold is formed two bits wider than the ToD count, so that its top
+  // bit is the sign of the start less the look-ahead.
+  localparam int LEAD_BITS = TOD_COUNT_BITS + 2;
 
   // The start takes effect for stamps from two cycles after the dwell start.
   localparam int START_GAP = SPACING - 1 - (DWELL_LEAD + 1);
@@ -52,12 +55,13 @@ module dwell_sequencer
   logic                                late;
   logic [NUM_CHANNELS-1:0]             flight_channels;
   logic [TOD_COUNT_BITS:0]             hold_sum;
-  logic [TOD_COUNT_BITS-1:0]           start_bits;
-  logic [TOD_COUNT_BITS-1:0]           minus_step;
-  logic [TOD_COUNT_BITS-1:0]           minus_adjust;
-  logic [TOD_COUNT_BITS-1:0]           lead_sum;
-  logic [TOD_COUNT_BITS-1:0]           lead_majority;
-  logic [TOD_COUNT_BITS:0]             threshold_bits;
+  logic [LEAD_BITS-1:0]                start_bits;
+  logic [LEAD_BITS-1:0]                minus_step;
+  logic [LEAD_BITS-1:0]                minus_adjust;
+  logic [LEAD_BITS-1:0]                lead_sum;
+  logic [LEAD_BITS-1:0]                lead_majority;
+  logic [LEAD_BITS:0]                  threshold_bits;
+  logic                                below_zero;
   logic [TOD_COUNT_BITS:0]             reached_bits;
 
   // the start of the held entry, from the epoch of its pass
@@ -106,19 +110,22 @@ module dwell_sequencer
 
   // The start less 32 steps: a row of full adders takes the start and the two
   // complemented terms to two, and both complements' ones go in as carries.
+  // A threshold below zero is taken as zero, so that ToD has reached it.
   // The compare is the carry out of the ToD less the threshold.
-  assign start_bits = {hold_start, TOD_FRAC_BITS'(0)};
-  assign minus_step = ~(TOD_COUNT_BITS'(tod_step) << LOOKAHEAD_SHIFT);
-  assign minus_adjust = ~(TOD_COUNT_BITS'(adjust) << LOOKAHEAD_SHIFT);
+  assign start_bits = {2'b00, hold_start, TOD_FRAC_BITS'(0)};
+  assign minus_step = ~(LEAD_BITS'(tod_step) << LOOKAHEAD_SHIFT);
+  assign minus_adjust = ~(LEAD_BITS'(adjust) << LOOKAHEAD_SHIFT);
   assign lead_sum = start_bits ^ minus_step ^ minus_adjust;
   assign lead_majority = (start_bits & minus_step) | (start_bits & minus_adjust) | (minus_step & minus_adjust);
 
-  prefix_adder #(.WIDTH(TOD_COUNT_BITS)) u_threshold_adder (
+  prefix_adder #(.WIDTH(LEAD_BITS)) u_threshold_adder (
     .a        (lead_sum),
-    .b        ({lead_majority[TOD_COUNT_BITS-2:0], 1'b1}),
+    .b        ({lead_majority[LEAD_BITS-2:0], 1'b1}),
     .carry_in (1'b1),
     .sum      (threshold_bits)
   );
+
+  assign below_zero = threshold_bits[LEAD_BITS-1];
 
   prefix_adder #(.WIDTH(TOD_COUNT_BITS)) u_reached_adder (
     .a        (tod_count),
@@ -134,7 +141,7 @@ module dwell_sequencer
       reached <= 1'b0;
       reached_before <= 1'b0;
     end else begin
-      threshold <= threshold_bits[TOD_COUNT_BITS-1:0];
+      threshold <= below_zero ? '0 : threshold_bits[TOD_COUNT_BITS-1:0];
       reached <= reached_bits[TOD_COUNT_BITS];
       reached_before <= reached;
     end
