@@ -71,6 +71,15 @@ set_false_path -hold -from [get_ports tod_ref]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
+# The core reset's release reaches the AXI slave's two reset-hold registers only
+# through their reset pins, and changes those pins only while the AXI reset is
+# asserted. Their D inputs then equal their cleared Q outputs up to the next aclk
+# edge, since the AXI reset leaves its synchronizer on aclk edges, so a release
+# at any time leaves both registers at 0. The bench asserts this at every
+# release of the core reset (reset_skew_tb, hold_release).
+set_false_path -from [get_cells u_clock_reset.core_released*] \
+  -to [get_pins {u_axi_slave.hold_first*/RESET_B u_axi_slave.hold_second*/RESET_B}]
+
 # Chains 0 to 3 leave each partition through its scan-output gate, which
 # test_mode holds low in this mode. The partition's timing view cannot carry that
 # case, so the paths from its lockup latches are cut here; shift mode times them.
