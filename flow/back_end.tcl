@@ -223,6 +223,23 @@ proc antenna_nets {report} {
   return [dict values $nets]
 }
 
+# Names of the instances of MASTER, and of the firm standard cells
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { dict set names [$inst getName] 1 }
+  }
+  return $names
+}
+
+proc firm_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  return $found
+}
+
 # Route in detail, repair the antennas that routing left and route the repaired
 # nets again, and return the router's violation count
 proc route_in_detail {stage} {
@@ -232,7 +249,22 @@ proc route_in_detail {stage} {
   detailed_route {*}$route_args
   set antenna_report $level_dir/$stage.antenna_round.rpt
   for {set round 1} {$round <= $route(antenna_rounds) && [check_antennas -report_file $antenna_report]} {incr round} {
-    repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)
+    set diodes_before [instances_of $route(diode)]
+    set firm_before {}
+    foreach inst [firm_instances] { dict set firm_before [$inst getName] 1 }
+
+    # The repair legalizes its diodes within the placer's default reach and
+    # stops where one finds no site, as three did beside the decap at the top's
+    # ECO (run fourteenth-pass). It then leaves its gates and diodes firm, so
+    # release them, and legalize the diodes below with the level's reach.
+    if {[catch {repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)} message]} {
+      if {![string match *DPL-0036* $message]} { error $message }
+      foreach inst [firm_instances] {
+        if {![dict exists $firm_before [$inst getName]]} { $inst setPlacementStatus PLACED }
+      }
+      puts "$stage: antenna round $round left diodes off their sites"
+    }
+
     # The router keeps the wires of a net that it has routed, so a jumper
     # that the repair puts in the net's guide is never built: the partition's
     # ECO kept one input's Metal2 over its limit through four rounds (run
@@ -244,10 +276,21 @@ proc route_in_detail {stage} {
     }
     # The diodes can land on cells where the rows are full: after the top's
     # ECO, 69 nets' diodes failed the placement check (run thirteenth-pass,
-    # run D1). Legalize them then, with the level's reach.
+    # run D1). Legalize the new diodes alone then, with the level's reach,
+    # since every other cell is routed where it stands.
     if {[catch {check_placement -verbose}]} {
       global place
+      set held {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] eq $route(diode) && ![dict exists $diodes_before [$inst getName]]} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
       detailed_placement -max_displacement $place(max_displacement)
+      foreach inst $held {
+        $inst setPlacementStatus PLACED
+      }
       check_placement -verbose
     }
     detailed_route {*}$route_args
