@@ -42,6 +42,10 @@ thirteen D1  bangor_bae   gl. route  +0.867    0.000     -1.949     0           
 thirteen D1  bangor_bae   det.route  -2.559    -870.0    -3.423     0           90       not counted  6,428,238
 thirteen D2  bangor_bae   placement  -0.066    -0.208    -0.400     not run     not run  not counted  6,428,238
 thirteen D2  bangor_bae   gl. route  -2.377    -93.18    -1.688     0           not run  not counted  6,428,238
+fourteenth   bae_channel  sign-off   +0.389    0.000     +0.046     0           0        21,074       1,015,166
+fourteenth   bangor_bae   placement  -0.374    -2.201    -0.444     not run     not run  40,354       6,428,238
+fourteenth   bangor_bae   gl. route  -2.070    -80.69    -1.638     0           not run  40,354       6,428,238
+fourteenth   bangor_bae   det.route  -2.695    -85.70    -1.521     0           25       40,354       6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -122,5 +126,8 @@ Records
   groups' root nets, the SRAMs' clock lead, and the ECO's estimates and
   route; run D1 routed in detail, and run D2 built from synthesis with the
   fixes.
+* ``fourteenth-pass.rst``: the reset-crossing change and its tests, both
+  levels rebuilt from committed files on a new machine, the partition's
+  antenna net that its ECO leaves, and the top from the changed RTL.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -11,38 +11,34 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
 ![Top level after placement, with its four partitions, the plan SRAMs, the empty plan column between them and the east region's cells, run ninth-pass (run L2)](runs/ninth-pass/top_place_L2.png)
 
-The design is not signed off. The partition `bae_channel` is signed off: in
-its 770.40 x 1,341.90 um outline it passes every check of `signoff run`
-whole (run seventh-pass) and passed with `--release` in run sixth-pass. The
-top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1) global-routes without
-overflow, but has not been routed clean with its timing met: its last
-detailed routes ended with 46 violations and setup -1.886 ns after
-extraction (run twelfth-pass, run A) and with 90 violations and setup
--2.559 ns (run thirteenth-pass, run D1).
+The design is not signed off. Both levels were rebuilt from committed files
+on a new machine in run fourteenth-pass, the top from the RTL with the
+reset-crossing change (commit a416e7e). The partition `bae_channel`
+(770.40 x 1,341.90 um) passes 28 checks of its `signoff run` whole, with
+setup +0.389 ns and hold +0.046 ns, but fails on one antenna net that its
+ECO left at a ratio of 215 against 200 (run fourteenth-pass); the
+partition of run seventh-pass passed every check, and with `--release` in
+run sixth-pass. The top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1)
+global-routes without overflow at setup -2.070 ns and hold -1.638 ns (run
+fourteenth-pass). Its detailed route ended with 25 violations at setup
+-2.695 ns and hold -1.521 ns after extraction, and its ECO stopped in the
+antenna repair's legalization, so that top has no finish, GDS or sign-off
+run (run fourteenth-pass). Its worst paths are still the loop
+comparator's period select and product (runs thirteenth-pass and
+fourteenth-pass). The last whole `signoff run` of the top is still the
+failing one of run third-pass, and every miss of it stays in
+`signoff/pending`. `make signoff` has not yet run end to end from a clean
+checkout.
 
-Run thirteenth-pass found why the top's timing fell apart after routing.
-Since the clock trunk has been routed in a stage of its own (run sixth-pass),
-the top's global-route stage read the trunk's SPEF after each estimate, and
-that read replaced the estimate of every other net: the stage matched the
-clock and repaired timing without wires, so run D1 read +0.867 ns there
-where its wires give -1.964 ns. The flow now writes the estimate with the
-trunk's nets put in from their SPEF and reads that for the clock match and
-the reports (commit 2912c9c), and repairs on the estimate alone. The
-same pass fitted the top's wire models to its extraction (the platform's
-values read the routed wires 35% light, Metal5 at under half), scaled the
-flow's corners by sign-off's wire factors, drove the clock groups' long
-root nets with root-sized buffers, held the SRAMs within their clock lead,
-and made the ECO stage estimate changed nets and route them with a whole
-global route (its incremental route had run over an hour). A top built with
-all of it (run D2) global-routes without overflow at setup -2.869 ns with
-its wires, its clock leaves within 0.26 ns of each other, but was not routed
-in detail: its worst paths run through the loop comparator's period select
-and product, 9.8 ns from clock to data. Two synthesis trials for those paths
-(runs D3a and D3b) were running at landing. The top's ECO, finish, sign-off
-and the flat checks have not run on a routed top in this outline; the last
-whole `signoff run` of the top is still the failing one of run third-pass,
-and every miss of it stays in `signoff/pending`. `make signoff` has not yet
-run end to end from a clean checkout.
+Run thirteenth-pass found why the top's timing fell apart after routing: the
+global-route stage had read the trunk's SPEF after each estimate, which
+replaced every other net's estimate, so the clock match and the repairs ran
+without wires. The flow now merges the trunk's extraction into the estimate
+(commit 2912c9c), estimates with wire models fitted to the top's extraction,
+drives the clock groups' long root nets with root-sized buffers, holds the
+SRAMs within their clock lead, and routes the ECO's changed nets with a whole
+global route. The setup repair at global route still reads about 1 ns better
+in its own view than the stage's report after it (review rows 51 to 53).
 
 Open beyond `signoff/pending`, from runs eighth-pass and ninth-pass and their
 reviews:
@@ -51,6 +47,16 @@ reviews:
   checks (timing across both levels, clock insertion and skew, clock slew,
   scan shift, four-state run, TM2.bR, IR sum) have not run since run
   third-pass.
+- The slave's power-up reset (`aclk_rst_n | core_rst_n`) brings a path
+  from the core's release register to the reset pins of `hold_first` and
+  `hold_second` on `aclk`, which misses recovery by 0.208 ns and removal by
+  0.092 ns at global route (run fourteenth-pass). It cannot change those
+  registers, whose D input and state are both 0 whenever the core reset
+  releases them. Commit 853172e cuts it with a false path for the next
+  layout.
+- `make bench-reset-skew` checks one assertion point per scenario, not a
+  sweep, and a handshake at the fourth `aclk` edge after `rst_n` asserts,
+  which the specification allows, is not reached in zero-delay simulation.
 - The top's worst setup paths run from `receive_select` through the
   period select and the 8 x 20 bit product into `offset_product` of the
   loop comparator's lanes, 24 stages taking more than the clock period with
@@ -137,11 +143,11 @@ DPLL and reset-crossing changes, outside the scan connections.
 |---|---|---|---|
 | Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 8ac8bb1 |
 | Logic cells per partition | planned 21,000 at `INTERP_ORDER` 2 (estimate 16,000, size check 48,000) | 21,074 | second-pass, 05b0354 |
-| Logic cells at the top | planned 40,000 (estimate 14,000, size check 120,000) | 40,262 | second-pass, 05b0354 |
+| Logic cells at the top | planned 40,000 (estimate 14,000, size check 120,000) | 40,354 | fourteenth-pass, a416e7e |
 | Logic cells in all | planned 124,000 (estimate 78,000) | 124,558 | second-pass, 05b0354 |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.173 ns | seventh-pass, f8ec6cd |
 | Placed WNS, top, slow corner | at least -0.42 ns | +0.065 ns | ninth-pass run L2, 4d03455 |
-| Routed WNS and hold, partition | 0 ns | +0.354 ns, +0.039 ns (sign-off) | seventh-pass, f8ec6cd |
+| Routed WNS and hold, partition | 0 ns | +0.389 ns, +0.046 ns (sign-off) | fourteenth-pass, f464b2c |
 | Partition utilization | 53% at start | 53.0% | sixth-pass |
 | Top utilization over the east region | 50% at start | 50.1% (floorplan check) | ninth-pass run L2, 4d03455 |
 | Die area, partition | at most 1,060,000 um2 | 1,033,800 um2 (770.40 x 1,341.90 um) | sixth-pass |
@@ -157,14 +163,14 @@ DPLL and reset-crossing changes, outside the scan connections.
 | TM2.bR on the top's GDS | 0 | 0 | third-pass |
 | Scan shift through every chain, flat final netlists | pass | pass, 8 chains | third-pass |
 | Top `signoff run`, whole, both modes | SIGNOFF PASS | fails, see `runs/third-pass.rst` | third-pass |
-| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks (seventh-pass); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | seventh-pass, f8ec6cd |
+| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, antenna failed on one net (fourteenth-pass); SIGNOFF PASS, 29 checks (seventh-pass); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | fourteenth-pass, f464b2c; seventh-pass, f8ec6cd |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
-| Line and branch coverage | 90% | 100%, 100% at both levels | bench, 8ac8bb1 |
-| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (seventh-pass sign-off); top 90%, 95% (bench at be8cc03) | seventh-pass, eighth-pass |
+| Line and branch coverage | 90% | top 100%, 99.8% (sign-off); partition 100%, 98.7% by its own bench | fourteenth-pass, a416e7e |
+| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (sign-off); top 86.7%, 95.0% | fourteenth-pass, a416e7e |
 | Top utilization, east region | at most 65% (floorplan check) | 58.7% placed, 61.9% after the tree (68.0% at global route in run I) | ninth-pass run L2, 4d03455; eighth-pass run I |
 | IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
@@ -211,9 +217,11 @@ The load average is that of the whole machine (15 cores) during the run, which
 shared it with other flow runs, so the figures vary by several minutes between
 runs.
 
-The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min) and on
-commit d3d6136 in 880 s (14.7 min), within the 20 minutes allowed on 8
-threads.
+The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min), on
+commit d3d6136 in 880 s (14.7 min) and on commit 2955b72 in 853 s (14.2 min),
+within the 20 minutes allowed on 8 threads. With the longer reset runs of the
+bench, `.ci/run` from a clone of commit 90089cc passed here in 935 s
+(15.6 min), beside a flow run at 10 threads (run fourteenth-pass).
 
 ## Building
 
