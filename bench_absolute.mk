@@ -349,9 +349,9 @@ bench-fifo-edge-fails: $(BENCH_ABSOLUTE_DIR)/late_read/obj/bench
 
 .PHONY: bench-reset-skew bench-reset-skew-fails
 
-# Build the bench reset_skew_tb on the RTL in directory $(1), into $(2). The
-# bench's functions are not split, because Verilator 5.046 then loses a fork's
-# join in the generated C++.
+# Build the bench reset_skew_tb on the RTL in directory $(1), into $(2), with
+# the further Verilator options $(3). The bench's functions are not split,
+# because Verilator 5.046 then loses a fork's join in the generated C++.
 define reset_skew_build
 	@mkdir -p $(2)
 	test -n "$(bench_rtl_files)"
@@ -359,7 +359,7 @@ define reset_skew_build
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2) --top-module reset_skew_tb -o bench -Itb -I$(1) \
 	  $(bench_sram_models) tb/clock_gate_cell.sv $(patsubst rtl/%,$(1)/%,$(bench_rtl_files)) tb/bae_tb_pkg.sv \
-	  tb/reset_skew_tb.sv > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+	  tb/reset_skew_tb.sv $(3) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 endef
 
 # Run bench $(1) into log $(2), with a minute's limit. Verilator adds a line
@@ -385,7 +385,8 @@ $(BENCH_ABSOLUTE_DIR)/reset_skew/obj/bench: $(bench_rtl_files) tb/bae_tb_pkg.sv 
 
 $(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj/bench: $(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl/axi_lite_slave.sv \
   tb/bae_tb_pkg.sv tb/reset_skew_tb.sv tb/clock_gate_cell.sv
-	$(call reset_skew_build,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj)
+	$(call reset_skew_build,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl,$(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj, \
+	  +define+NO_HOLD_REGISTERS)
 
 # Run it on the RTL, which must pass
 bench-reset-skew: $(BENCH_ABSOLUTE_DIR)/reset_skew/obj/bench
@@ -396,7 +397,9 @@ bench-reset-skew: $(BENCH_ABSOLUTE_DIR)/reset_skew/obj/bench
 # On the bad copy each scenario must fail on its own outcome: the held write
 # never answered, a cut write answered OKAY, a taken write never answered,
 # a read answered OKAY with cleared data, ToD loaded by a write of TOD_STEP,
-# and the core busy for good after an AXI reset
+# and the core busy for good after an AXI reset. The copy has no hold
+# registers and is built without the hold_release monitor, so 3a and the
+# count of releases fail as well.
 reset_skew_failures := \
   'FAIL 1a: write to 1800 cut by the core reset not answered' \
   'FAIL 1b: write to 1800 cut by the core reset answered 00' \
@@ -414,3 +417,86 @@ bench-reset-skew-fails: $(BENCH_ABSOLUTE_DIR)/reset_skew_before/obj/bench
 	    { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
 	done
 	@echo "$@: all six scenarios failed on the copy with the change reversed, as they must"
+
+.PHONY: bench-reset-skew-hold-fails
+
+# Bad RTL: hold_first loads 1 in place of aclk_rst_n, so a core reset released
+# during the AXI reset sets it at the next aclk edge. Its D input then differs
+# from its cleared Q, and the cut path from core_released to its reset pin
+# would need timing.
+$(BENCH_ABSOLUTE_DIR)/reset_skew_hold/rtl/axi_lite_slave.sv: rtl/axi_lite_slave.sv $(bench_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed "s/^      hold_first <= aclk_rst_n;$$/      hold_first <= 1'b1;/" $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+
+$(BENCH_ABSOLUTE_DIR)/reset_skew_hold/obj/bench: $(BENCH_ABSOLUTE_DIR)/reset_skew_hold/rtl/axi_lite_slave.sv \
+  tb/bae_tb_pkg.sv tb/reset_skew_tb.sv tb/clock_gate_cell.sv
+	$(call reset_skew_build,$(BENCH_ABSOLUTE_DIR)/reset_skew_hold/rtl,$(BENCH_ABSOLUTE_DIR)/reset_skew_hold/obj)
+
+# On the bad copy the monitor must fail on hold_first at releases both between
+# and on aclk edges
+reset_skew_hold_failures := \
+  'FAIL hold_release: 3a: core_rst_n rose in cycle [0-9]*, and after the aclk edge in cycle [0-9]* hold_first is 1' \
+  'FAIL hold_release: 3a: core_rst_n rose in cycle [0-9]* on an aclk edge, and after the next aclk edge in cycle [0-9]* hold_first is 1'
+
+bench-reset-skew-hold-fails: $(BENCH_ABSOLUTE_DIR)/reset_skew_hold/obj/bench
+	$(call reset_skew_run,$<,$(BENCH_ABSOLUTE_DIR)/reset_skew_hold/run.log)
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/reset_skew_hold/run.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	test "$$(grep -v '^- ' $(BENCH_ABSOLUTE_DIR)/reset_skew_hold/run.log | tail -n 1)" = 'BENCH FAIL'
+	for pattern in $(reset_skew_hold_failures); do \
+	  grep -q "^reset_skew: $$pattern" $(BENCH_ABSOLUTE_DIR)/reset_skew_hold/run.log || \
+	    { echo "$@: the bench failed, but without '$$pattern'"; exit 1; }; \
+	done
+	@echo "$@: hold_release failed on hold_first between and on aclk edges, as it must"
+
+# Plan entries just above ToD zero
+
+.PHONY: bench-plan-near-zero bench-plan-near-zero-fails
+
+plan_near_zero_offsets := 0 200 266
+
+# Run +test=plan_near_zero of bench $(1) into log $(2)
+define plan_near_zero_run
+	@mkdir -p $(dir $(2))
+	@echo "bench: $(1) +test=plan_near_zero, log $(2)"
+	$(1) +verilator+seed+1 +test=plan_near_zero +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1 || true
+	grep -m 24 'plan_near_zero OFFSET' $(2) || true
+	grep '^BENCH' $(2) || true
+endef
+
+# Bad RTL: the look-ahead threshold wraps modulo 2^48 ns, made by reversing
+# its change, tb/plan_near_zero/mend.patch, on a copy
+$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/rtl/dwell_sequencer.sv: tb/plan_near_zero/mend.patch $(bench_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch -R -p1 -f -s --no-backup-if-mismatch -d $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before < tb/plan_near_zero/mend.patch
+	! cmp -s rtl/dwell_sequencer.sv $@
+
+$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/obj/bench: $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/rtl/dwell_sequencer.sv \
+  $(bench_tb_files) tb/clock_gate_cell.sv
+	$(call bench_absolute_build,$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/rtl,$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/obj)
+
+# Run it on the RTL, which must pass with every offset checked
+bench-plan-near-zero: $(BENCH_ABSOLUTE_DIR)/rtl/obj/bench
+	$(call plan_near_zero_run,$<,$(BENCH_ABSOLUTE_DIR)/plan_near_zero/run.log)
+	grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/plan_near_zero/run.log && ! grep -q '^BENCH FAIL' $(BENCH_ABSOLUTE_DIR)/plan_near_zero/run.log
+	test $$(grep -c '^cycle [0-9]*: plan_near_zero OFFSET [0-9]*, dwells due in cycle [0-9]* (w + 41), LATE_COUNT 1$$' \
+	  $(BENCH_ABSOLUTE_DIR)/plan_near_zero/run.log) -eq 3
+
+# On the bad copy the entry waits for ToD to near 2^48 ns, so at every offset
+# no channel may start a dwell, EPOCH must stay at 0 and LATE_COUNT read 0
+plan_near_zero_failures := 'channel 0 started no dwell' 'channel 1 started no dwell' 'channel 2 started no dwell' \
+  'channel 3 started no dwell' 'EPOCH_LO reads 0, but' 'LATE_COUNT reads 0, expected 1'
+
+bench-plan-near-zero-fails: $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/obj/bench
+	$(call plan_near_zero_run,$<,$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/run.log)
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/run.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	grep -q '^BENCH FAIL' $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/run.log || { echo "$@: the run ended without BENCH FAIL"; exit 1; }
+	for offset in $(plan_near_zero_offsets); do \
+	  for pattern in $(plan_near_zero_failures); do \
+	    grep -q "^ERROR cycle [0-9]*: plan_near_zero OFFSET $$offset: $$pattern" $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/run.log || \
+	      { echo "$@: the bench failed, but without 'OFFSET $$offset: $$pattern'"; exit 1; }; \
+	  done; \
+	done
+	@echo "$@: no dwell, EPOCH and LATE_COUNT failed at offsets $(plan_near_zero_offsets) ns on the copy with the change reversed, as they must"

@@ -76,7 +76,8 @@
       "+test=reset_both",
       "+test=dpll",
       "+test=axi",
-      "+test=fifo_edge"
+      "+test=fifo_edge",
+      "+test=plan_near_zero"
     ]
   },
   "spec": "doc/specification.rst",

@@ -607,18 +607,23 @@ reshaped design yet.
      - ``bench-reset-skew`` (with ``bench-reset-skew-fails`` on the RTL
        before the fix), reset_core, reset_axi
    * - 55
-     - The sequencer's look-ahead threshold is the entry's start less 32
-       steps, taken modulo 2^48 ns. An entry whose start lies less than 32
-       steps (about 267 ns) above a multiple of 2^48 ns gets a threshold
-       near the top of the range, so it is not issued until ToD comes within
+     - The sequencer's look-ahead threshold, the entry's start less 32
+       steps, was taken modulo 2^48 ns. An entry whose start lay less than
+       32 steps (about 267 ns) above a multiple of 2^48 ns got a threshold
+       near the top of the range and was not issued until ToD came within
        32 steps of 2^48 ns, about 78 hours later, where the specification
        has a late entry issued at once. A plan written after a core reset
-       with ``EPOCH`` = 0 and a first OFFSET below 267 ns waits so. A
+       with ``EPOCH`` = 0 and a first OFFSET below 267 ns waited so. A
        scratch simulation of one-entry plans after a core reset (run
-       fourteenth-pass, not a committed test) issued no entry in 20,000
-       cycles for starts of 0, 200 and 266 ns, and issued starts of 267 and
-       300 ns at once as late and one of 5,000 ns on time.
+       fourteenth-pass) issued no entry in 20,000 cycles for starts of 0,
+       200 and 266 ns, and issued starts of 267 and 300 ns at once as late
+       and one of 5,000 ns on time.
      - medium
-     - Open. Until the RTL changes, give every entry a start of at least
-       267 ns past a multiple of 2^48 ns.
-     - none yet
+     - The threshold is formed two bits wider than the ToD count, and one
+       below zero is taken as zero, so ToD has reached it and the entry is
+       issued at once and late (commit c1975b4). A start that passes
+       2^48 ns before ToD does is still issued at once and late.
+     - ``plan_near_zero`` run (offsets 0, 200 and 266 ns, dwells in cycle
+       *w* + 41, ``LATE_COUNT`` 1); ``make bench-plan-near-zero`` and
+       ``bench-plan-near-zero-fails`` (the RTL before the fix fails the
+       run at all three offsets)

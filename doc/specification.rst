@@ -461,13 +461,12 @@ The flip clears ``STATUS.SWAP_PENDING``, so every armed swap completes.
 ``EPOCH`` + OFFSET is taken modulo 2^48 ns and compared with ToD as an
 unsigned number, so an entry whose start passes 2^48 ns before ToD does is
 issued at once and late. ToD reaches 2^48 ns after about 78 hours of counting
-from zero. Reload ToD and ``EPOCH``, with no plan running, before then. The
-look-ahead threshold, the start less 32 steps, is taken modulo 2^48 ns as
-well, so an entry whose start lies less than 32 steps (about 267 ns) above a
-multiple of 2^48 ns is not issued until ToD comes within 32 steps of the next
-multiple. Give every start at least 267 ns past a multiple of 2^48 ns, for
-example an ``EPOCH`` of at least 267 ns after a core reset (Bangor-BAE design
-review, row 55).
+from zero. Reload ToD and ``EPOCH``, with no plan running, before then.
+
+The sequencer looks 32 steps ahead of each start and takes a look-ahead below
+zero as reached. An entry whose start lies less than 32 steps above zero, for
+example OFFSET 0 with ``EPOCH`` at its reset value after a core reset, is
+therefore issued at once and late.
 
 Beam loop
 ~~~~~~~~~

@@ -1390,6 +1390,100 @@ module bangor_bae_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // plan entries just above ToD zero
+  // ---------------------------------------------------------------
+
+  // A late first entry is issued in cycle w + 8, where w is the cycle in which
+  // the register file performs the write of RUN = 1. Its commands reach the
+  // partitions a cycle later and its dwells start DWELL_LEAD cycles after that.
+  localparam int LATE_FIRST_START = 8 + 1 + DWELL_LEAD;
+  localparam int NEAR_ZERO_RUN_AFTER = 1100;
+  localparam int NEAR_ZERO_PERIOD_NS = 1000000;
+
+  // One entry with EPOCH at its reset value 0 and ToD counting from the core
+  // reset. The start lies less than 32 steps above zero, so the look-ahead
+  // threshold is below zero and the entry must be issued at once and late.
+  task automatic run_near_zero(input int offset);
+    logic [3:0][2:0] beams;
+    logic [47:0] tod;
+    logic [31:0] data;
+    longint run_cycle;
+    longint due;
+    string what;
+
+    what = $sformatf("plan_near_zero OFFSET %0d", offset);
+    feed_all(100);
+
+    // one beam on each channel
+    for (int ch = 0; ch < 4; ch++) begin
+      beams[ch] = 3'(ch + 1);
+      write_channel(ch, WORD_NOMINAL_RATE + ch + 1, {8'd0, RATE_60M});
+      write_channel(ch, WORD_CONTROL, 1);
+    end
+    write_entry(0, 32'(offset), 4'hF, beams);
+    write_reg(ADDR_PLAN_LENGTH, 1);
+    write_reg(ADDR_PLAN_PERIOD, NEAR_ZERO_PERIOD_NS);
+    arm_swap();
+
+    // start the plan about 1,100 cycles after the reset's release
+    while (cycle < core_release + NEAR_ZERO_RUN_AFTER) @(posedge clk);
+    read_tod(tod);
+    for (int ch = 0; ch < 4; ch++) begin
+      pin_starts[ch].delete();
+      pin_markers[ch].delete();
+    end
+    pin_watch = 1;
+    // The master's first cycle of a write is the one after the slave raised
+    // awready, in which the register file performs it.
+    write_reg(ADDR_PLAN_CONTROL, 32'h1);
+    run_cycle = master.res_lo;
+    due = run_cycle + LATE_FIRST_START;
+    $display("cycle %0d: %s, EPOCH 0, ToD read %0d ns, RUN written in cycle w = %0d, %0d cycles after the reset", cycle,
+             what, tod, run_cycle, run_cycle - core_release);
+
+    // dwell starts at the pins
+    while (cycle < due + PIN_CYCLES + 30 && cycle < watchdog_limit) @(negedge clk);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (pin_starts[ch].size() == 0)
+        fail($sformatf("%s: channel %0d started no dwell by cycle %0d; the entry is due at once and late, so its dwells start in cycle %0d (w + %0d)",
+                       what, ch, cycle - PIN_CYCLES, due, LATE_FIRST_START));
+      else if (pin_starts[ch][0] != due)
+        fail($sformatf("%s: channel %0d started its dwell in cycle %0d, due in cycle %0d (w + %0d)", what, ch,
+                       pin_starts[ch][0], due, LATE_FIRST_START));
+    end
+    pin_watch = 0;
+
+    // the issue moved the read-ahead pointer to the next pass
+    read_reg(ADDR_EPOCH_LO, data);
+    if (data != NEAR_ZERO_PERIOD_NS)
+      fail($sformatf("%s: EPOCH_LO reads %0d, but the entry's issue adds the period, %0d", what, data,
+                     NEAR_ZERO_PERIOD_NS));
+    read_reg(ADDR_LATE_COUNT, data);
+    if (data != 1) fail($sformatf("%s: LATE_COUNT reads %0d, expected 1", what, data));
+    $display("cycle %0d: %s, dwells due in cycle %0d (w + %0d), LATE_COUNT %0d", cycle, what, due, LATE_FIRST_START,
+             data);
+    write_reg(ADDR_PLAN_CONTROL, 0);
+  endtask
+
+  task automatic test_plan_near_zero();
+    int offsets [3];
+
+    offsets = '{0, 200, 266};
+    watchdog_limit = 6000;
+    bring_up(0);
+    foreach (offsets[k]) begin
+      if (k > 0) begin
+        at_edge_offset();
+        assert_core_reset(CORE_RESET_MIN);
+        stop_streams();
+        while (!rst_n) @(posedge clk);
+        wait_cycles(4);
+      end
+      run_near_zero(offsets[k]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // FIFOs
   // ---------------------------------------------------------------
 
@@ -2695,6 +2789,7 @@ module bangor_bae_tb;
       "latency": test_latency();
       "loop": test_loop();
       "plan": test_plan();
+      "plan_near_zero": test_plan_near_zero();
       "fifo": test_fifo();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();

@@ -118,9 +118,13 @@ module reset_skew_tb;
   string scenario = "bring-up";
   int errors = 0;
 
-  function automatic void fail(input string message);
+  function automatic void fail_in(input string name, input string message);
     errors++;
-    $display("reset_skew: FAIL %s: %s", scenario, message);
+    $display("reset_skew: FAIL %s: %s", name, message);
+  endfunction
+
+  function automatic void fail(input string message);
+    fail_in(scenario, message);
   endfunction
 
   // ---------------------------------------------------------------
@@ -742,6 +746,131 @@ module reset_skew_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // case 3: rst_n released during axi_rst_n
+  // ---------------------------------------------------------------
+
+  // The top's constraints cut the core reset's release into the slave's
+  // hold_first and hold_second, which holds only if a release with aclk_rst_n
+  // low cannot change them. At each such release both must be clear, their D
+  // inputs (aclk_rst_n and hold_first) must be clear just before the aclk edge
+  // that the release can meet, and both must be clear just after it. That
+  // edge is the one at the release, or else the next one.
+  localparam int HOLD_RELEASE_MINIMUM = 11;
+
+  int hold_releases = 0;
+  int hold_releases_on_edge = 0;
+  logic [2:0] hold_before = '1;
+
+  // The copy with the reset crossings unmended has no hold registers. It is
+  // built without the monitor, so its count stays at zero and fails the run.
+`ifndef NO_HOLD_REGISTERS
+
+  // sample half a cycle before each core edge, where nothing moves
+  always @(negedge clk)
+    hold_before = {dut.u_axi_slave.aclk_rst_n, dut.u_axi_slave.hold_first, dut.u_axi_slave.hold_second};
+
+  always @(posedge dut.u_axi_slave.core_rst_n) begin : hold_release
+    bit on_edge;
+    logic [1:0] hold_at_release;
+    int errors_before;
+    longint release_cycle;
+    string release_text;
+    if (hold_before[2] === 1'b0) begin
+      errors_before = errors;
+      hold_at_release = {dut.u_axi_slave.hold_first, dut.u_axi_slave.hold_second};
+      #0.1;
+      release_cycle = cycle;
+      if (hold_at_release !== 2'b00)
+        fail_in("hold_release", $sformatf("%s: core_rst_n rose in cycle %0d with hold_first %b and hold_second %b",
+                                          scenario, release_cycle, hold_at_release[1], hold_at_release[0]));
+
+      // find the aclk edge, which is high only after its rise
+      on_edge = dut.u_axi_slave.aclk;
+      if (!on_edge) begin
+        @(posedge dut.u_axi_slave.aclk);
+        #0.1;
+      end
+      release_text = $sformatf("%s: core_rst_n rose in cycle %0d", scenario, release_cycle);
+      if (on_edge) release_text = {release_text, " on an aclk edge"};
+
+      if (hold_before !== 3'b000)
+        fail_in("hold_release", $sformatf("%s, and before the aclk edge in cycle %0d aclk_rst_n is %b, hold_first %b and hold_second %b",
+                                          release_text, cycle, hold_before[2], hold_before[1], hold_before[0]));
+      else if (dut.u_axi_slave.hold_first !== 1'b0 || dut.u_axi_slave.hold_second !== 1'b0)
+        fail_in("hold_release", $sformatf("%s, and after the aclk edge in cycle %0d hold_first is %b and hold_second %b",
+                                          release_text, cycle, dut.u_axi_slave.hold_first, dut.u_axi_slave.hold_second));
+
+      // Zero-delay simulation takes a release on an edge as coming after it,
+      // so the registers are first clocked at the next edge. Judge that edge
+      // too while aclk_rst_n is still low before it.
+      if (on_edge) begin
+        @(posedge dut.u_axi_slave.aclk);
+        #0.1;
+        if (hold_before[2] === 1'b0 &&
+            (hold_before[1:0] !== 2'b00 || dut.u_axi_slave.hold_first !== 1'b0 || dut.u_axi_slave.hold_second !== 1'b0))
+          fail_in("hold_release", $sformatf("%s, and after the next aclk edge in cycle %0d hold_first is %b and hold_second %b",
+                                            release_text, cycle, dut.u_axi_slave.hold_first, dut.u_axi_slave.hold_second));
+      end
+
+      hold_releases++;
+      if (on_edge) hold_releases_on_edge++;
+      if (errors == errors_before && on_edge)
+        $display("reset_skew: %s hold_release: core_rst_n rose in cycle %0d with aclk_rst_n low, on an aclk edge, hold registers clear",
+                 scenario, release_cycle);
+      else if (errors == errors_before)
+        $display("reset_skew: %s hold_release: core_rst_n rose in cycle %0d with aclk_rst_n low, aclk edge in cycle %0d, hold registers clear",
+                 scenario, release_cycle, cycle);
+    end
+  end
+
+`endif
+
+  // release rst_n four times in one AXI reset, twice on an aclk edge and twice between
+  task automatic core_release_in_axi_reset();
+    int judged_before;
+    int on_edge_before;
+    bring_up();
+    judged_before = hold_releases;
+    on_edge_before = hold_releases_on_edge;
+
+    @(posedge clk);
+    #2;
+    axi_rst_n = 0;
+    rst_n = 0;
+    $display("reset_skew: %s both resets asserted in cycle %0d", scenario, cycle);
+
+    // The core reset leaves its synchronizer and station three core edges
+    // after rst_n rises, so a rise just before an aclk edge lands the release
+    // on the aclk edge after that, and one core cycle later lands it between.
+    for (int index = 0; index < 4; index++) begin
+      repeat (core_reset_cycles) @(posedge clk);
+      before_aclk_edge();
+      if (index % 2 == 1) begin
+        @(posedge clk);
+        #2;
+      end
+      rst_n = 1;
+      if (index % 2 == 1) $display("reset_skew: %s rst_n raised in cycle %0d for a release between aclk edges", scenario, cycle);
+      else $display("reset_skew: %s rst_n raised in cycle %0d for a release on an aclk edge", scenario, cycle);
+      wait (dut.core_rst_n);
+      repeat (4) @(posedge clk);
+      #2;
+      if (index < 3) rst_n = 0;
+    end
+    axi_rst_n = 1;
+
+    if (hold_releases - judged_before != 4 || hold_releases_on_edge - on_edge_before != 2) begin
+      fail($sformatf("%0d releases judged in the AXI reset, %0d of them on an aclk edge, expected 4 and 2",
+                     hold_releases - judged_before, hold_releases_on_edge - on_edge_before));
+    end else begin
+      $display("reset_skew: %s %0d releases judged in the AXI reset, %0d of them on an aclk edge", scenario,
+               hold_releases - judged_before, hold_releases_on_edge - on_edge_before);
+    end
+    check_nothing_owed();
+    access_after_reset();
+  endtask
+
+  // ---------------------------------------------------------------
   // run
   // ---------------------------------------------------------------
 
@@ -756,7 +885,8 @@ module reset_skew_tb;
       2: core_reset_at_offer();
       3: core_reset_at_read_response();
       4: axi_reset_at_step_write();
-      default: axi_reset_at_busy();
+      5: axi_reset_at_busy();
+      default: core_release_in_axi_reset();
     endcase
     if (errors == errors_before) $display("reset_skew: %s passed", name);
   endtask
@@ -772,6 +902,13 @@ module reset_skew_tb;
     run_scenario("1d", "read data: a ready read response, error and data bits 31:16 late", 3);
     run_scenario("2a", "wrong register: request late, address bit 3 and data bits 15:0 early", 4);
     run_scenario("2b", "busy hang: access_valid early, busy late", 5);
+    run_scenario("3a", "hold release: rst_n released four times during axi_rst_n, on and between aclk edges", 6);
+
+    // one release for each bring-up and four in 3a
+    $display("reset_skew: hold_release: %0d releases judged, %0d on an aclk edge, %0d between aclk edges", hold_releases,
+             hold_releases_on_edge, hold_releases - hold_releases_on_edge);
+    if (hold_releases < HOLD_RELEASE_MINIMUM)
+      fail_in("hold_release", $sformatf("%0d releases judged, at least %0d expected", hold_releases, HOLD_RELEASE_MINIMUM));
     $display("reset_skew: %0d cycles, %0d failures", cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
