@@ -50,9 +50,10 @@ echo "equiv_scan_join: gold from $base, gate from $gate_dir"
 gold_files=$(collect gold "$(git show "$base:rtl/bangor_bae.f")" from_base)
 
 # Give the gold the RTL changes made beside the join, each tested apart: the
-# DPLL's lock count (bench-dpll-disabled) and the reset crossings
-# (equiv-reset-mend, bench-reset-skew)
-for change in formal/dpll_lock_count.patch tb/reset_skew/mend.patch; do
+# DPLL's lock count (bench-dpll-disabled), the reset crossings
+# (equiv-reset-mend, bench-reset-skew) and the plan's look-ahead below zero
+# (bench-plan-near-zero)
+for change in formal/dpll_lock_count.patch tb/reset_skew/mend.patch tb/plan_near_zero/mend.patch; do
   if ! patch -p2 -f -s --no-backup-if-mismatch -d "$out/gold" < "$change"; then
     echo "equiv_scan_join: FAIL, $change does not apply to the gold"
     exit 1

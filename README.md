@@ -52,8 +52,12 @@ reviews:
   `hold_second` on `aclk`, which misses recovery by 0.208 ns and removal by
   0.092 ns at global route (run fourteenth-pass). It cannot change those
   registers, whose D input and state are both 0 whenever the core reset
-  releases them. Commit 853172e cuts it with a false path for the next
-  layout.
+  releases them, so the constraints cut it by a false path (commit
+  853172e). `make bench-reset-skew` checks that condition at every release
+  of the core reset while `aclk_rst_n` is low (11 releases, 2 of them on an
+  `aclk` edge), and `bench-reset-skew-hold-fails` sees it fail on a copy
+  whose `hold_first` loads 1. Zero-delay simulation puts a release only on
+  an edge or between edges, not inside the recovery window.
 - `make bench-reset-skew` checks one assertion point per scenario, not a
   sweep, and a handshake at the fourth `aclk` edge after `rst_n` asserts,
   which the specification allows, is not reached in zero-delay simulation.
@@ -114,7 +118,7 @@ are those of run eleventh-pass, at 2 processes.
   | Reader check | The stamp fields reach only the loop comparator, the corrections only the NCO banks, the error table only the register file | Yosys | seconds |
 - The review rows marked open in `doc/design_review.rst`.
 
-The RTL was frozen at commit 05b0354. Three changes followed, all in the
+The RTL was frozen at commit 05b0354. Four changes followed, all in the
 top's RTL:
 
 - The top joins the partitions' scan chains (commit 1cdb852).
@@ -133,9 +137,16 @@ top's RTL:
   twin sees all six faults on the RTL before the change.
   `make equiv-reset-mend` proves the slave and the register file equal to
   the frozen ones outside the synchronizers and the settle stage.
+- The dwell sequencer takes a look-ahead threshold below zero as reached, so
+  an entry whose start lies less than 32 steps above zero is issued at once
+  and late (commit c1975b4). The bench's `plan_near_zero` run checks offsets
+  of 0, 200 and 266 ns after a core reset, and `make bench-plan-near-zero-fails`
+  sees it fail at all three on the RTL before the change.
 
 `make equiv-scan-join` proves the top equal to the frozen top, given the
-DPLL and reset-crossing changes, outside the scan connections.
+DPLL, reset-crossing and sequencer changes, outside the scan connections.
+No ECO or metal-change script was written for these changes: the top is laid
+out again from the changed RTL (run fifteenth-pass).
 
 ## Targets and results
 
@@ -240,7 +251,7 @@ bench, `.ci/run` from a clone of commit 90089cc passed here in 935 s
 | `make proof-stamp-fields` | Mutant 99's stamp fields proven unobservable at the top's outputs in function mode (with a `-fails` twin) |
 | `make equiv-scan-join` | The top with the partitions' chains joined, proven equal to the frozen top outside the scan connections |
 | `make equiv-reset-mend` | The AXI slave and register file with their reset synchronizers, proven equal to the frozen ones outside the reset front end and the settle stage, and the top's connections equal but for the slave's `test_mode` (with a `-fails` twin) |
-| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush bench-reset-skew` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, a beam flushed at a dwell start, and a reset of one domain alone whose assertion reaches the registers of the other domain with skew (each with a `-fails` twin) |
+| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush bench-reset-skew bench-plan-near-zero` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, a beam flushed at a dwell start, and a reset of one domain alone whose assertion reaches the registers of the other domain with skew, and a one-entry plan just above ToD zero (each with a `-fails` twin, the reset-skew run with two) |
 | `make check-budgets` | The partition budgets page against both partition SDCs and the LEF |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty and SPEF per corner, netlists and SDCs of both levels from the final databases, with a manifest |
 | `make handoff-liberty-check RUN=NAME` | The top timed with the partition's Liberty view and flat, per corner and mode |
