@@ -33,17 +33,17 @@ rm -rf "$sources"
 mkdir -p "$sources"
 cp "$rtl"/*.sv "$root/tb/clock_gate_cell.sv" "$sources/"
 
-# Make mutant 99: the stamp gate's enable held at 1. Match the enable line
+# Make the mutant with the stamp gate's enable held at 1. Match the enable line
 # loosely, so that a bad copy of the stamp unit gets the same mutation.
 sed -e 's/^module stamp_unit$/module stamp_unit_mutant/' \
     -e "s/^    \.enable      (.*),$/    .enable      (1'b1),/" \
     "$sources/stamp_unit.sv" > "$sources/stamp_unit_mutant.sv"
 changed=$(diff "$sources/stamp_unit.sv" "$sources/stamp_unit_mutant.sv" | grep -c '^>' || true)
 if [ "$changed" -ne 2 ]; then
-  say "FAIL, mutant 99 changed $changed lines of the stamp unit, not 2"
+  say "FAIL, the gate mutant changed $changed lines of the stamp unit, not 2"
   exit 1
 fi
-say "mutant 99 made from $rtl/stamp_unit.sv"
+say "gate mutant made from $rtl/stamp_unit.sv"
 
 # Check that the stamp fields, corrections and error table reach only the
 # modules proven below. Every other module is read as a black box.

@@ -1,4 +1,4 @@
-// Stamp unit against mutant 99
+// Stamp unit against the mutant with its gate held open
 module stamp_mutant_miter
   import bae_pkg::*;
 (

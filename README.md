@@ -93,8 +93,9 @@ reviews:
   specification leaves open, so no test written from the specification can
   catch it. `make bench-lane-flush` holds the RTL to its own read order there
   and `bench-lane-flush-fails` catches the mutant, outside the sign-off.
-- The top's control mutant 99 (`stamp_unit.sv` line 43, the stamp gate's
-  enable held on) still counts as a survivor of the mutant check. It changes
+- The top's control mutant with the stamp gate's enable held on
+  (`stamp_unit.sv` line 43, number 100 in the draw of run fifteenth-pass)
+  still counts as a survivor of the mutant check. It changes
   `stamp_beam`, `stamp_time` and `stamp_phase` only while `stamp_valid` is
   low, and `make proof-stamp-fields` proves, unbounded, that this reaches no
   output of `bangor_bae` from a reset with `test_mode` and `scan_en` low
@@ -180,8 +181,8 @@ out again from the changed RTL (run fifteenth-pass).
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
-| Line and branch coverage | 90% | top 100%, 99.8% (sign-off); partition 100%, 98.7% by its own bench | fourteenth-pass, a416e7e |
-| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (sign-off); top 86.7%, 95.0% | fourteenth-pass, a416e7e |
+| Line and branch coverage | 90% | top 100%, 99.3% (sign-off); partition 100%, 98.7% by its own bench | fifteenth-pass, c1975b4; fourteenth-pass |
+| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (sign-off, fourteenth-pass); top 90.0%, 95.0% | fifteenth-pass, c1975b4 |
 | Top utilization, east region | at most 65% (floorplan check) | 58.7% placed, 61.9% after the tree (68.0% at global route in run I) | ninth-pass run L2, 4d03455; eighth-pass run I |
 | IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
