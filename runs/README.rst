@@ -46,6 +46,8 @@ fourteenth   bae_channel  sign-off   +0.389    0.000     +0.046     0           
 fourteenth   bangor_bae   placement  -0.374    -2.201    -0.444     not run     not run  40,354       6,428,238
 fourteenth   bangor_bae   gl. route  -2.070    -80.69    -1.638     0           not run  40,354       6,428,238
 fourteenth   bangor_bae   det.route  -2.695    -85.70    -1.521     0           25       40,354       6,428,238
+fifteenth    bangor_bae   placement  -0.893    -2.214    -0.491     not run     not run  40,434       6,428,238
+fifteenth    bangor_bae   gl. route  -0.975    -33.71    -1.667     0           not run  40,434       6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -129,5 +131,8 @@ Records
 * ``fourteenth-pass.rst``: the reset-crossing change and its tests, both
   levels rebuilt from committed files on a new machine, the partition's
   antenna net that its ECO leaves, and the top from the changed RTL.
+* ``fifteenth-pass.rst``: the dwell sequencer's look-ahead below zero and
+  the false path on the core reset's release, with their tests, and the top
+  laid out again from the RTL that holds them.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

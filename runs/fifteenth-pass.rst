@@ -1,0 +1,116 @@
+Run fifteenth-pass: the top laid out from the RTL with the sequencer and reset-crossing changes
+===============================================================================================
+
+This pass laid the top out again from synthesis, on the RTL of commit
+c1975b4, which holds the reset-crossing change (commit a416e7e) and the dwell
+sequencer's look-ahead below zero (commit c1975b4), with the constraints of
+commit 853172e and the flow scripts of commit 27b86e5. The partition was not
+built again: its database and views are those of run fourteenth-pass, from
+the scripts of commit f464b2c. Make ran with the partition's abstract and
+finish stamps held old (``-o``), since commit 27b86e5 changed
+``flow/back_end.tcl``, which the partition's stamps name. The change acts only
+where an antenna round's repair stops on its legalization or leaves a diode
+off its site, and the partition's log of run fourteenth-pass shows neither,
+so the partition built with commit 27b86e5 takes the same steps.
+
+The changes
+-----------
+
+The dwell sequencer formed its look-ahead threshold, the start less 32
+steps, in the width of the ToD count, so the borrow of a start below 32 steps
+was lost and the threshold wrapped to just below 2^48 ns. The threshold is now
+formed two bits wider, and one below zero is registered as zero, so ToD has
+reached it. The bench's ``plan_near_zero`` run holds a one-entry plan at
+offsets of 0, 200 and 266 ns after a core reset, with ``EPOCH`` at 0, and
+checks that every channel's dwell starts in cycle *w* + 41 and that
+``LATE_COUNT`` reads 1. On a copy with the change reversed it fails at each
+offset::
+
+    ERROR cycle 1219: plan_near_zero OFFSET 0: channel 0 started no dwell by cycle 1204; the entry is due at once and late, so its dwells start in cycle 1174 (w + 41)
+    ERROR cycle 1230: plan_near_zero OFFSET 0: EPOCH_LO reads 0, but the entry's issue adds the period, 1000000
+    ERROR cycle 1240: plan_near_zero OFFSET 0: LATE_COUNT reads 0, expected 1
+
+and the same at 200 and 266 ns, 18 errors in all. On the changed RTL::
+
+    cycle 1140: plan_near_zero OFFSET 0, EPOCH 0, ToD read 9183 ns, RUN written in cycle w = 1133, 1125 cycles after the reset
+    cycle 1240: plan_near_zero OFFSET 0, dwells due in cycle 1174 (w + 41), LATE_COUNT 1
+
+The constraints now cut the core reset's release into the AXI slave's
+``hold_first`` and ``hold_second`` reset pins. Run fourteenth-pass's global
+route showed that path 0.208 ns short of recovery and 0.092 ns short of
+removal after hold repair had put about 4 ns of delay cells on it. The release
+changes those pins only while ``aclk_rst_n`` holds both registers' D inputs at
+their cleared value, and ``reset_skew_tb`` checks that at every such release.
+
+The top
+-------
+
+Make ran at 12 threads from 16:24 UTC. Synthesis gave 40,434 logic cells,
+6,017 flops and 133 clock gates. The stages read, at the slow corner::
+
+    stage           WNS (ns)   TNS (ns)   hold (ns)
+    4_global_place  -3.524     -555.193   -0.253
+    5_place         -0.893       -2.214   -0.491
+    6_cts           -1.039       -5.767   -1.986
+    6_trunk         -1.039       -6.610   -1.987
+    7_global_route  -0.975      -33.709   -1.667
+
+    slow clk: 5930 sinks, insertion 3.466 ns, skew 1.826 ns, SRAM lead over the flops' mean 0.361 ns
+    fast clk: 5930 sinks, insertion 1.439 ns, skew 0.743 ns
+    fast aclk: 97 sinks, insertion 2.709 ns, skew 0.021 ns
+    global route: 0 overflow, 37.37% usage (Metal2 56.48%, Metal3 53.88%)
+
+The global-route stage took 64 minutes, against 74 in run fourteenth-pass,
+and read 1.1 ns better. Its worst paths are no longer the loop comparator's
+but the register file's response into the AXI slave's read data on
+``aclk`` (``response_ready`` to ``s_axi_rdata[8]``, -0.743 ns). That path
+has one ``clk`` period, and hold repair has put six delay cells, 4.0 ns at
+the slow corner, on it. With both corners loaded the flow reads ``aclk``'s
+leaves 1.3 ns after ``clk``'s at the fast corner, which review row 43 traces
+to the slow corner's latency given to ``aclk`` at the fast one, so part of
+that repair answers a hold miss that sign-off, one corner at a time, does
+not see.
+
+.. image:: fifteenth-pass/top_global_route.png
+   :alt: The top after global route, run fifteenth-pass
+
+Detailed routing started at 18:18 UTC and was running when this record was
+written.
+
+Checks
+------
+
+All at the RTL of commit c1975b4 with the bench of commit 8ea2969.
+
+================================================  ================================
+Check                                             Result
+================================================  ================================
+Sign-off bench, coverage and mutants, top         bench 15 of 15, lines 100%,
+(``make bench``, 3 threads, 20 minutes)           branches 99.3%, mutants 90.0% of
+                                                  all, 95.0% of control
+``make bench-plan-near-zero``                     pass
+``make bench-plan-near-zero-fails``               fails at 0, 200 and 266 ns
+``make bench-reset-skew``                         pass, 11 releases judged, 2 on
+                                                  an ``aclk`` edge
+``make bench-reset-skew-fails``                   fails in its six ways and on the
+                                                  release count
+``make bench-reset-skew-hold-fails``              fails at all 11 releases
+``make bench-absolute``                           pass
+``make equiv-scan-join``                          pass (47 s), 8,419 output bits
+``make equiv-scan-join-fails``                    fails on its bad tops
+================================================  ================================
+
+The mutant draw's survivors are the three lost resets that
+``bench-lost-resets`` covers (the input stations' skid count, beam 4's discard
+counter and ``consume_mu``) and, in the control draw, the stamp gate's enable
+held on, which ``make proof-stamp-fields`` proves reaches no output.
+
+What was not run
+----------------
+
+- The partition was not rebuilt, and keeps the antenna net that fails its
+  sign-off (``signoff/pending``).
+- The reset-skew bench puts a core-reset release on an ``aclk`` edge or
+  between edges, not inside the recovery window.
+- ``make equiv-reset-mend``, ``make fourstate`` and ``bench-lost-resets`` were
+  not run again, since the RTL they read did not change in this pass.

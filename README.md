@@ -23,9 +23,14 @@ global-routes without overflow at setup -2.070 ns and hold -1.638 ns (run
 fourteenth-pass). Its detailed route ended with 25 violations at setup
 -2.695 ns and hold -1.521 ns after extraction, and its ECO stopped in the
 antenna repair's legalization, so that top has no finish, GDS or sign-off
-run (run fourteenth-pass). Its worst paths are still the loop
+run (run fourteenth-pass). Its worst paths there were the loop
 comparator's period select and product (runs thirteenth-pass and
-fourteenth-pass). The last whole `signoff run` of the top is still the
+fourteenth-pass). Run fifteenth-pass lays the top out again from the RTL
+that also holds the dwell sequencer's change (commit c1975b4), with the
+partition of run fourteenth-pass: it global-routes without overflow at setup
+-0.975 ns and hold -1.667 ns, its worst path now the register file's response
+into the AXI read data on `aclk`, and its detailed route was running at
+landing. The last whole `signoff run` of the top is still the
 failing one of run third-pass, and every miss of it stays in
 `signoff/pending`. `make signoff` has not yet run end to end from a clean
 checkout.
