@@ -345,6 +345,13 @@ bench-fifo-edge-fails: $(BENCH_ABSOLUTE_DIR)/late_read/obj/bench
 	done
 	@echo "$@: the samples after bursts written 11 cycles ahead differed from the model's, as they must"
 
+# Copy the RTL into $(2)/rtl with the change of patch $(1) reversed
+define copy_with_change_reversed
+	@mkdir -p $(2)/rtl
+	cp rtl/*.sv $(2)/rtl/
+	patch -R -p1 -f -s --no-backup-if-mismatch -d $(2) < $(1)
+endef
+
 # Reset assertion skew between the AXI slave and the core
 
 .PHONY: bench-reset-skew bench-reset-skew-fails
@@ -374,9 +381,7 @@ endef
 # Bad RTL: the reset crossings with no synchronizer, made by reversing their
 # change, tb/reset_skew/mend.patch, on a copy
 $(BENCH_ABSOLUTE_DIR)/reset_skew_before/rtl/axi_lite_slave.sv: tb/reset_skew/mend.patch $(bench_rtl_files)
-	@mkdir -p $(@D)
-	cp rtl/*.sv $(@D)/
-	patch -R -p1 -f -s --no-backup-if-mismatch -d $(BENCH_ABSOLUTE_DIR)/reset_skew_before < tb/reset_skew/mend.patch
+	$(call copy_with_change_reversed,tb/reset_skew/mend.patch,$(BENCH_ABSOLUTE_DIR)/reset_skew_before)
 	! cmp -s rtl/axi_lite_slave.sv $@
 	! cmp -s rtl/register_file.sv $(@D)/register_file.sv
 
@@ -468,9 +473,7 @@ endef
 # Bad RTL: the look-ahead threshold wraps modulo 2^48 ns, made by reversing
 # its change, tb/plan_near_zero/mend.patch, on a copy
 $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/rtl/dwell_sequencer.sv: tb/plan_near_zero/mend.patch $(bench_rtl_files)
-	@mkdir -p $(@D)
-	cp rtl/*.sv $(@D)/
-	patch -R -p1 -f -s --no-backup-if-mismatch -d $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before < tb/plan_near_zero/mend.patch
+	$(call copy_with_change_reversed,tb/plan_near_zero/mend.patch,$(BENCH_ABSOLUTE_DIR)/plan_near_zero_before)
 	! cmp -s rtl/dwell_sequencer.sv $@
 
 $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/obj/bench: $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/rtl/dwell_sequencer.sv \

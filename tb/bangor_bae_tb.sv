@@ -744,6 +744,15 @@ module bangor_bae_tb;
   logic [3:0] watch_valid = 0;
   logic [3:0][4:0] watch_beam = 0;
 
+  // start recording from empty lists
+  function automatic void watch_pins();
+    for (int ch = 0; ch < 4; ch++) begin
+      pin_starts[ch].delete();
+      pin_markers[ch].delete();
+    end
+    pin_watch = 1;
+  endfunction
+
   // record the sample cycle of every new beam and marker at the pins
   always @(negedge clk) begin
     for (int ch = 0; ch < 4; ch++) begin
@@ -820,11 +829,7 @@ module bangor_bae_tb;
     write_reg(ADDR_EPOCH_LO, epoch[31:0]);
     write_reg(ADDR_EPOCH_HI, {16'd0, epoch[47:32]});
     if (cycle + 80 > aim) fail($sformatf("bench timing: plan set up in cycle %0d, its first start is in %0d", cycle, aim));
-    for (int ch = 0; ch < 4; ch++) begin
-      pin_starts[ch].delete();
-      pin_markers[ch].delete();
-    end
-    pin_watch = 1;
+    watch_pins();
     write_reg(ADDR_PLAN_CONTROL, 32'h1);
     $display("cycle %0d: plan running on the ToD from reset, EPOCH %0d", cycle, epoch);
 
@@ -1428,11 +1433,7 @@ module bangor_bae_tb;
     // start the plan about 1,100 cycles after the reset's release
     while (cycle < core_release + NEAR_ZERO_RUN_AFTER) @(posedge clk);
     read_tod(tod);
-    for (int ch = 0; ch < 4; ch++) begin
-      pin_starts[ch].delete();
-      pin_markers[ch].delete();
-    end
-    pin_watch = 1;
+    watch_pins();
     // The master's first cycle of a write is the one after the slave raised
     // awready, in which the register file performs it.
     write_reg(ADDR_PLAN_CONTROL, 32'h1);
