@@ -48,6 +48,7 @@ fourteenth   bangor_bae   gl. route  -2.070    -80.69    -1.638     0           
 fourteenth   bangor_bae   det.route  -2.695    -85.70    -1.521     0           25       40,354       6,428,238
 fifteenth    bangor_bae   placement  -0.893    -2.214    -0.491     not run     not run  40,434       6,428,238
 fifteenth    bangor_bae   gl. route  -0.975    -33.71    -1.667     0           not run  40,434       6,428,238
+fifteenth    bangor_bae   det.route  -1.210    -26.88    -1.612     0           33       40,434       6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the

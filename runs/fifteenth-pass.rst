@@ -74,7 +74,22 @@ not see.
 .. image:: fifteenth-pass/top_global_route.png
    :alt: The top after global route, run fifteenth-pass
 
-Detailed routing started at 18:18 UTC and was running when this record was
+Detailed routing took 1 hour 27 minutes at 12 threads. The first pass left
+41,779 violations and the thirteenth 33. The antenna round found 78 nets and
+put in 101 diodes, with no legalization failure, and its route ended at 33
+violations again (27 shorts and 6 spacing) with 5 antenna nets left. With
+extracted parasitics::
+
+    8_detail_route: slow corner wns -1.210 ns, tns -26.880 ns, worst hold -1.612 ns
+    slow clk: 5930 sinks, insertion 3.436 ns, skew 1.678 ns
+    fast aclk: 97 sinks, insertion 2.643 ns, skew 0.021 ns
+
+The worst setup paths are the loop comparator's lane 3 into
+``offset_product`` (-1.210 ns) and, on ``aclk``, the response into
+``s_axi_rdata`` (-0.531 ns). Run fourteenth-pass's top read -2.695 ns at the
+same point.
+
+The ECO stage started at 19:45 UTC and was running when this record was
 written.
 
 Checks

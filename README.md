@@ -29,8 +29,9 @@ fourteenth-pass). Run fifteenth-pass lays the top out again from the RTL
 that also holds the dwell sequencer's change (commit c1975b4), with the
 partition of run fourteenth-pass: it global-routes without overflow at setup
 -0.975 ns and hold -1.667 ns, its worst path now the register file's response
-into the AXI read data on `aclk`, and its detailed route was running at
-landing. The last whole `signoff run` of the top is still the
+into the AXI read data on `aclk`. Its detailed route ended with 33
+violations at setup -1.210 ns and hold -1.612 ns after extraction, and its
+ECO was running at landing. The last whole `signoff run` of the top is still the
 failing one of run third-pass, and every miss of it stays in
 `signoff/pending`. `make signoff` has not yet run end to end from a clean
 checkout.
