@@ -281,9 +281,13 @@ proc route_in_detail {stage} {
     if {[catch {check_placement -verbose}]} {
       global place
       set held {}
+      set origins {}
       foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[[$inst getMaster] getName] eq $route(diode) && ![dict exists $diodes_before [$inst getName]]} continue
+        if {[[$inst getMaster] getName] eq $route(diode) && ![dict exists $diodes_before [$inst getName]]} {
+          dict set origins $inst [$inst getOrigin]
+          continue
+        }
         $inst setPlacementStatus FIRM
         lappend held $inst
       }
@@ -291,6 +295,21 @@ proc route_in_detail {stage} {
       foreach inst $held {
         $inst setPlacementStatus PLACED
       }
+
+      # Remove a diode that found a site only far from its gate: at the top's
+      # ECO one landed 856 um away, and its wire put 0.9 pF on a mux (run
+      # fifteenth-pass). Its net keeps its antenna miss instead.
+      set reach [ord::microns_to_dbu 20]
+      set removed 0
+      dict for {inst origin} $origins {
+        lassign $origin x y
+        lassign [$inst getOrigin] new_x new_y
+        if {abs($new_x - $x) + abs($new_y - $y) > $reach} {
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+      }
+      puts "$stage: antenna round $round removed $removed diodes with no site within 20 um"
       check_placement -verbose
     }
     detailed_route {*}$route_args
