@@ -89,8 +89,49 @@ The worst setup paths are the loop comparator's lane 3 into
 ``s_axi_rdata`` (-0.531 ns). Run fourteenth-pass's top read -2.695 ns at the
 same point.
 
-The ECO stage started at 19:45 UTC and was running when this record was
-written.
+The ECO stage's first run (flow of commit 27b86e5) repaired setup to
+-0.323 ns in its own view and left 250 hold endpoints at -1.154 ns, changed
+8,146 instances and routed to 6 violations. Its antenna round found 89 nets,
+and the repair's own legalization left 12 diodes without a site within its
+reach, the case that commit 27b86e5 catches. Legalized with the level's
+reach, one diode landed 856 um from its gate::
+
+    max displacement          856.3 u
+    9_eco: slow corner wns -3.809 ns, tns -425.293 ns, worst hold -3.986 ns
+
+    1    0.906    5.607    3.169   11.658 ^ _55550_/X (sg13g2_mux2_1)
+                  6.722    2.039   13.697 ^ u_input_station0.entry[18]$_DFFE_PN0P_/D
+
+The stage was stopped in its fast-corner hold pass. Commit d25b361 removes a
+new diode that moves more than 20 um in that legalization, so that its net
+keeps its antenna miss instead of a long wire. The ECO, finish and GDS then
+ran again from the same detailed route, by the recipes of ``flow/flow.mk``
+called directly (``make`` visits the stamps of every earlier stage of both
+levels, and those name ``flow/back_end.tcl``, whose detailed-route branches
+the change does not reach).
+
+The second run took the same steps up to the antenna round, removed the 12
+diodes, routed to 6 violations with 14 antenna nets left, and read almost the
+same after extraction::
+
+    9_eco: antenna round 1 removed 12 diodes with no site within 20 um
+    9_eco: slow corner wns -3.793 ns, tns -424.269 ns, worst hold -3.988 ns
+
+So the diode was not the cause. The worst nets are the input stations'
+entry nets, whose wires the ECO destroyed and routed again. Their cells did
+not move, but their routes did (``report_wire_length -detailed_route``)::
+
+    net       cells apart   8_detail_route   9_eco
+    _01252_   216 um        225 um           4,588 um
+    _01237_    93 um         95 um           4,597 um
+
+The ECO routes the nets it changes by one whole global route with congestion
+allowed, and these nets near the north edge came back more than 4 mm long.
+Why that route detours them, and how many other nets it detours, was not
+found in this pass.
+
+The fast-corner hold pass, the finish, the GDS and the top's ``signoff run``
+were running when this record was written.
 
 Checks
 ------

@@ -30,8 +30,11 @@ that also holds the dwell sequencer's change (commit c1975b4), with the
 partition of run fourteenth-pass: it global-routes without overflow at setup
 -0.975 ns and hold -1.667 ns, its worst path now the register file's response
 into the AXI read data on `aclk`. Its detailed route ended with 33
-violations at setup -1.210 ns and hold -1.612 ns after extraction, and its
-ECO was running at landing. The last whole `signoff run` of the top is still the
+violations at setup -1.210 ns and hold -1.612 ns after extraction. Its ECO
+routed to 6 violations but read setup -3.793 ns and hold -3.988 ns, since its
+route of the changed nets came back with nets of the input stations over 4 mm
+long, where they had been 95 to 225 um. The fast-corner hold pass, the finish,
+the GDS and the top's `signoff run` were running at landing. The last whole `signoff run` of the top is still the
 failing one of run third-pass, and every miss of it stays in
 `signoff/pending`. `make signoff` has not yet run end to end from a clean
 checkout.
