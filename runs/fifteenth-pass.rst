@@ -127,8 +127,12 @@ not move, but their routes did (``report_wire_length -detailed_route``)::
 
 The ECO routes the nets it changes by one whole global route with congestion
 allowed, and these nets near the north edge came back more than 4 mm long.
-Why that route detours them, and how many other nets it detours, was not
-found in this pass.
+Measured over every routed net of both databases (``report_wire_length``
+in scratch sessions), 313 nets grew to more than twice their length and by
+over 200 um, 196 of them by over 500 um, the longest from 179 um to 5,657 um,
+one clock leaf net among them, and the total grew from 5.63 to 6.13 m. Why the
+global route sends them round, with every other net's wires in place, was
+not found in this pass.
 
 The fast-corner hold pass, the finish, the GDS and the top's ``signoff run``
 were running when this record was written.
