@@ -240,6 +240,25 @@ proc firm_instances {} {
   return $found
 }
 
+# Name the diodes ANTENNA_1 up without gaps. The repair takes the first free
+# name for its first diode and counts up from there without checking, so a
+# gap left by a removed diode made it create a name that was taken, and it
+# crashed (run fifteenth-pass, the top ECO's fast-corner pass).
+proc number_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} { lappend diodes [list $index $inst] }
+  }
+  set number 0
+  foreach entry [lsort -integer -index 0 $diodes] {
+    set inst [lindex $entry 1]
+    set name ANTENNA_[incr number]
+    if {[$inst getName] ne $name && ![$inst rename $name]} {
+      error "number_diodes: [$inst getName] cannot take the name $name"
+    }
+  }
+}
+
 # Route in detail, repair the antennas that routing left and route the repaired
 # nets again, and return the router's violation count
 proc route_in_detail {stage} {
@@ -310,6 +329,9 @@ proc route_in_detail {stage} {
         }
       }
       puts "$stage: antenna round $round removed $removed diodes with no site within 20 um"
+      if {$removed > 0} {
+        number_diodes
+      }
       check_placement -verbose
     }
     detailed_route {*}$route_args
