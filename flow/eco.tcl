@@ -225,10 +225,28 @@ if {$pass eq "repair" && (![info exists repair(setup)] || $repair(setup))} {
 }
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -setup_margin $repair(setup_margin_ns)
 
+# Hold every cell that the repairs left as it was, so that the legalization
+# moves only new and resized cells. Left free, it moved 8,146 cells at the top
+# (up to 840 um), their nets were routed again, and the global route detoured
+# 313 of them past the congestion that the new buffers made (run
+# fifteenth-pass).
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "eco: [llength $held] unchanged cells held in the legalization"
 # With the level's reach: at the top, buffers that the repairs put over a
 # partition, where there are no rows, failed at the default reach (DPL-0036,
 # run thirteenth-pass, run D1's ECO); the partition's reach is the default
 detailed_placement -max_displacement $place(max_displacement)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Destroy the wires of every net whose pins changed or whose cells moved or were resized
