@@ -134,8 +134,57 @@ one clock leaf net among them, and the total grew from 5.63 to 6.13 m. Why the
 global route sends them round, with every other net's wires in place, was
 not found in this pass.
 
-The fast-corner hold pass, the finish, the GDS and the top's ``signoff run``
-were running when this record was written.
+The fast-corner hold pass (99 endpoints, 8 hold buffers, to -1.032 ns in its
+own view) routed to 23 violations and then crashed in its antenna repair::
+
+    [INFO GRT-0012] Found 46 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+The repair names its first diode after the first free ``ANTENNA_`` index and
+counts up without checking. The repair pass had removed 12 diodes, leaving
+gaps from ``ANTENNA_180``, so the next names were taken. Commit 29ee0f7
+numbers the diodes again without gaps after a removal; it has not been run in
+a flow stage. With no time left for the hold pass again, the finish and the
+GDS ran on the repair pass's database, and the top's sign-off on that.
+
+The finish read, with the clock as the ECO's repair pass left it::
+
+    10_finish: slow corner wns -3.772 ns, tns -423.701 ns, worst hold -3.988 ns
+    slow clk: 5930 sinks, insertion 7.335 ns, skew 5.539 ns (8_detail_route: 3.436 ns, 1.678 ns)
+
+The ECO's route doubled the clock insertion as well: its detours include
+clock leaf nets, one from 65 to 3,790 um.
+
+.. image:: fifteenth-pass/top_final.png
+   :alt: The top after its finish, run fifteenth-pass
+
+The top's ``signoff run --record`` ran on that finish at 14 jobs and took
+1,737 s. It ended ``SIGNOFF FAIL``, with 21 checks passed: lock, design,
+size, placement, structure, crossings, grid, bench (15 of 15), parasitics,
+corners, macros, gatesim (24 of 24), coverage, exceptions, constrained, sdc,
+power, rtl, ir, mutants and goals. The rest::
+
+    FAIL  equiv        nothing fails under the pending row bangor_bae:equiv:macros: remove the row
+    FAIL  routing      nothing fails under the pending row bangor_bae:routing: remove the row
+    FAIL  lvs          nothing fails under the pending row bangor_bae:lvs: remove the row
+    FAIL  drc          nothing fails under the pending row bangor_bae:drc: remove the row
+    FAIL  levels       bae_channel: build/signoff/bae_channel/report.json says FAIL, but changed since: rtl/dwell_sequencer.sv
+    OPEN  antenna      14 nets, worst stamp_time[77] on Metal4 at place55004/A, ratio 650.57 against 200
+    OPEN  slack        slow corner: setup -3.615 ns (fr0_valid to u_input_station0.entry[18]), 340 endpoints;
+                       hold -3.854 ns (u_input_station2.entry[57] to epoch[19]/SCD), 31 endpoints;
+                       removal -1.665 ns (core_released to epoch[19]/RESET_B), 8 endpoints
+    OPEN  clocks       port skew 4.073 ns at the slow corner (at most 0.5), u_input_station2.entry[24]/CLK at 7.225 ns
+    OPEN  electrical   slow corner: slew on 168 pins, worst 6.765 ns (at most 2.507); capacitance on 15 pins, worst 937.8 fF
+
+So the routed top now passes equivalence with its netlist, its routing
+check, LVS and DRC, which it had not done since run third-pass, and the
+four rows that held them open go. The partition's sign-off report names
+``rtl/dwell_sequencer.sv`` among its inputs, since its counter bench runs the
+whole chip, so the partition's ``signoff run`` must be run again before
+``levels`` can read it. Timing, the clock's port skew and the slew misses are
+those of the ECO's detours above.
 
 Checks
 ------
