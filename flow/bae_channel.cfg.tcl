@@ -129,6 +129,17 @@ set route(congestion_iterations) 50
 set route(diode) sg13g2_antennanp
 set route(end_iteration) 64
 
+# Gates that the ECO gives a larger input, as {instance net master}. Sign-off's
+# antenna check counts corr_rate[9]'s Metal2 at the hold buffer's input before
+# the repair's diode joins the net on Metal3 (ratio 214.5 against 200, run
+# sixteenth-pass), where check_antennas takes the diode on every layer and
+# passes the net. A buf_1 has 0.1807 um2 of input gate against the delay cell's
+# 0.1092, and fits in the delay cell's place. The path into
+# u_nco.correction_rate[9] then keeps 0.147 ns of hold at the fast corner, where
+# it had 0.386 ns with the delay cell, and sign-off reads the net's Metal2 within
+# the limit (run sixteenth-pass).
+set route(antenna_gate_swaps) {{hold8373 corr_rate[9] sg13g2_buf_1}}
+
 # Decoupling before detailed routing and plain fill afterwards; decap in the
 # final fill would break Metal1 spacing. Capacitance in fF from the gate area.
 set finish(decap_cells) {sg13g2_decap_8 36 sg13g2_decap_4 18}

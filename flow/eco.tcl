@@ -249,6 +249,30 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# Give the gates that the level lists a larger input, where sign-off's antenna
+# check reads a net over its limit that check_antennas passes. Each named gate
+# must still be the one on its net, so that a changed ECO stops here rather
+# than swap another cell.
+if {$pass eq "repair" && [info exists route(antenna_gate_swaps)]} {
+  foreach swap $route(antenna_gate_swaps) {
+    lassign $swap name net_name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: gate $name to swap is not in the design" }
+    set input_net ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input_net [[$term getNet] getName] }
+    }
+    if {$input_net ne $net_name} { error "eco: gate $name reads $input_net, not $net_name" }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: master $master_name not found" }
+    set old_master [[$inst getMaster] getName]
+    if {[$master getWidth] > [[$inst getMaster] getWidth] || ![$inst swapMaster $master]} {
+      error "eco: $name ($old_master) cannot take $master_name in its place"
+    }
+    puts "eco: $name on $net_name swapped from $old_master to $master_name for its antenna ratio"
+  }
+}
+
 # Destroy the wires of every net whose pins changed or whose cells moved or were resized
 set touched_insts {}
 foreach inst [$block getInsts] {
