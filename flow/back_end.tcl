@@ -276,7 +276,11 @@ proc route_in_detail {stage} {
     # stops where one finds no site, as three did beside the decap at the top's
     # ECO (run fourteenth-pass). It then leaves its gates and diodes firm, so
     # release them, and legalize the diodes below with the level's reach.
-    if {[catch {repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin)} message]} {
+    # The repair saves the guides again and marks those in congested gcells,
+    # which the detailed router then refuses (DRT-0352): the top's ECO,
+    # whose global route allows congestion, stopped so after its antenna
+    # round put in 3 jumpers (run sixteenth-pass). The repair allows it too.
+    if {[catch {repair_antennas $route(diode) -iterations $route(antenna_iterations) -ratio_margin $route(antenna_margin) -allow_congestion} message]} {
       if {![string match *DPL-0036* $message]} { error $message }
       foreach inst [firm_instances] {
         if {![dict exists $firm_before [$inst getName]]} { $inst setPlacementStatus PLACED }
