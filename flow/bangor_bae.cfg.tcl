@@ -192,6 +192,13 @@ set route(clock_min_layer) Metal3
 # west past the plan SRAMs, above and over them, overflowed by 40 to 105
 # gcells with 50 or 100 iterations (run seventh-pass, runs F and G).
 set route(layer_adjustment) {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
+# The ECO routes the nets it changed with every other net's wires in place,
+# which the global router counts as usage, so the capacity held back for them
+# is held twice: with the adjustments above its route sent 313 nets to more
+# than twice their length, the longest from 179 to 5,657 um (run
+# fifteenth-pass). Metal2 keeps a part for the pins beside the rails' via
+# stacks, which close its tracks at every rail (run twelfth-pass).
+set route(eco_layer_adjustment) {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set route(antenna_iterations) 5
 set route(antenna_margin) 20
 # One antenna round: each round's detailed route runs again to the end

@@ -25,7 +25,17 @@ if {$pass eq "fast_hold"} {
 estimate_parasitics -placement
 read_routed $routed_stage
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(clock_min_layer)-$route(max_layer)
-foreach {layer adjustment} [expr {[info exists route(layer_adjustment)] ? $route(layer_adjustment) : $place(layer_adjustment)}] {
+# The ECO's global route sees every routed net's wires as usage, so a level
+# may route its changed nets with less capacity held back than the first
+# global route, which reserved it for wires that are now in place
+if {[info exists route(eco_layer_adjustment)]} {
+  set eco_adjustment $route(eco_layer_adjustment)
+} elseif {[info exists route(layer_adjustment)]} {
+  set eco_adjustment $route(layer_adjustment)
+} else {
+  set eco_adjustment $place(layer_adjustment)
+}
+foreach {layer adjustment} $eco_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
@@ -281,6 +291,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne $now} { dict set touched_insts $name 1 }
 }
 set destroyed 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -292,6 +303,7 @@ foreach net [$block getNets] {
   }
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
     incr destroyed
   }
 }
@@ -344,6 +356,43 @@ if {[file exists flow/${level}_route_regions.tcl]} {
 global_route -congestion_iterations $route(congestion_iterations) -allow_congestion \
   -congestion_report_file $level_dir/$stage.congestion.rpt
 route_in_detail $stage
+
+# Report the routed nets that the route sent round: a net's wire against the
+# half perimeter of its pins, for every net whose wires were destroyed above
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set detours {}
+foreach net $rerouted {
+  if {[$net getWire] eq "NULL"} continue
+  set length [expr {[[$net getWire] getLength] / double($dbu)}]
+  set span [expr {[pin_span $net] / double($dbu)}]
+  if {$length > 2.0 * $span && $length > $span + 200.0} {
+    lappend detours [list [$net getName] $span $length]
+  }
+}
+set detours [lsort -real -decreasing -index 2 $detours]
+puts [format "%s: %d of %d nets routed again run more than twice their pins' half perimeter and over 200 um beyond it" \
+  $stage [llength $detours] [llength $rerouted]]
+foreach detour [lrange $detours 0 9] {
+  lassign $detour name span length
+  puts [format "  %-40s pins %8.1f um, wire %8.1f um" $name $span $length]
+}
 
 # Write the database before extraction, which drops the router's patches
 write_db $level_dir/9_eco.odb
