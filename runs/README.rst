@@ -135,5 +135,9 @@ Records
 * ``fifteenth-pass.rst``: the dwell sequencer's look-ahead below zero and
   the false path on the core reset's release, with their tests, and the top
   laid out again from the RTL that holds them.
+* ``sixteenth-pass.rst``: ECO trials on the partition of run
+  fourteenth-pass (the antenna swap) and the top of run fifteenth-pass (held
+  cells, the antenna repair's congestion stop), and the partition's sign-off
+  on run fourteenth-pass's database.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.
