@@ -11,33 +11,24 @@ the hardened channel partition `bae_channel`, ten SRAMs and the shared logic.
 
 ![Top level after placement, with its four partitions, the plan SRAMs, the empty plan column between them and the east region's cells, run ninth-pass (run L2)](runs/ninth-pass/top_place_L2.png)
 
-The design is not signed off. Both levels were rebuilt from committed files
-on a new machine in run fourteenth-pass, the top from the RTL with the
-reset-crossing change (commit a416e7e). The partition `bae_channel`
-(770.40 x 1,341.90 um) passes 28 checks of its `signoff run` whole, with
-setup +0.389 ns and hold +0.046 ns, but fails on one antenna net that its
-ECO left at a ratio of 215 against 200 (run fourteenth-pass); the
-partition of run seventh-pass passed every check, and with `--release` in
-run sixth-pass. The top `bangor_bae` (4,800.00 x 1,349.46 um, 3.56:1)
-global-routes without overflow at setup -2.070 ns and hold -1.638 ns (run
-fourteenth-pass). Its detailed route ended with 25 violations at setup
--2.695 ns and hold -1.521 ns after extraction, and its ECO stopped in the
-antenna repair's legalization, so that top has no finish, GDS or sign-off
-run (run fourteenth-pass). Its worst paths there were the loop
-comparator's period select and product (runs thirteenth-pass and
-fourteenth-pass). Run fifteenth-pass lays the top out again from the RTL
-that also holds the dwell sequencer's change (commit c1975b4), with the
-partition of run fourteenth-pass: it global-routes without overflow at setup
--0.975 ns and hold -1.667 ns, its worst path now the register file's response
-into the AXI read data on `aclk`. Its detailed route ended with 33
-violations at setup -1.210 ns and hold -1.612 ns after extraction. Its ECO
-routed to 6 violations but read setup -3.793 ns and hold -3.988 ns, since its
-route of the changed nets came back with nets of the input stations over 4 mm
-long, where they had been 95 to 225 um. The fast-corner hold pass, the finish,
-the GDS and the top's `signoff run` were running at landing. The last whole `signoff run` of the top is still the
-failing one of run third-pass, and every miss of it stays in
-`signoff/pending`. `make signoff` has not yet run end to end from a clean
-checkout.
+The design is not signed off. The last finished layout of both levels is
+that of run fifteenth-pass: the top built from the RTL of commit c1975b4
+(with the reset-crossing change of commit a416e7e) and the flow of commit
+27b86e5, on the partition of run fourteenth-pass (flow of commit f464b2c).
+Both levels reached GDS. The partition `bae_channel` (770.40 x 1,341.90 um)
+passes 28 checks of its `signoff run`, with setup +0.389 ns and hold
++0.046 ns, and is open on one antenna net, `corr_rate[9]` at ratio 215.39
+against 200 (runs fourteenth-pass and sixteenth-pass). The top `bangor_bae`
+(4,800.00 x 1,349.46 um, 3.56:1) ends its `signoff run` SIGNOFF FAIL with 21
+checks passed; equivalence with its netlist, routing, LVS and DRC are clean.
+`levels` fails, since the partition's report it read was older than the
+RTL, and slack, antenna, clocks and electrical are open: setup -3.615 ns,
+hold -3.854 ns and removal -1.665 ns at the slow corner, 14 antenna nets,
+port skew 4.073 ns, and slew on 168 pins (run fifteenth-pass). Those misses
+come from the top's ECO, whose route of the changed nets sent 313 of them
+round; its detailed route had read setup -1.210 ns and hold -1.612 ns. The
+fast-corner hold pass crashed in its antenna repair, and the finish ran
+without it. `make signoff` has not yet run end to end from a clean checkout.
 
 Run thirteenth-pass found why the top's timing fell apart after routing: the
 global-route stage had read the trunk's SPEF after each estimate, which
@@ -52,10 +43,9 @@ in its own view than the stage's report after it (review rows 51 to 53).
 Open beyond `signoff/pending`, from runs eighth-pass and ninth-pass and their
 reviews:
 
-- The top's ECO and finish in the 3.5:1 outline, its sign-off and the flat
-  checks (timing across both levels, clock insertion and skew, clock slew,
-  scan shift, four-state run, TM2.bR, IR sum) have not run since run
-  third-pass.
+- The flat checks (timing across both levels, clock insertion and skew,
+  clock slew, scan shift, four-state run, TM2.bR, IR sum) have not run
+  since run third-pass.
 - The slave's power-up reset (`aclk_rst_n | core_rst_n`) brings a path
   from the core's release register to the reset pins of `hold_first` and
   `hold_second` on `aclk`, which misses recovery by 0.208 ns and removal by
@@ -88,8 +78,9 @@ reviews:
 - With both corners loaded the flow gives `aclk` the slow corner's latency
   at the fast corner, so its hold repair gives up on real fast-corner misses
   into `aclk` registers (0.31 ns func, 0.41 ns shift, run I). The top's ECO
-  now repairs hold again with the fast corner alone; that pass has run only
-  on a copy of the partition (review row 43).
+  repairs hold again with the fast corner alone; at the top that pass
+  crashed in its antenna repair in run fifteenth-pass, and the finish ran
+  without it (review row 43).
 - Mutant survivors that lose a reset (at the top, since commit a416e7e,
   the input stations' skid count, one event counter, and `consume_mu` and
   `consume_beam` of the consume stage; `y_5` of the interpolator and
@@ -164,7 +155,7 @@ out again from the changed RTL (run fifteenth-pass).
 |---|---|---|---|
 | Samples per cycle, whole block | at least 4.0 | 4.0 | bench workload, 8ac8bb1 |
 | Logic cells per partition | planned 21,000 at `INTERP_ORDER` 2 (estimate 16,000, size check 48,000) | 21,074 | second-pass, 05b0354 |
-| Logic cells at the top | planned 40,000 (estimate 14,000, size check 120,000) | 40,354 | fourteenth-pass, a416e7e |
+| Logic cells at the top | planned 40,000 (estimate 14,000, size check 120,000) | 40,434 | fifteenth-pass, c1975b4 |
 | Logic cells in all | planned 124,000 (estimate 78,000) | 124,558 | second-pass, 05b0354 |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.173 ns | seventh-pass, f8ec6cd |
 | Placed WNS, top, slow corner | at least -0.42 ns | +0.065 ns | ninth-pass run L2, 4d03455 |
@@ -177,14 +168,14 @@ out again from the changed RTL (run fifteenth-pass).
 | Partition IR drop and power | 2% | 0.070%, 23.4 mW (power 23.35 mW in seventh-pass) | sixth-pass, seventh-pass |
 | Top clock trunk, routed length against span | | within 0.3% on all five nets, on the north band's Metal5 | seventh-pass run F, bef15d9 |
 | Top global route overflow | 0 | 0 after 21 iterations with the plan column free and 75% of Metal5 over the plan SRAMs; 984 with 30% | ninth-pass runs L2 (4d03455), L3 (a07ee69) and K (533345c) |
-| Top detailed route | 0 violations | 2,500 after 8 iterations, 2,196 of them Metal5 shorts (stopped) | eighth-pass run J, bfef167 |
-| Top routed timing, slow corner (sign-off) | 0 ns | setup -4.456 ns, hold -2.250 ns | third-pass |
+| Top detailed route | 0 violations | 0 at sign-off's routing check, after the ECO (33 after the detailed route stage) | fifteenth-pass, c1975b4 |
+| Top routed timing, slow corner (sign-off) | 0 ns | setup -3.615 ns, hold -3.854 ns, removal -1.665 ns | fifteenth-pass, c1975b4 |
 | Flat timing across the hierarchy, slow corner, func | 0 ns | setup -4.599 ns, hold -2.265 ns | third-pass |
 | Clock insertion and skew, every sink, flat | 5.1 ns, 0.7 ns | 8.952 ns, 5.719 ns (slow) | third-pass |
 | TM2.bR on the top's GDS | 0 | 0 | third-pass |
 | Scan shift through every chain, flat final netlists | pass | pass, 8 chains | third-pass |
-| Top `signoff run`, whole, both modes | SIGNOFF PASS | fails, see `runs/third-pass.rst` | third-pass |
-| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, antenna failed on one net (fourteenth-pass); SIGNOFF PASS, 29 checks (seventh-pass); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | fourteenth-pass, f464b2c; seventh-pass, f8ec6cd |
+| Top `signoff run`, whole, both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; `levels` failed on the partition's stale report; slack, antenna, clocks and electrical open | fifteenth-pass, c1975b4 |
+| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, antenna open on one net (sixteenth-pass, on run fourteenth-pass's database); SIGNOFF PASS, 29 checks (seventh-pass); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | sixteenth-pass on fourteenth-pass, f464b2c; seventh-pass, f8ec6cd |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
