@@ -52,7 +52,7 @@ ci-top-bench:
 	$(MAKE) --no-print-directory bench CHECK_CORES=$(ci_top_threads) 2>&1 | sed -u 's/^/[top bench] /'
 
 ci-rest:
-	$(MAKE) --no-print-directory -k model-test ci-place early-channel early-top bench-channel NUM_THREADS=$(ci_rest_threads) CHECK_CORES=$(ci_rest_threads) 2>&1 | sed -u 's/^/[rest] /'
+	$(MAKE) --no-print-directory -k model-test test-detours test-detours-fails ci-place early-channel early-top bench-channel NUM_THREADS=$(ci_rest_threads) CHECK_CORES=$(ci_rest_threads) 2>&1 | sed -u 's/^/[rest] /'
 
 # Own checks
 # The flat checks read the final netlists and parasitics of whole sign-off runs

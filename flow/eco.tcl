@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 source flow/common.tcl
 source flow/back_end.tcl
+source flow/detours.tcl
 
 set ::clock_tree_built 1
 
@@ -338,6 +339,7 @@ foreach name [extended_nets $level_dir/9_eco_routes.def] {
   if {$net eq "NULL"} { error "eco: net $name of the DEF not found" }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
     incr extended
   }
 }
@@ -357,42 +359,9 @@ global_route -congestion_iterations $route(congestion_iterations) -allow_congest
   -congestion_report_file $level_dir/$stage.congestion.rpt
 route_in_detail $stage
 
-# Report the routed nets that the route sent round: a net's wire against the
-# half perimeter of its pins, for every net whose wires were destroyed above
-proc pin_span {net} {
-  set xs {}
-  set ys {}
-  foreach term [$net getITerms] {
-    lassign [$term getAvgXY] found x y
-    if {$found} { lappend xs $x; lappend ys $y }
-  }
-  foreach term [$net getBTerms] {
-    set box [$term getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $xs] < 2} { return 0 }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
-set dbu [$block getDbUnitsPerMicron]
-set detours {}
-foreach net $rerouted {
-  if {[$net getWire] eq "NULL"} continue
-  set length [expr {[[$net getWire] getLength] / double($dbu)}]
-  set span [expr {[pin_span $net] / double($dbu)}]
-  if {$length > 2.0 * $span && $length > $span + 200.0} {
-    lappend detours [list [$net getName] $span $length]
-  }
-}
-set detours [lsort -real -decreasing -index 2 $detours]
-puts [format "%s: %d of %d nets routed again run more than twice their pins' half perimeter and over 200 um beyond it" \
-  $stage [llength $detours] [llength $rerouted]]
-foreach detour [lrange $detours 0 9] {
-  lassign $detour name span length
-  puts [format "  %-40s pins %8.1f um, wire %8.1f um" $name $span $length]
-}
+# Report the routed nets that the route sent round, of every net whose wires
+# were destroyed above
+report_detours $stage $block $rerouted
 
 # Write the database before extraction, which drops the router's patches
 write_db $level_dir/9_eco.odb

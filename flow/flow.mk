@@ -126,6 +126,27 @@ check-floorplan-fails: $(FLOW_DIR)/$(PARTITION)/wrong_orientation.odb
 	fi
 	@echo "check-floorplan-fails: the check failed on the wrong orientation, as it must"
 
+# The ECO stage's detour report on a database of the test's own, which CI
+# runs, since CI builds no routed database for the ECO stage to run on
+.PHONY: test-detours test-detours-fails
+TEST_DIR ?= build/tests
+
+test-detours: flow/detours.tcl tests/detours.tcl
+	@mkdir -p $(TEST_DIR)
+	$(OPENROAD) tests/detours.tcl 2>&1 | tee $(TEST_DIR)/detours.log
+	grep -q '^detours: PASS$$' $(TEST_DIR)/detours.log
+
+# Bad input: the wire length taken from odb's dbWire getLength, which reaches
+# Tcl as a pointer and not a number. The test must fail on it.
+test-detours-fails: flow/detours.tcl tests/detours.tcl
+	@mkdir -p $(TEST_DIR)
+	{ cat flow/detours.tcl; echo 'proc wire_length {net} { return [[$$net getWire] getLength] }'; } > $(TEST_DIR)/detours_getlength.tcl
+	if DETOURS_SCRIPT=$(TEST_DIR)/detours_getlength.tcl $(OPENROAD) tests/detours.tcl > $(TEST_DIR)/detours_fails.log 2>&1; then \
+	  echo "test-detours-fails: the test passed a wire length that is not a number"; exit 1; \
+	fi
+	grep -q "^detours: FAIL: wire_length of direct is '.*', not a number$$" $(TEST_DIR)/detours_fails.log
+	@echo "test-detours-fails: the test failed on a wire length that is not a number, as it must"
+
 # Clock tree, routing, ECO and finishing. The top builds its own trunk.
 clock_scripts_bae_channel := flow/back_end.tcl
 clock_scripts_bangor_bae := flow/back_end.tcl flow/top_clock.tcl flow/merge_spef.py
@@ -169,7 +190,7 @@ $(FLOW_DIR)/%/8_detail_route.odb: $(FLOW_DIR)/%/8_detail_route.stamp
 $(FLOW_DIR)/%/8_detail_route.spef: $(FLOW_DIR)/%/8_detail_route.odb ;
 
 # Timing ECO on the routed database; it runs whether or not anything is left to repair
-$(FLOW_DIR)/%/9_eco.stamp: $(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef flow/eco.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
+$(FLOW_DIR)/%/9_eco.stamp: $(FLOW_DIR)/%/8_detail_route.odb $(FLOW_DIR)/%/8_detail_route.spef flow/eco.tcl flow/detours.tcl flow/back_end.tcl $$(call level_settings,$$*) $$(views_$$*) constraints/%_func.sdc FORCE
 	$(content_stamp)
 
 # The top adds a hold pass with the fast corner alone (see flow/eco.tcl)
