@@ -503,3 +503,41 @@ bench-plan-near-zero-fails: $(BENCH_ABSOLUTE_DIR)/plan_near_zero_before/obj/benc
 	  done; \
 	done
 	@echo "$@: no dwell, EPOCH and LATE_COUNT failed at offsets $(plan_near_zero_offsets) ns on the copy with the change reversed, as they must"
+
+# Underrun count read in the cycle of another beam's underrun
+
+.PHONY: bench-underrun-read bench-underrun-read-fails
+
+# Bad RTL: an underrun read adds the count arriving in this cycle when it is
+# for another beam of the channel instead of the beam read
+$(BENCH_ABSOLUTE_DIR)/underrun_read/rtl/channel_registers.sv: rtl/channel_registers.sv $(bench_rtl_files)
+	@mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed 's/(underrun_beam == read_beam ? 17/(underrun_beam != read_beam ? 17/' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 2
+
+$(BENCH_ABSOLUTE_DIR)/underrun_read/obj/bench: $(BENCH_ABSOLUTE_DIR)/underrun_read/rtl/channel_registers.sv \
+  $(bench_tb_files) tb/clock_gate_cell.sv
+	$(call bench_absolute_build,$(BENCH_ABSOLUTE_DIR)/underrun_read/rtl,$(BENCH_ABSOLUTE_DIR)/underrun_read/obj)
+
+# Run the counters run of bench $(1) into log $(2), as sign-off runs it
+define bench_counters_run
+	@echo "bench: $(1) +test=counters, log $(2)"
+	$(1) +verilator+seed+1 +test=counters +period_ns=$(BENCH_PERIOD_NS) > $(2) 2>&1 || true
+	grep -m 8 '^ERROR\|underruns of beam 2\|beam 5 counted' $(2) || true
+	grep '^BENCH' $(2) || true
+endef
+
+# Run the counters run on the RTL, which must pass
+bench-underrun-read: $(BENCH_ABSOLUTE_DIR)/rtl/obj/bench
+	$(call bench_counters_run,$<,$(BENCH_ABSOLUTE_DIR)/counters.log)
+	grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/counters.log && ! grep -q '^BENCH FAIL' $(BENCH_ABSOLUTE_DIR)/counters.log
+
+# On the bad copy the reads of beam 5, which never underruns, return beam 2's
+# count of the cycle, so the run must fail on them
+bench-underrun-read-fails: $(BENCH_ABSOLUTE_DIR)/underrun_read/obj/bench
+	$(call bench_counters_run,$<,$(BENCH_ABSOLUTE_DIR)/underrun_read.log)
+	if grep -q '^BENCH PASS' $(BENCH_ABSOLUTE_DIR)/underrun_read.log; then echo "$@: the bench passed a bad input"; exit 1; fi
+	grep -q 'beam 5 counted [1-9][0-9]* underruns while only beam 2 underran' $(BENCH_ABSOLUTE_DIR)/underrun_read.log || \
+	  { echo "$@: no failed read of beam 5's UNDERRUN_COUNT"; exit 1; }
+	@echo "$@: the reads of beam 5's UNDERRUN_COUNT failed while beam 2 underran, as they must"

@@ -1960,6 +1960,8 @@ module bangor_bae_tb;
   // stream, a disabled beam that discards a symbol in every cycle, and a
   // dwell at a rate of almost 1 on a beam that is never fed. Channel 0 holds
   // the stall and the dwell, so that the partition's own coverage sees both.
+  // A beam of channel 0 without a dwell reads zero underruns while beam 2
+  // underruns in the cycle of the read.
   task automatic test_counters();
     logic [47:0] epoch;
     logic [31:0] data;
@@ -1990,6 +1992,10 @@ module bangor_bae_tb;
       read_reg(channel_address(1, WORD_DISCARD_COUNT + 1), data);
       read_reg(channel_address(0, WORD_UNDERRUN_COUNT + 2), data);
       $display("cycle %0d: %0d underruns of beam 2", cycle, data);
+      // beam 5 of the same channel has no dwell, so its count reads zero
+      // while beam 2 underruns in the cycle of the read
+      read_reg(channel_address(0, WORD_UNDERRUN_COUNT + 5), data);
+      if (data != 0) fail($sformatf("beam 5 counted %0d underruns while only beam 2 underran", data));
     end
     wait_model();
     while (reference.beam_underruns(2) < 65536 || reference.beam_stalls(0) < 65536

@@ -210,8 +210,10 @@ tests, `signoff run --only lock,design,bench,mutants,coverage` on the top (the
 bench's runs, the mutants and line and branch coverage),
 `--only lock,design,bench,coverage` on the partition, the partition's flow
 through global placement with the floorplan and scan check
-(`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
-partition and on the top's netlist.
+(`scripts/check_floorplan.tcl`), `signoff run --early` on the placed
+partition and on the top's netlist, and the ECO stage's detour report on a
+database of its own (`make test-detours` with its `-fails` twin), since CI
+routes no database for the ECO stage to run on.
 
 The top's sign-off run takes longest, so `make ci` starts it at once on five
 eighths of `NUM_THREADS` (5 of 8) and runs the other checks one after another on
@@ -252,7 +254,8 @@ bench, `.ci/run` from a clone of commit 90089cc passed here in 935 s
 | `make proof-stamp-fields` | Mutant 99's stamp fields proven unobservable at the top's outputs in function mode (with a `-fails` twin) |
 | `make equiv-scan-join` | The top with the partitions' chains joined, proven equal to the frozen top outside the scan connections |
 | `make equiv-reset-mend` | The AXI slave and register file with their reset synchronizers, proven equal to the frozen ones outside the reset front end and the settle stage, and the top's connections equal but for the slave's `test_mode` (with a `-fails` twin) |
-| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush bench-reset-skew bench-plan-near-zero` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, a beam flushed at a dwell start, and a reset of one domain alone whose assertion reaches the registers of the other domain with skew, and a one-entry plan just above ToD zero (each with a `-fails` twin, the reset-skew run with two) |
+| `make bench-absolute bench-counters-reset bench-lost-resets bench-dpll-disabled bench-fifo-edge bench-lane-flush bench-reset-skew bench-plan-near-zero bench-underrun-read` | Bench runs outside sign-off: dwell starts and stamps at their absolute cycles, event counters after a core reset, the mutant survivors' lost resets, the DPLL's lock count while disabled, the FIFO availability bound on the RTL, a beam flushed at a dwell start, and a reset of one domain alone whose assertion reaches the registers of the other domain with skew, a one-entry plan just above ToD zero, and an underrun count read while another beam of its channel underruns (each with a `-fails` twin, the reset-skew run with two) |
+| `make test-detours` | The ECO stage's report of nets that its route sent round, on a database of the test's own with wires of known length (with a `-fails` twin that takes the wire length from odb's `dbWire getLength`) |
 | `make check-budgets` | The partition budgets page against both partition SDCs and the LEF |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty and SPEF per corner, netlists and SDCs of both levels from the final databases, with a manifest |
 | `make handoff-liberty-check RUN=NAME` | The top timed with the partition's Liberty view and flat, per corner and mode |
