@@ -49,6 +49,8 @@ fourteenth   bangor_bae   det.route  -2.695    -85.70    -1.521     0           
 fifteenth    bangor_bae   placement  -0.893    -2.214    -0.491     not run     not run  40,434       6,428,238
 fifteenth    bangor_bae   gl. route  -0.975    -33.71    -1.667     0           not run  40,434       6,428,238
 fifteenth    bangor_bae   det.route  -1.210    -26.88    -1.612     0           33       40,434       6,428,238
+seventeenth  bae_channel  sign-off   +0.405    0.000     +0.050     0           0        21,074       1,015,166
+seventeenth  bangor_bae   placement  -1.683    -21.81    -0.440     not run     not run  40,434       6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -139,5 +141,9 @@ Records
   fourteenth-pass (the antenna swap) and the top of run fifteenth-pass (held
   cells, the antenna repair's congestion stop), and the partition's sign-off
   on run fourteenth-pass's database.
+* ``seventeenth-pass.rst``: the partition built from an empty build folder
+  with the ECO's detour report mended, its whole sign-off (SIGNOFF PASS), the
+  tests of the detour report and of the underrun read, and the top on the
+  new partition's views as far as it had run.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

@@ -1,18 +1,18 @@
 name,figure,value
 bae_channel,bench_cycles,7044
 bae_channel,bench_samples_per_cycle,4
-bae_channel,cell_area_um2,413681
+bae_channel,cell_area_um2,413629
 bae_channel,core_area_um2,1.01517e+06
 bae_channel,die_area_um2,1.0338e+06
 bae_channel,excepted_endpoints,0
 bae_channel,exceptions,5
-bae_channel,hold_slack_ns,0.046016
+bae_channel,hold_slack_ns,0.050093
 bae_channel,period_ns,8.333
-bae_channel,power_mw,23.1507
-bae_channel,setup_slack_ns,0.388728
+bae_channel,power_mw,23.1534
+bae_channel,setup_slack_ns,0.405383
 bae_channel,synth_cells,22795
 bae_channel,timed_endpoints,14691
-bae_channel,wire_length_um,1.18708e+06
+bae_channel,wire_length_um,1.18675e+06
 bangor_bae,bench_cycles,7044
 bangor_bae,bench_samples_per_cycle,4
 bangor_bae,cell_area_um2,1.10984e+06

@@ -15,10 +15,14 @@ The design is not signed off. The last finished layout of both levels is
 that of run fifteenth-pass: the top built from the RTL of commit c1975b4
 (with the reset-crossing change of commit a416e7e) and the flow of commit
 27b86e5, on the partition of run fourteenth-pass (flow of commit f464b2c).
-Both levels reached GDS. The partition `bae_channel` (770.40 x 1,341.90 um)
-passes 28 checks of its `signoff run`, with setup +0.389 ns and hold
-+0.046 ns, and is open on one antenna net, `corr_rate[9]` at ratio 215.39
-against 200 (runs fourteenth-pass and sixteenth-pass). The top `bangor_bae`
+Both levels reached GDS. That partition passes 28 checks of its `signoff
+run`, with setup +0.389 ns and hold +0.046 ns, and is open on one antenna
+net, `corr_rate[9]` at ratio 215.39 against 200 (runs fourteenth-pass and
+sixteenth-pass). The partition `bae_channel` (770.40 x 1,341.90 um) built
+again from an empty build folder with the flow of commit 80feac2, whose ECO
+gives that net's hold buffer a larger input, is signed off: its whole
+`signoff run` ends SIGNOFF PASS with 29 checks, setup +0.405 ns and hold
++0.050 ns (run seventeenth-pass). No top has been finished on it yet. The top `bangor_bae`
 (4,800.00 x 1,349.46 um, 3.56:1) ends its `signoff run` SIGNOFF FAIL with 21
 checks passed; equivalence with its netlist, routing, LVS and DRC are clean.
 `levels` fails, since the partition's report it read was older than the
@@ -28,7 +32,9 @@ port skew 4.073 ns, and slew on 168 pins (run fifteenth-pass). Those misses
 come from the top's ECO, whose route of the changed nets sent 313 of them
 round; its detailed route had read setup -1.210 ns and hold -1.612 ns. The
 fast-corner hold pass crashed in its antenna repair, and the finish ran
-without it. `make signoff` has not yet run end to end from a clean checkout.
+without it. `make signoff` has not yet run end to end from a clean checkout;
+its partition steps, the flow to GDS and the views from the routed
+partition, ran from an empty build folder in run seventeenth-pass.
 
 Run thirteenth-pass found why the top's timing fell apart after routing: the
 global-route stage had read the trunk's SPEF after each estimate, which
@@ -159,13 +165,13 @@ out again from the changed RTL (run fifteenth-pass).
 | Logic cells in all | planned 124,000 (estimate 78,000) | 124,558 | second-pass, 05b0354 |
 | Placed WNS, partition, slow corner | at least -0.42 ns | +0.173 ns | seventh-pass, f8ec6cd |
 | Placed WNS, top, slow corner | at least -0.42 ns | +0.065 ns | ninth-pass run L2, 4d03455 |
-| Routed WNS and hold, partition | 0 ns | +0.389 ns, +0.046 ns (sign-off) | fourteenth-pass, f464b2c |
+| Routed WNS and hold, partition | 0 ns | +0.405 ns, +0.050 ns (sign-off) | seventeenth-pass, 80feac2 |
 | Partition utilization | 53% at start | 53.0% | sixth-pass |
 | Top utilization over the east region | 50% at start | 50.1% (floorplan check) | ninth-pass run L2, 4d03455 |
 | Die area, partition | at most 1,060,000 um2 | 1,033,800 um2 (770.40 x 1,341.90 um) | sixth-pass |
 | Die area, top | at most 6,580,000 um2, about 3.5:1 | 6,477,408 um2 (4,800.00 x 1,349.46 um), 3.56:1, floorplan only | ninth-pass run L2, 4d03455 |
-| Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.977 ns, 0.311 ns (flow, slow) | seventh-pass |
-| Partition IR drop and power | 2% | 0.070%, 23.4 mW (power 23.35 mW in seventh-pass) | sixth-pass, seventh-pass |
+| Partition clock latency and skew | 1.6 ns, 0.3 ns | 1.956 ns, 0.302 ns (flow, slow, after the ECO); port skew 0.177 ns against sign-off's 0.5 ns | seventeenth-pass, 80feac2 |
+| Partition IR drop and power | 2% | 0.084% (VSS), 0.070% (VDD), 23.15 mW (sign-off) | seventeenth-pass, 80feac2 |
 | Top clock trunk, routed length against span | | within 0.3% on all five nets, on the north band's Metal5 | seventh-pass run F, bef15d9 |
 | Top global route overflow | 0 | 0 after 21 iterations with the plan column free and 75% of Metal5 over the plan SRAMs; 984 with 30% | ninth-pass runs L2 (4d03455), L3 (a07ee69) and K (533345c) |
 | Top detailed route | 0 violations | 0 at sign-off's routing check, after the ECO (33 after the detailed route stage) | fifteenth-pass, c1975b4 |
@@ -175,14 +181,14 @@ out again from the changed RTL (run fifteenth-pass).
 | TM2.bR on the top's GDS | 0 | 0 | third-pass |
 | Scan shift through every chain, flat final netlists | pass | pass, 8 chains | third-pass |
 | Top `signoff run`, whole, both modes | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; `levels` failed on the partition's stale report; slack, antenna, clocks and electrical open | fifteenth-pass, c1975b4 |
-| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, antenna open on one net (sixteenth-pass, on run fourteenth-pass's database); SIGNOFF PASS, 29 checks (seventh-pass); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | sixteenth-pass on fourteenth-pass, f464b2c; seventh-pass, f8ec6cd |
+| Partition `signoff run`, whole | SIGNOFF PASS | SIGNOFF PASS, 29 checks (seventeenth-pass); SIGNOFF OPEN, 28 checks passed, antenna open on one net, on the partition that the top of run fifteenth-pass holds (sixteenth-pass, on run fourteenth-pass's database); with `--release` SIGNOFF PASS, 30 checks (sixth-pass) | seventeenth-pass, 80feac2; sixteenth-pass on fourteenth-pass, f464b2c |
 | ToD to every stamp register | at most 4 cycles, equal | 3 cycles, equal | bench latency |
 | Stamp to NCO correction | at most 7 cycles | 7 cycles | bench latency |
 | Partition output register to pin | at most 4 cycles, equal | 1 cycle, equal | bench latency |
 | NCO phase accumulation and wrap | one cycle | one cycle | bench latency |
 | Loop settling from 4 ns late | stated in the study | 5 dwells at 60 Msymbol/s | loop study, c399cc2 |
-| Line and branch coverage | 90% | top 100%, 99.3% (sign-off); partition 100%, 98.7% by its own bench | fifteenth-pass, c1975b4; fourteenth-pass |
-| Mutants caught, all and control | 85%, 70% | partition 93.3%, 90% (sign-off, fourteenth-pass); top 90.0%, 95.0% | fifteenth-pass, c1975b4 |
+| Line and branch coverage | 90% | top 100%, 99.3% (sign-off); partition 100%, 100% (sign-off), 98.7% branches by its own bench | fifteenth-pass, c1975b4; seventeenth-pass, 80feac2 |
+| Mutants caught, all and control | 85%, 70% | partition 93.3%, 95.0% (sign-off, seventeenth-pass, 80feac2); top 90.0%, 95.0% | fifteenth-pass, c1975b4 |
 | Top utilization, east region | at most 65% (floorplan check) | 58.7% placed, 61.9% after the tree (68.0% at global route in run I) | ninth-pass run L2, 4d03455; eighth-pass run I |
 | IR drop sum of both levels | at most 3% | 0.386% (0.069% + 0.317%) | second-pass, third-pass |
 
