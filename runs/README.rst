@@ -51,6 +51,7 @@ fifteenth    bangor_bae   gl. route  -0.975    -33.71    -1.667     0           
 fifteenth    bangor_bae   det.route  -1.210    -26.88    -1.612     0           33       40,434       6,428,238
 seventeenth  bae_channel  sign-off   +0.405    0.000     +0.050     0           0        21,074       1,015,166
 seventeenth  bangor_bae   placement  -1.683    -21.81    -0.440     not run     not run  40,434       6,428,238
+seventeenth  bangor_bae   gl. route  -4.157    -150.9    -1.672     0           not run  40,434       6,428,238
 ===========  ===========  =========  ========  ========  =========  ==========  =======  ===========  ===============
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
@@ -144,6 +145,7 @@ Records
 * ``seventeenth-pass.rst``: the partition built from an empty build folder
   with the ECO's detour report mended, its whole sign-off (SIGNOFF PASS), the
   tests of the detour report and of the underrun read, and the top on the
-  new partition's views as far as it had run.
+  new partition's views to global route, where a chain of 32 buffers from
+  the stage's repairs sets its worst path.
 * ``signoff.csv``: the figures of the last whole ``signoff`` run of each
   level, written by ``signoff run --record``.

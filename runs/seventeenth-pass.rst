@@ -7,8 +7,8 @@ database one corner a session, its whole ``signoff run``, and the top from
 synthesis at 12 threads on those views. The flow is that of commit 80feac2,
 whose ECO stage measures the wires of its detour report by decoding their
 paths; the RTL is that of commit c1975b4 and the bench that of commit
-dc77294. The top had not finished when this record was written; its section
-gives the stages that it had reached.
+dc77294. The top was stopped in its detailed route, since its global route
+read setup -4.157 ns; its section gives the stages that it finished.
 
 .. image:: seventeenth-pass/partition_final.png
    :width: 45%
@@ -80,12 +80,33 @@ threads on the views above::
     5_place:         slow corner wns -1.683 ns, tns -21.813 ns, worst hold -0.440 ns
     6_cts:           slow corner wns -1.996 ns, tns -42.401 ns, worst hold -2.479 ns
     6_trunk:         slow corner wns -1.996 ns, tns -44.255 ns, worst hold -2.480 ns
+    7_global_route:  slow corner wns -4.157 ns, tns -150.855 ns, worst hold -1.672 ns
+    7_global_route:  overflow 0, 37.72% usage, 7,649,704 um over 61,824 nets
+
+.. image:: seventeenth-pass/top_global_route.png
+   :width: 100%
+   :alt: The top after global route, its four partitions west and the plan SRAMs in the east region
 
 Placement reads 0.79 ns worse than run fifteenth-pass's -0.893 ns on the
 same top netlist. The top's scripts up to placement did not change between
 the two (its settings gained only the ECO's layer adjustment), so the
 difference comes from the partition's new views; their paths at the ports
 were not compared with those of run fourteenth-pass in this pass.
+
+At global route the worst ``clk`` path runs from ``active_bank`` to
+``epoch[2]`` and arrives at 15.0 ns. After the bank select's mux, xnor and
+o21ai it passes 32 ``sg13g2_buf_1`` cells named ``rebuffer713..``, one after
+another, which lie within 130 x 155 um round ``active_bank`` (x 3,890 to
+4,020 um, y 869 to 1,024 um) and take 8.4 ns, from 5.72 to 14.13 ns. None of these cells is
+in the placement's or the clock tree's timing report, so the global-route
+stage's repairs put them in; the stage holds 2,291 cells named
+``rebuffer`` in all. Why the repair chained them was not found in this pass.
+Run fifteenth-pass's global route read -0.975 ns. The clock at global route:
+slow insertion 3.749 ns, skew 1.921 ns over 5,930 sinks.
+
+With timing 4 ns from met, the run was stopped in its detailed route, which
+had started; no detailed route, ECO, finish, GDS or top sign-off of this pass
+exists.
 
 Tests of this pass
 ------------------
