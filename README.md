@@ -244,7 +244,10 @@ The CI service ran `.ci/run` on commit 9a0312a in 1,018 s (17.0 min), on
 commit d3d6136 in 880 s (14.7 min) and on commit 2955b72 in 853 s (14.2 min),
 within the 20 minutes allowed on 8 threads. With the longer reset runs of the
 bench, `.ci/run` from a clone of commit 90089cc passed here in 935 s
-(15.6 min), beside a flow run at 10 threads (run fourteenth-pass).
+(15.6 min), beside a flow run at 10 threads (run fourteenth-pass). With the
+detour report's tests added, `.ci/run` from a clone of commit dc77294 passed
+here in 949 s (15.8 min) with an empty `HOME`, beside the flow runs of run
+seventeenth-pass.
 
 ## Building
 
