@@ -25,7 +25,7 @@ gives that net's hold buffer a larger input, is signed off: its whole
 +0.050 ns (run seventeenth-pass). No top has been finished on it: the top
 built on its views read setup -4.157 ns at global route, its worst path
 through a chain of 32 buffers that the stage's repairs put in, and was
-stopped there. The top `bangor_bae`
+stopped there. The top `bangor_bae` of run fifteenth-pass
 (4,800.00 x 1,349.46 um, 3.56:1) ends its `signoff run` SIGNOFF FAIL with 21
 checks passed; equivalence with its netlist, routing, LVS and DRC are clean.
 `levels` fails, since the partition's report it read was older than the
