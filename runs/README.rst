@@ -49,6 +49,7 @@ fourteenth   bangor_bae   det.route  -2.695    -85.70    -1.521     0           
 fifteenth    bangor_bae   placement  -0.893    -2.214    -0.491     not run     not run  40,434       6,428,238
 fifteenth    bangor_bae   gl. route  -0.975    -33.71    -1.667     0           not run  40,434       6,428,238
 fifteenth    bangor_bae   det.route  -1.210    -26.88    -1.612     0           33       40,434       6,428,238
+fifteenth    bangor_bae   sign-off   -3.615    see rec.  -3.854     0           0        40,434       6,432,750
 seventeenth  bae_channel  sign-off   +0.405    0.000     +0.050     0           0        21,074       1,015,166
 seventeenth  bangor_bae   placement  -1.683    -21.81    -0.440     not run     not run  40,434       6,428,238
 seventeenth  bangor_bae   gl. route  -4.157    -150.9    -1.672     0           not run  40,434       6,428,238
@@ -56,7 +57,12 @@ seventeenth  bangor_bae   gl. route  -4.157    -150.9    -1.672     0           
 
 The sign-off rows are ``signoff``'s own figures after extraction, with the
 clock tree built; the top's DRC column there counts the detailed router's
-violations. The strap trial's partition row is the flow's report after
+violations. The fifteenth-pass top's sign-off row has no TNS: its record
+gives ``signoff``'s worst setup and hold slack with the count of failing
+endpoints (340 setup, 31 hold), and that run's report was not kept. Its core
+area is ``signoff``'s, to the six digits of ``signoff.csv``; the flow's rows
+of the same run give 6,428,238 um2, and the cause of the difference was not
+traced. The strap trial's partition row is the flow's report after
 extraction, and its top row the clock tree stage's. The two sixth-pass top
 rows are runs A and B of that record; the seventh-pass top rows are runs F
 and G2 of its record. Run I's hold is the flow's, with both corners loaded
